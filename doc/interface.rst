@@ -1,0 +1,469 @@
+Interface of vis_cluster
+========================
+
+This document gives what is seen at the ports of ``vis_cluster`` and in its
+configuration registers, fully enough to build a model of the cluster or to
+verify it. Sizes are given for the parameter ``LANES_PER_TILE`` (``LPT``), with
+the derived values
+
+* ``L = 8 * LPT`` lanes, and a vector of ``L`` elements of 8 bits,
+* ``VLEN = 8 * L`` bits (256 at ``LPT`` = 4),
+* ``NB = max(1, VLEN / 128)`` memory beats for every vector (2 at ``LPT`` = 4),
+* ``LB = log2(L)`` bits of a base lane (5 at ``LPT`` = 4).
+
+The released configuration has ``LPT`` = 4, so ``L`` = 32.
+
+Ports
+-----
+
+Every data and valid output is driven from a register. Every ready output is
+driven from a register, or from a register gated by the reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock ``core_clk``, 1.176 ns
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 selects ``scan_clk`` for every register
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the scan chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - one bit a chain
+     - scan chain ends
+   * - ``cmdN_valid``, ``cmdN_data``, ``cmdN_ready``
+     - in, in, out
+     - 1, 80, 1
+     - command link of hart N (N = 0 to 3)
+   * - ``rspN_valid``, ``rspN_data``, ``rspN_ready``
+     - out, out, in
+     - 1, 33, 1
+     - response link of hart N
+   * - ``mem_ld_valid``, ``mem_ld_data``, ``mem_ld_hart``, ``mem_ld_ready``
+     - in, in, in, out
+     - 1, 128, 2, 4
+     - load data from shared memory, with a ready for each hart
+   * - ``mem_st_valid``, ``mem_st_data``, ``mem_st_hart``, ``mem_st_strb``, ``mem_st_ready``
+     - out, out, out, out, in
+     - 1, 128, 2, 16, 1
+     - store data to shared memory
+
+In the functional mode ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_clk`` may be stopped. ``scan_out`` is unspecified in the functional mode.
+
+Links
+-----
+
+Every link uses the valid/ready rule: a transfer takes place on a rising edge of
+``clk`` at which valid and ready are both 1. The sender must keep valid and the
+data stable until the transfer, except on ``mem_ld_``, where the ready is per
+hart (see below). A receiver may change ready at any time.
+
+A command link accepts one packet a cycle at most. A hart's packets are
+executed, and their responses returned, in the order of their transfer. The
+order of transfers on different links is free.
+
+Command packet
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 79:78
+     - ``kind``
+     - 0 vector instruction, 1 configuration write, 2 configuration read,
+       3 reserved
+   * - 77:73
+     - ``op``
+     - operation (table below)
+   * - 72
+     - ``vx``
+     - 1 takes the scalar operand in place of ``vs1``
+   * - 71
+     - ``vm``
+     - 1 unmasked, 0 masked by ``v0`` (as in RVV)
+   * - 70:66
+     - ``vd``
+     - destination register, and the data register of a store
+   * - 65:61
+     - ``vs1``
+     - first source register
+   * - 60:56
+     - ``vs2``
+     - second source register
+   * - 55:48
+     - ``vl``
+     - vector length; values above ``L`` act as ``L``
+   * - 47:40
+     - ``addr``
+     - configuration register address
+   * - 39:32
+     - ``tag``
+     - returned in the completion
+   * - 31:0
+     - ``scalar``
+     - scalar operand (bits 7:0 are used), or configuration write data
+
+Fields that a packet's kind does not use are ignored.
+
+Response packet
+~~~~~~~~~~~~~~~
+
+Every accepted command packet returns exactly one response on its hart's
+response link, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - completion (bit 32 = 0)
+     - data (bit 32 = 1)
+   * - 32
+     - 0
+     - 1
+   * - 31:10
+     - 0
+     - data bits 31:10
+   * - 9
+     - ``discarded``: not executed, because hart 0 was disabled
+     - data bit 9
+   * - 8
+     - ``error``: not executed, because the kind or operation is reserved,
+       or the link is not hart 0's and the kind is a configuration kind
+     - data bit 8
+   * - 7:0
+     - ``tag`` of the packet
+     - data bits 7:0
+
+A data response is returned for ``vmv.x.s`` and for a configuration read of
+hart 0. Every other packet returns a completion.
+
+Operations
+----------
+
+A vector is ``L`` elements of 8 bits. Element ``i`` is active when ``i`` is below
+the vector length and, with ``vm`` = 0, bit 0 of element ``i`` of ``v0`` is 1.
+Operand ``A`` is element ``i`` of ``vs2``. Operand ``B`` is element ``i`` of
+``vs1``, or ``scalar[7:0]`` where ``vx`` is 1. Arithmetic wraps modulo 256.
+An element that is not active keeps its old value (undisturbed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``op``
+     - name
+     - result element
+     - reads
+   * - 0
+     - ``vadd``
+     - ``A + B``
+     - vs2, vs1
+   * - 1
+     - ``vsub``
+     - ``A - B``
+     - vs2, vs1
+   * - 2
+     - ``vrsub``
+     - ``B - A``
+     - vs2, vs1
+   * - 3
+     - ``vand``
+     - ``A & B``
+     - vs2, vs1
+   * - 4
+     - ``vor``
+     - ``A | B``
+     - vs2, vs1
+   * - 5
+     - ``vxor``
+     - ``A ^ B``
+     - vs2, vs1
+   * - 6
+     - ``vsll``
+     - ``A << B[2:0]``
+     - vs2, vs1
+   * - 7
+     - ``vsrl``
+     - ``A >> B[2:0]``, logical
+     - vs2, vs1
+   * - 8
+     - ``vsra``
+     - ``A >> B[2:0]``, arithmetic
+     - vs2, vs1
+   * - 9
+     - ``vmseq``
+     - ``A == B`` (1 or 0)
+     - vs2, vs1
+   * - 10
+     - ``vmsne``
+     - ``A != B``
+     - vs2, vs1
+   * - 11
+     - ``vmsltu``
+     - ``A < B``, unsigned
+     - vs2, vs1
+   * - 12
+     - ``vmslt``
+     - ``A < B``, signed
+     - vs2, vs1
+   * - 13
+     - ``vmsleu``
+     - ``A <= B``, unsigned
+     - vs2, vs1
+   * - 14
+     - ``vmsle``
+     - ``A <= B``, signed
+     - vs2, vs1
+   * - 15
+     - ``vmsgtu``
+     - ``A > B``, unsigned
+     - vs2, vs1
+   * - 16
+     - ``vmsgt``
+     - ``A > B``, signed
+     - vs2, vs1
+   * - 17
+     - ``vmul``
+     - ``A * B``, low 8 bits
+     - vs2, vs1
+   * - 18
+     - ``vmacc``
+     - ``vd + A * B``
+     - vs2, vs1, vd
+   * - 19
+     - ``vnmsac``
+     - ``vd - A * B``
+     - vs2, vs1, vd
+   * - 20
+     - ``vmv.v``
+     - ``B``
+     - vs1
+   * - 21
+     - ``vmv.x.s``
+     - none; returns element 0 of ``vs2``, sign-extended to 32 bits, as data
+     - vs2
+   * - 22
+     - ``vle8``
+     - element ``i`` of the hart's next load vector
+     - none
+   * - 23
+     - ``vse8``
+     - none; sends ``vd`` to memory
+     - vd
+   * - 24 to 31
+     - reserved
+     - none; returns a completion with ``error``
+     - none
+
+Where ``vx`` is 1, ``vs1`` is not read. Where ``vm`` is 0, ``v0`` is read too.
+``vmv.x.s`` ignores ``vl`` and ``vm``. Compares write 1 or 0 into each active
+element of ``vd``. This per-element mask layout departs from the packed mask of
+the RISC-V vector specification (section "Mask Register Layout"), so that no lane
+reads another lane. A mask operand is bit 0 of each element of ``v0``, so a mask
+produced by a compare is used as it is. A mask loaded from memory by ``vle8``
+needs one byte per element, and ``vse8`` of a mask register stores one byte per
+element.
+
+Each hart has its own 32 vector registers. Harts never see each other's
+registers, so the result of a hart's program is the same however its
+instructions are interleaved with those of the other harts.
+
+After reset, and for hart ``h`` after its base lane changes, the contents of hart
+``h``'s vector registers are unspecified. A program writes a register before it
+reads it.
+
+Lanes
+~~~~~
+
+Element ``i`` of hart ``h`` is held in lane ``(BASE[h] + i) mod L``. The lane set
+of an instruction is the set of lanes of elements below its vector length
+(``vmv.x.s``: the lane of element 0 alone). In one cycle the cluster issues at
+most one instruction of each hart, and only instructions whose lane sets are
+disjoint. Two harts with 8-element vectors and bases 0 and 8 therefore issue
+side by side, and two harts with ``L``-element vectors alternate in time. The
+base lanes affect the rate alone, never a result.
+
+Load and store transfers
+------------------------
+
+A vector moves as exactly ``NB`` beats on ``mem_ld_`` or ``mem_st_``, whatever its
+vector length and mask, so a load with ``vl`` = 0 still takes ``NB`` beats and a
+store whose elements are all inactive still sends ``NB`` beats, with all strobes
+at 0. Beat ``k`` holds elements ``16k`` to ``16k + 15``, element ``16k + j`` in
+bits ``8j + 7`` to ``8j``. Where ``NB`` = 1 and ``L`` = 8, bits 127:64 of a load
+beat are ignored, and bits 127:64 of a store beat have strobes at 0.
+
+Loads
+~~~~~
+
+Shared memory returns the data of each hart's loads as a stream of vectors, in
+the order of that hart's ``vle8`` instructions. The address is sent by the core,
+outside the cluster. A beat for hart ``h`` is transferred on an edge where
+``mem_ld_valid`` is 1 and ``mem_ld_ready[h]`` is 1. While ``mem_ld_ready[h]`` is
+0, memory may replace a waiting beat for hart ``h`` with a beat for another hart,
+so that a hart whose buffer is full never delays the loads of another hart.
+
+Load data may arrive before or after the ``vle8`` that uses it reaches the
+cluster. The cluster buffers one vector for each hart. ``vle8`` issues only once
+its whole vector has arrived.
+
+Stores
+~~~~~~
+
+``vse8`` sends ``NB`` beats on ``mem_st_``, beat 0 first, with
+``mem_st_hart`` set to the hart. ``mem_st_strb[j]`` is 1 where byte ``j`` holds an
+active element. Bytes whose strobe is 0 are unspecified. The beats of one
+store are consecutive on the port. Stores of one hart leave in order; the
+order between harts is free. A store's completion is returned after
+``mem_st_`` has accepted its last beat.
+
+Configuration
+-------------
+
+Configuration packets are taken from hart 0's command link, in order with hart
+0's instructions, and are served when they reach the head of hart 0's queue,
+whatever hart 0's enable and weight are. A configuration packet on another
+hart's link is not executed and returns a completion with ``error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset value
+     - access
+   * - 0x00 + h
+     - ``BASE[h]``, base lane of hart h
+     - ``LB - 1:0``
+     - ``h * L / 4``
+     - read and write
+   * - 0x04 + h
+     - ``WEIGHT[h]``, arbitration weight of hart h
+     - 3:0
+     - 1
+     - read and write
+   * - 0x08
+     - ``ENABLE``, one bit a hart
+     - 3:0
+     - 0xF
+     - read and write
+   * - 0x09
+     - ``PARAMS``
+     - 15:8 ``LPT``, 7:0 ``L``
+     - ``LPT``, ``L``
+     - read only
+
+Unused bits read as 0 and ignore writes. An address that the table does not
+list reads as 0 and ignores writes. A write returns a completion once it has
+taken effect, and a read returns its data in order after every older response
+of hart 0.
+
+Weight and enable
+~~~~~~~~~~~~~~~~~
+
+A write of ``WEIGHT`` or ``ENABLE`` takes effect at once. Instructions already
+issued complete. A disabled hart 1, 2 or 3 issues nothing; its queue fills and
+its ``cmdN_ready`` falls until it is enabled again. While hart 0 is disabled,
+each vector instruction (kind 0) that reaches the head of its queue is removed
+without being executed and returns a completion with ``discarded``, so that a
+later configuration packet can always reach the head. A weight of 0 acts as 1.
+
+The arbiter orders the enabled harts by weighted round robin: the hart first in
+the order keeps that place for ``WEIGHT`` cycles in which it issues, or until it
+has nothing that can issue, and the next hart in turn then takes it. The weights
+change rates alone, never a result.
+
+Base lane
+~~~~~~~~~
+
+A write of ``BASE[h]`` stops issue for hart ``h`` until every instruction of hart
+``h`` already issued has completed in the lanes. The cluster then applies the new
+base, moves a load vector that is waiting in hart ``h``'s buffer, in whole or in
+part, to the lanes of the new base, and only then resumes issue for hart ``h``
+and returns the write's completion. While this takes place (at most 24 cycles)
+``mem_ld_ready`` may be 0 for every hart. The other harts go on issuing. A
+load vector that arrives for hart ``h`` after the write uses the new base.
+The contents of hart ``h``'s registers are unspecified after the change, and
+the load data that waits in the buffer is kept.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It is synchronized to ``clk``, and the
+cluster's internal reset is synchronous. ``rst_n`` must stay low for at least
+16 cycles of ``clk``, with ``clk`` running, which covers the two-stage
+synchronizer, the reset distribution to the tiles (four register stages) and
+the eight-cycle issue pipeline. The internal reset ends at most 6 cycles after
+``rst_n`` rises.
+
+While the internal reset is active, and from the cycle in which it is first
+active, every ready output is 0 and every valid output is 0, so that no port
+accepts or offers a transfer while the logic behind it is in reset. The first
+transfer can take place in the first cycle in which a ready output is 1 after
+reset.
+
+A reset clears every queue, buffer, scoreboard, credit and pending response,
+and returns the configuration registers to their reset values. Vector register
+contents are unspecified after reset. Shared memory must drop, before it
+releases ``rst_n``, every load beat of a load that was requested before the reset,
+and every store beat that was offered and not accepted, because a beat carries
+only its hart and cannot be told apart from the data of a later load. Cores
+must drop every command that was not accepted and every response that they
+wait for.
+
+``scan_clk``, ``test_mode`` and ``scan_en`` have no reset. A reset in the scan
+shift mode has no defined effect.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - up to four harts whose heads have disjoint lane sets
+     - all issue in the same cycle, at most one a hart
+   * - heads whose lane sets overlap
+     - the hart earlier in the arbitration order issues, the other waits; results
+       do not change
+   * - two ``vse8`` or ``vmv.x.s`` in one cycle
+     - one issues a cycle; the store and scalar path is shared
+   * - several harts' loads waiting in memory
+     - each hart has its own ready; the order between harts is free
+   * - stores of several harts
+     - each store's beats are consecutive; order between harts is free, order
+       within a hart is kept
+   * - a response link held not ready
+     - only that hart stops issuing, once its response slots are used
+   * - a configuration read behind older hart 0 instructions
+     - the data returns after every older hart 0 response
+   * - a configuration write with instructions of hart ``h`` in flight
+     - ``WEIGHT`` and ``ENABLE``: at once; ``BASE``: after hart ``h``'s issued
+       instructions have completed
+   * - a store's completion and later hart responses
+     - the completion waits until ``mem_st_`` has taken the last beat, and later
+       responses of that hart wait behind it
