@@ -302,8 +302,8 @@ of an instruction is the set of lanes of elements below its vector length
 (``vmv.x.s``: the lane of element 0 alone). In one cycle the cluster issues at
 most one instruction of each hart, and only instructions whose lane sets are
 disjoint. Two harts with 8-element vectors and bases 0 and 8 therefore issue
-side by side, and two harts with ``L``-element vectors alternate in time. The
-base lanes affect the rate alone, never a result.
+side by side, and two harts with ``L``-element vectors alternate in time.
+Between base changes, the base lanes affect the rate alone, never a result.
 
 Load and store transfers
 ------------------------
@@ -319,8 +319,9 @@ Loads
 ~~~~~
 
 Shared memory returns the data of each hart's loads as a stream of vectors, in
-the order of that hart's ``vle8`` instructions. The address is sent by the core,
-outside the cluster. A beat for hart ``h`` is transferred on an edge where
+the order of that hart's ``vle8`` instructions, beat 0 of a vector first. Beats
+of different harts may interleave. The address is sent by the core, outside the
+cluster. A beat for hart ``h`` is transferred on an edge where
 ``mem_ld_valid`` is 1 and ``mem_ld_ready[h]`` is 1. While ``mem_ld_ready[h]`` is
 0, memory may replace a waiting beat for hart ``h`` with a beat for another hart,
 so that a hart whose buffer is full never delays the loads of another hart.
@@ -338,6 +339,11 @@ active element. Bytes whose strobe is 0 are unspecified. The beats of one
 store are consecutive on the port. Stores of one hart leave in order; the
 order between harts is free. A store's completion is returned after
 ``mem_st_`` has accepted its last beat.
+
+The cluster does not order memory accesses by address, since addresses travel
+outside it. A core that needs a store's data in a later load of any hart waits
+for the store's completion before it sends the load's address. The order of
+loads and stores of different harts to one address is free.
 
 Configuration
 -------------
@@ -386,10 +392,19 @@ Weight and enable
 
 A write of ``WEIGHT`` or ``ENABLE`` takes effect at once. Instructions already
 issued complete. A disabled hart 1, 2 or 3 issues nothing; its queue fills and
-its ``cmdN_ready`` falls until it is enabled again. While hart 0 is disabled,
-each vector instruction (kind 0) that reaches the head of its queue is removed
-without being executed and returns a completion with ``discarded``, so that a
-later configuration packet can always reach the head. A weight of 0 acts as 1.
+its ``cmdN_ready`` falls until it is enabled again.
+
+While hart 0 is disabled, each vector instruction (kind 0 with an operation
+below 24) that reaches the head of its queue is discarded, so that a later
+configuration packet can always reach the head. A discarded instruction
+changes no register and returns a completion with ``discarded`` (``vmv.x.s``
+too). So that memory stays aligned, a discarded ``vle8`` still waits for its
+load vector and consumes it, and a discarded ``vse8`` still sends its ``NB``
+beats, with every strobe at 0. Its completion then returns as for a store. A
+reserved kind or operation returns ``error`` whether hart 0 is enabled or not.
+
+A weight of 0 acts as 1 and reads back as 0. A write of ``PARAMS`` is ignored
+and returns a completion.
 
 The arbiter orders the enabled harts by weighted round robin: the hart first in
 the order keeps that place for ``WEIGHT`` cycles in which it issues, or until it
@@ -403,8 +418,11 @@ A write of ``BASE[h]`` stops issue for hart ``h`` until every instruction of har
 ``h`` already issued has completed in the lanes. The cluster then applies the new
 base, moves a load vector that is waiting in hart ``h``'s buffer, in whole or in
 part, to the lanes of the new base, and only then resumes issue for hart ``h``
-and returns the write's completion. While this takes place (at most 24 cycles)
-``mem_ld_ready`` may be 0 for every hart. The other harts go on issuing. A
+and returns the write's completion. The whole change takes at most 24 cycles:
+up to 8 for the issued instructions to pass the register file write, and
+the rest for the request to reach the east column, the move and the
+acknowledgement to return. The move shares the load port's rotator, so
+``mem_ld_ready`` may be 0 for every hart during at most 4 of these cycles. The other harts go on issuing. A
 load vector that arrives for hart ``h`` after the write uses the new base.
 The contents of hart ``h``'s registers are unspecified after the change, and
 the load data that waits in the buffer is kept.
@@ -427,15 +445,29 @@ reset.
 
 A reset clears every queue, buffer, scoreboard, credit and pending response,
 and returns the configuration registers to their reset values. Vector register
-contents are unspecified after reset. Shared memory must drop, before it
-releases ``rst_n``, every load beat of a load that was requested before the reset,
-and every store beat that was offered and not accepted, because a beat carries
-only its hart and cannot be told apart from the data of a later load. Cores
+contents are unspecified after reset. Before ``rst_n`` is released, shared
+memory must drop every load beat of a load that was requested before the reset,
+because a beat carries only its hart and cannot be told apart from the data of
+a later load. It must also drop a store of which some beats were accepted
+before the reset and the rest were not. A reset withdraws every offered
+transfer at once, an exception to the rule that valid stays 1 until the
+transfer. Cores
 must drop every command that was not accepted and every response that they
 wait for.
 
 ``scan_clk``, ``test_mode`` and ``scan_en`` have no reset. A reset in the scan
 shift mode has no defined effect.
+
+Test modes
+----------
+
+With ``test_mode`` at 1 every register is clocked by ``scan_clk``. With
+``scan_en`` at 1 as well, the chains shift from ``scan_in`` to ``scan_out``, one
+bit a ``scan_clk`` cycle. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]``; its length is given in the integration notes. With
+``test_mode`` at 1 and ``scan_en`` at 0, the registers capture their functional
+next state on ``scan_clk``. ``test_mode`` at 0 with ``scan_en`` at 1 is not
+allowed.
 
 Where requests meet
 -------------------
@@ -467,3 +499,7 @@ Where requests meet
    * - a store's completion and later hart responses
      - the completion waits until ``mem_st_`` has taken the last beat, and later
        responses of that hart wait behind it
+   * - a store and a later load of the same address
+     - ordered outside the cluster: the core waits for the store's completion
+   * - a base change of hart ``h`` and loads of other harts
+     - other harts' loads pause for at most 4 cycles; results do not change

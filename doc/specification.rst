@@ -7,8 +7,9 @@ instructions with 8-bit elements, and the cluster executes them on ``L`` lanes
 of 8 bits. It is built in ASAP7 at 850 MHz as two levels: the lane tile
 ``vis_tile``, hardened once and placed eight times, and the cluster top
 ``vis_cluster``, which holds the issue logic, the memory interface and the
-tiles. What the cluster does at its ports is given in the interface document
-(doc/interface.rst). This document gives how it is built.
+tiles. What the cluster does at its ports and in its configuration registers
+is given in the document Interface of vis_cluster. This document gives how the
+cluster is built, and derives its sizes and margins.
 
 Units and pipeline
 ------------------
@@ -31,8 +32,8 @@ Top units
    * - ``config_regs``
      - 1
      - west column
-     - base lanes, weights and enables; serves configuration packets at hart
-       0's head; runs the base change sequence
+     - base lanes, weights and enables, service of configuration packets at
+       hart 0's head, and the base change sequence
    * - ``scoreboard``
      - 4
      - west column
@@ -95,9 +96,9 @@ one register stage.
      - operand registers, after the 128-entry read multiplexers
      - tile
    * - 4
-     - first execute stage (product, logic, shift, compare); load unit output
-       register at the east end reaches the spine at edge 3 and the tile input
-       at edge 4
+     - first execute stage (product, logic, shift, compare), and load data at
+       the tile input, which leaves the load unit's output register at the
+       east end and passes the spine at edge 3
      - tile
    * - 5
      - second execute stage (accumulate, load data select)
@@ -122,21 +123,52 @@ Grant
 ~~~~~
 
 In each cycle the arbiter takes the harts in their weighted round robin order
-and grants a hart's head where all of these hold: the hart is enabled; no
-register that the head reads or writes is pending; for ``vle8``, the hart's load
-vector has arrived; for ``vse8`` and ``vmv.x.s``, a store and scalar credit is
-free and no other such instruction is granted in the cycle; a response slot of
-the hart is free; and the head's lane set is disjoint from the lane sets
-already granted in the cycle. All of these inputs are registers of the west
-column. Load arrival is a bit for each hart, set by a registered notice from
-the east column and cleared at grant. A configuration packet at hart 0's head
-is served by ``config_regs`` and takes no lanes.
+and grants a hart's head where all of these hold:
+
+* the hart is enabled,
+* no register that the head reads or writes is pending,
+* for ``vle8``, the hart's load vector has arrived,
+* for ``vse8`` and ``vmv.x.s``, a store and scalar credit is free and no other
+  such instruction is granted in the cycle,
+* a response slot of the hart is free,
+* the head's lane set is disjoint from the lane sets already granted in the
+  cycle.
+
+All of these inputs are registers of the west column. Load arrival is a bit
+for each hart, set by a registered notice from the east column and cleared at
+grant. A weight of 0 counts as 1. While a base change of hart ``h`` is under
+way, hart ``h`` is not granted.
+
+Some heads take a response slot and no lanes. A configuration packet at hart
+0's head is served by ``config_regs``. A reserved kind or operation, and a
+configuration packet on harts 1 to 3, is answered at once with ``error``. While
+hart 0 is disabled, a vector instruction at its head is discarded: it is
+answered at once with ``discarded``, except that ``vle8`` and ``vse8`` are
+granted with an empty lane set, so that ``vle8`` still consumes its load vector
+and ``vse8`` still sends its beats with every strobe at 0.
+
+The head's lane mask is formed from the hart's base and the head's vector
+length when the entry becomes the head, and formed again when the hart's base
+changes.
+
+Load port
+~~~~~~~~~
+
+Each hart has a credit counter of free beat places in its buffer, and
+``mem_ld_ready[h]`` is a register that is 1 only when a beat accepted in that
+cycle has a place, counting the beat that may already stand in the input
+register. The input register therefore empties into its hart's buffer in the
+next cycle, and a full buffer never blocks another hart. The port rotator
+writes beat ``k`` into lanes ``(BASE + 16k + j) mod L``. During a base change of
+hart ``h``, the load unit holds every ready at 0 until the input register is
+empty, passes hart ``h``'s buffer through the rotator by the difference of the
+new and old bases, and takes the new base into its own copy.
 
 Tile boundary
 ~~~~~~~~~~~~~
 
-Every tile input is registered at the tile's pins and every output comes from
-a register. ``SLOT_W`` is 34.
+Every tile data input is registered at the tile's pins and every output comes
+from a register. ``SLOT_W`` is 34.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +238,581 @@ Each ``lane_regfile`` holds 4 harts by 32 registers of 8 bits, entry
 ``{hart, reg}``. Read port A takes ``vs2``, port B ``vs1`` and port C ``vd``.
 Each entry has its own clock gate. Bit 0 of each hart's ``v0`` entry is tapped
 and selected by hart outside the read multiplexers.
+
+Sizing parameter
+----------------
+
+``LANES_PER_TILE`` (``LPT``) sets the width of the cluster. Every width that
+follows from it (lane masks, base lanes, register slices, load and store beats,
+tile chains) is derived from it in the RTL package, so you change it in one
+line. The memory port stays 128 bits at every value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - at ``LPT`` = 4
+   * - lanes ``L``
+     - ``8 * LPT``
+     - 32
+   * - VLEN
+     - ``8 * L`` bits
+     - 256 bits
+   * - memory beats a vector ``NB``
+     - ``max(1, VLEN / 128)``
+     - 2
+   * - peak rate
+     - ``L`` element operations a cycle
+     - 32
+   * - register array of a tile
+     - ``LPT`` x 4 harts x 32 registers x 8 bits
+     - 4,096 bits
+
+The requirements accept 1, 2 or 4 lanes a tile once trial synthesis gives the
+area. You synthesize one tile and the top at each candidate value and take the
+value whose tile comes nearest 22,000 cells and whose cluster comes nearest
+190,000. A count by hand gives about 10,500 cells for a 2-lane tile and about
+20,600 for a 4-lane tile, so the rule selects 4, and the RTL, the memory
+interface and the spine are written for 4 from the start. The measured counts
+stand in the trial synthesis run record.
+
+The peak rate follows ``L``. At 4 lanes a tile the sustained workload runs four
+harts of 8 elements each on the reset base lanes (0, 8, 16 and 24), which gives
+32 element operations a cycle. The sign-off goal of at least 16 stays as the
+floor that the requirements set for 2 lanes a tile.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline comes from the cell area at 52% utilization. Before RTL freeze
+you size it from the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells of one tile (requirements' estimate)
+     - 22,000
+   * - mean cell area (estimate)
+     - 0.15 um2
+   * - cell area
+     - 3,300 um2
+   * - core area at 52%
+     - 6,350 um2
+   * - outline
+     - about 80 x 80 um
+
+The outline is fixed at RTL freeze from the measured cell area of the frozen
+RTL, snapped to the 0.27 um row height and the 0.054 um site, and it does not
+change after that. The tile's signal, clock, reset and scan pins all lie on its
+north edge, which faces the spine in both rows. Inside the tile the lanes are
+placed side by side as columns running north to south, each with its register
+file and read multiplexers, and ``tile_issue`` runs along the north edge
+beside the pins.
+
+Cluster
+~~~~~~~
+
+The cluster is about 390 x 180 um, which is close to the 2:1 that the
+requirements ask for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - west column
+     - 24 um wide, full height
+     - link pins, ``hart_queue``, ``config_regs``, ``scoreboard``,
+       ``fusion_arbiter``, ``result_unit``, reset synchronizer
+   * - bottom tile row
+     - 4 tiles, orientation R0
+     - tiles 0 to 3, north edges on the spine
+   * - spine
+     - 20 um high, between the rows
+     - ``issue_spine`` banks, return registers, load and store buses, clock
+       trunk
+   * - top tile row
+     - 4 tiles, orientation MX
+     - tiles 4 to 7, mirrored so that their pin edges face the spine
+   * - east column
+     - 16 um wide, full height
+     - ``load_unit``, ``store_unit``, memory port pins
+
+The width is 24 + 4 x 80 + 3 x 10 + 16 = 390 um, with channels of 10 um between
+neighbouring tiles, the most that the requirements allow. The height is
+80 + 20 + 80 = 180 um. The top's horizontal wires run only in the spine and
+the columns, because the tiles block M1 to M6 and M7 is vertical.
+
+The spine height comes from its horizontal wire count at 4 lanes a tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - rule
+     - wires
+   * - grant slots
+     - 4 x ``SLOT_W`` (34)
+     - 136
+   * - lane selects
+     - 3 a lane
+     - 96
+   * - load bytes
+     - 8 a lane
+     - 256
+   * - return bytes and byte valid
+     - 9 a lane
+     - 288
+   * - total
+     -
+     - 776
+
+The horizontal layers M2, M4 and M6 have pitches of 36, 48 and 64 nm, which
+gives 64.2 tracks for each um of spine height. If 60% of them carry the buses
+and the rest is left to the banks' local wiring, the clock trunk and the power
+straps and vias, the spine needs 776 / (0.6 x 64.2) = 20.1 um, so it is planned
+at 20 um. The count takes every bus at full width along the whole spine. The
+lane selects in fact thin out toward the east and the load and return buses
+toward the west, so the largest cut (680 wires, at the east column) lies below
+it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``cmd0_`` to ``cmd3_``, ``rsp0_`` to ``rsp3_``, the top chains'
+       ``scan_in`` and ``scan_out``, and at its south end ``rst_n``,
+       ``test_mode`` and ``scan_en``
+   * - southwest corner
+     - ``clk``, ``scan_clk``
+   * - east
+     - ``mem_ld_``, ``mem_st_``
+   * - north
+     - ``scan_in`` and ``scan_out`` of the top-row tiles, over each tile column
+   * - south
+     - ``scan_in`` and ``scan_out`` of the bottom-row tiles, over each tile column
+
+A tile chain reaches its cluster pin over the tile on M7.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power
+   * - tile
+     - M1 to M6
+     - M1 and M2 follow-pins, M5 and M6 straps, power pins on M6
+   * - top
+     - M1 to M7 (M7 only over the tiles)
+     - M7 straps, M8 and M9 straps for power only
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - every register in the functional mode
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - every register in the scan shift mode
+
+The chip's clock distribution fixes the clock pin at the southwest corner. The
+test clock mux (``clock_mux``) sits at the pin and passes ``scan_clk`` when
+``test_mode`` is 1. A trunk then runs north in the west column to the spine and
+east along the spine. It has one tap at each tile column, which feeds the two
+tiles' ``clk`` pins and that column's spine banks. The west and east columns
+hang off the trunk's two ends. Near taps are delayed to match far ones. The
+top's own registers are balanced against each tile's internal insertion delay,
+which the tile's timing view gives, so that a spine bank and the tile registers
+that it feeds are clocked together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget at SS
+     - top
+     - tile
+     - cluster limit
+   * - insertion delay
+     - 350 ps, clock pin to tile ``clk`` pins
+     - 250 ps, tile ``clk`` pin to its registers
+     - 600 ps
+   * - skew
+     - 50 ps between the top's taps
+     - 50 ps planned (limit 80 ps)
+     - 100 ps
+
+Clock buffers, clock gates and flops are LVT. With RVT clock cells the review of
+the plan estimated about 624 ps from the pin to a far flop, over the 600 ps
+limit. Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``.
+
+You must clock the top's port registers in the west and east columns within
+40 ps of the mean of the top's own registers, at SS and at FF. Sign-off holds
+them to 5% of the period (59 ps) from that mean, and the two groups hang off
+opposite ends of the trunk, so the 40 ps leaves room for the difference between
+the corners.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock at the registers
+     - paths timed
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``
+     - functional paths, setup at SS, hold at SS and FF
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - scan paths from ``scan_in`` through the chains to ``scan_out``
+
+Each mode sets ``test_mode`` and ``scan_en`` by case analysis. Both reach the
+clock mux select, the scan flops and the clock gates through buffers only, so
+the case value reaches every one of them. Only one clock reaches the registers
+in each mode, so there is no crossing between ``core_clk`` and ``scan_clk`` to
+constrain. ``rst_n`` is the only asynchronous input, and its path to the
+synchronizer's first stage keeps a maximum-delay bound in place of a hold check.
+
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own. It
+clocks the functional paths from ``scan_clk`` at 10 ns, more than eight times
+the functional period, through the same tree below the mux, so the ``func``
+mode's setup and hold checks cover it.
+
+Timing budgets
+--------------
+
+The core clock period is 1,176 ps. Setup uncertainty is 35 ps, which leaves
+1,141 ps for a register-to-register path, and hold uncertainty is 8 ps.
+Sign-off adds 5% derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - from
+     - to
+     - cycles
+     - note
+   * - grant loop
+     - queue heads, scoreboards, load bits, credits
+     - grant registers
+     - 1
+     - inside the west column, with no east-end state in the loop
+   * - spine stage
+     - grant registers
+     - spine banks
+     - 1
+     - up to about 360 um east, to the east column's bank
+   * - spine to tile
+     - spine bank
+     - tile input registers
+     - 1
+     - short, but hold-critical
+   * - return
+     - tile output register
+     - return bank, then store unit input
+     - 1 each
+     - up to about 330 um east
+   * - notices and credits
+     - east column
+     - west column
+     - 1
+     - registered at both ends
+
+The grant loop must close in one cycle at the west end. The arbiter therefore
+reads only registers of the west column, and the load-available bits and the
+store and response credits are kept there too.
+
+The spine has room for one stage. Grant to operands in the farthest lane takes
+3 edges, with the spine bank at edge 1, the tile input registers at edge 2 and
+the operand registers at edge 3, against the limit of 5. The two spare edges
+are kept for a read decode stage in case the 128-entry read multiplexer does
+not close, and no second spine stage is planned. The west column and the far
+taps share only the trunk's first segment, so the spine stage gets little
+common-path credit. You budget the cluster's 100 ps of skew and the derate of
+the uncommon clock branches against it.
+
+Spine to tile paths share the trunk up to their tap, but the tile's own tree
+(about 250 ps) is uncommon on the capture side, which makes these paths
+hold-critical by up to about 90 ps. Hold buffers go in the spine, and the tile
+keeps 5 ps of hold margin at its input registers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the top's registers. The time
+left inside the cluster is the period less the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - inside budget
+   * - ``cmd*``, ``rsp*`` (the cores are adjacent)
+     - 470 ps
+     - 671 ps
+   * - ``mem_ld_*``, ``mem_st_*`` (shared memory is across the cluster row)
+     - 590 ps
+     - 551 ps
+
+The inside budget holds the port buffer, the wire and the port register's setup
+or clock-to-output, and the port register's own offset from the mean (up to
+40 ps) comes out of it. ``rspN_ready`` and ``mem_st_ready`` drive their output
+register's advance without a register, so that path must fit in the same
+budget.
+
+The tile's port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is signed off alone, so its constraints need input and output delays
+that stand for the top's paths. They are derived from the placed top and are
+not chosen freely. For an input that is registered at the tile's pins
+(``slot_data``, ``lane_sel``, ``load_data``, ``rst_n``), the input delay is the
+spine bank's clock arrival less the tile ``clk`` pin's arrival, plus the bank's
+clock-to-output delay and the wire to the tile pin. For ``out_data`` and
+``out_valid`` the output delay is the wire from the tile pin to the return bank
+plus that bank's setup, corrected by the same clock difference. The minimum
+delays come from the same paths at FF and keep the tile's 5 ps of hold margin.
+
+.. note::
+
+   The constraints work enters the tile's port budgets here, once the spine has
+   been placed. Until then the tile is constrained only by this method.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS bumps form a checkerboard at 40 um pitch over the whole cluster,
+written once as a fixed bump map that follows the package plan. Bumps of one
+rail lie about 57 um apart on the diagonals, so no point of the cluster is more
+than 40 um from a bump of each rail. The grid is built from the bump map, and
+the drop analysis is fed only from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - direction
+     - use
+   * - M9
+     - top
+     - vertical
+     - straps across each bump's 16 um landing pad
+   * - M8
+     - top
+     - horizontal
+     - dense straps
+   * - M7
+     - top
+     - vertical
+     - straps over the whole cluster, reaching the tiles' M6 straps
+   * - M6
+     - tile
+     - horizontal
+     - straps and the tile's power pins
+   * - M5
+     - tile
+     - vertical
+     - straps
+   * - M1, M2
+     - tile and top rows
+     - horizontal
+     - follow-pins on the cell rows
+
+The same tile grid serves all eight instances, mirrored or not. In the spine
+the M5 and M6 straps are kept sparse, because the buses need those tracks, and
+they count in the spine's 40% reserve.
+
+The requirements limit static drop to 3% of the supply on each rail at 1.25
+times the peak workload's power. Static drop is linear in current, so this
+equals 2.4% at the workload's own power, which sign-off measures at SS. A tile's
+cells see the top's drop at the tile's pins plus the tile's own drop, so the
+two levels share the 2.4%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - from
+     - drop
+     - at 0.63 V
+   * - tile
+     - its M6 power pins to its cells
+     - 0.8%
+     - 5.0 mV
+   * - top
+     - the bumps to the tiles' pins and the top's cells
+     - 1.6%
+     - 10.1 mV
+   * - cluster
+     - the bumps to every cell
+     - 2.4%
+     - 15.1 mV
+
+The top takes the larger share because it carries the current of all eight
+tiles and its own cells from the bumps through M9, M8 and M7, while a tile
+spreads an eighth of that current over its own M5 and M6 mesh.
+
+The register file read multiplexers are each tile's densest switching and its
+worst congestion. Straps over them lower the drop there but take the M5 and M6
+tracks that the multiplexers need. You set the strap pitch over the lane
+columns from the tile's 0.8% share and the router's congestion at global
+routing, and the run records give the pitches that were tried.
+
+Test
+----
+
+Every register is scannable, and all reset is synchronous, because the kit's
+scan flop has no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - longest chain
+     - 350 flops at most
+   * - balance
+     - every chain of the cluster at least 90% of the longest
+   * - chains of a tile
+     - ``ceil(flops / 350)``, so 14 chains of about 336 flops at about 4,700
+       flops with 4 lanes
+   * - chains of the top
+     - as many as the top's own flops need at a length within the balance
+
+Tile chains end at the tile's ``scan_in`` and ``scan_out`` ports, which the RTL
+declares ``TILE_CHAINS`` wide, and continue to cluster pins on the north and
+south edges. The top's own chains stay in the top and end on the west edge.
+``scan_en`` and ``test_mode`` are not registered. They reach the scan flops, the
+clock gates' test enables and the clock mux through buffers only, and
+``scan_en`` gets its own buffer tree. No chain ends on a synchronizer's first
+stage, because sign-off's crossing check fails a chain that does.
+
+To shift, you set ``test_mode`` and ``scan_en`` to 1 and pulse ``scan_clk``
+once for each flop of the longest chain.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. A two-stage synchronizer
+(``sync_cell``) in the west column takes it into ``core_clk``, and the result is
+distributed as a synchronous reset through four register stages to the far
+tiles and the east column. It is the only reset of the cluster. ``scan_clk``
+has no reset, and a reset during shift has no defined effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the reset must cover
+     - cycles of ``clk``
+   * - synchronizer
+     - 2
+   * - distribution to the farthest registers
+     - 4
+   * - issue pipeline, edge 0 to edge 8
+     - 8
+   * - sum
+     - 14
+
+The reset must pass the synchronizer and the distribution registers, and must
+then stay active while the issue pipeline empties, so that nothing granted
+before the west column entered reset reaches a stage after that stage has left
+reset. The sum is 14 cycles, and the Reset section of Interface of vis_cluster
+sets the minimum at 16 cycles with ``clk`` running, which leaves 2 cycles of
+margin. The internal reset ends 6 cycles after ``rst_n`` rises at the latest.
+
+While the internal reset is active, every ready and valid output is 0, so no
+port accepts or offers a transfer while the logic behind it is in reset. A
+reset alone clears every queue, buffer, scoreboard, credit and pending
+response, and returns the configuration registers to their reset values.
+Vector register contents are unspecified after it. There is no functional
+transfer between ``core_clk`` and ``scan_clk``, so the only reset to test
+alone and together is ``rst_n``.
+
+Verification and sign-off
+-------------------------
+
+The self-checking testbench is written from the interface document, by an
+engineer other than the RTL's author. It drives the cluster at its ports and
+tests the tiles where they stand, so each tile's power comes from the
+cluster's workload. It has ten runs: ``workload``, ``random`` with two seeds,
+``lanes``, ``reset``, ``rebase``, ``disable``, ``backpressure``, ``memory`` and
+``order``. The ``workload`` run has all four harts issue multiply-accumulates
+on random data across all lanes every cycle, prints ``FIGURE ops_per_cycle``
+from its steady window, and gives the activity for power.
+
+Both levels are signed off by the ``signoff`` command, the tile first, because
+the cluster's check of its levels needs the tile's pass:
+
+.. code-block:: sh
+
+   signoff run signoff/vis_tile.toml
+   signoff run signoff/vis_cluster.toml
+
+``make signoff`` rebuilds both levels from a clean checkout and runs the
+command and the project's scripts. The scripts measure what the command does
+not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it measures
+   * - flat timing script
+     - setup at SS and hold at SS and FF across both levels, with each tile's
+       own parasitics
+   * - clock script
+     - insertion delay and skew over the whole cluster and within a tile
+   * - SLVT share script
+     - SLVT share over all cells (25% at most)
+   * - floorplan check
+     - tile utilization, channel widths, pin sides, routing layers, chain
+       lengths and balance
+   * - scan shift simulation
+     - a pattern shifted through every chain of the final netlist
+   * - four-state reset simulation
+     - no control output unknown after reset, on the final netlist
+
+On every landing, CI runs the command's lock, design and bench checks, its
+early checks on each level, and the floorplan check.
+
+The figures in this document are derived from the requirements and the plan's
+estimates. None of them was measured, and the measured figures are in the run
+records and the README's table.

@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan of the cluster was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported the faults that they could show.
+A second review of the plan found five more cases. The plan was fixed after
+each, and the interface document and this specification hold the result. Each
+row gives the failing case, its severity, the fix that the design takes or the
+reason for none, and the test or run that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Hart 1 queues 8-element instructions with base 0, and hart 0 then sets
+       ``BASE[1]`` to 8. Masks pre-decoded at enqueue send the queued entries
+       to lanes 0 to 7 while load data is rotated to lanes 8 to 15. A base
+       write that waits for nothing in flight never applies while other harts
+       issue.
+     - serious
+     - The head's lane mask is formed from the current base when the entry
+       becomes the head. A base write for hart ``h`` stops grants to ``h``
+       until its issued instructions drain, then applies. Hart ``h``'s
+       registers are unspecified after the change.
+     - bench run ``rebase``, with instructions queued on the hart and traffic
+       on the others
+   * - 2
+     - A packet that disables hart 0 or sets its weight to 0 leaves later
+       configuration packets in hart 0's queue unserved until reset.
+     - serious
+     - A configuration packet at hart 0's head is served whatever hart 0's
+       enable and weight are. Weight and enable writes take effect at once.
+     - bench run ``disable``: disable hart 0, enable it again by packet, read
+       back
+   * - 3
+     - With every port registered, ``scan_en`` sat in a chain flop, so the
+       first shifted 0 dropped scan enable, and ``test_mode`` = 0 stopped at a
+       flop and left the clock mux live in ``func``.
+     - serious
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
+       registered. The mux select, scan enables and clock gate test enables
+       come from the ports through buffers only.
+     - scan shift simulation through every chain, sign-off's crossing and
+       constraint checks in both modes
+   * - 4
+     - With ``rspN_ready`` and ``mem_st_ready`` registered, an output register
+       cannot tell whether its beat was taken, so a link moves one beat every
+       other cycle.
+     - serious
+     - Input links have a two-entry skid register and a registered ready.
+       Output registers advance on the incoming ready directly, within the
+       671 ps and 551 ps port budgets.
+     - bench run ``backpressure`` (random ready on every link, no beat lost or
+       repeated), bench run ``workload`` at full rate
+   * - 5
+     - Hart 1's result link is held not ready, its load buffer stays full, and
+       its next beat waits on the shared ``mem_ld_`` port ahead of hart 0's
+       data.
+     - serious
+     - ``mem_ld_ready[3:0]``, one ready for each hart.
+     - bench run ``backpressure``, one result link held not ready while the
+       other harts load
+   * - 6
+     - ``vmacc.vv vd, vs1, vs2, v0.t`` reads ``vd``, ``vs1``, ``vs2`` and the
+       ``v0`` bit from a three-read array.
+     - serious
+     - Each lane taps bit 0 of every hart's ``v0`` entry and selects it by hart
+       outside the read multiplexers.
+     - bench runs ``random`` (masked multiply-accumulates), bench run
+       ``workload``
+   * - 7
+     - ``vse8.v v4, (a0), v0.t`` with alternating mask bits sets all 16
+       strobes of the lane set.
+     - serious
+     - Each lane returns a byte-valid bit with its store byte, and
+       ``store_unit`` rotates the strobes with the bytes.
+     - bench run ``memory``, which checks ``mem_st_strb``
+   * - 8
+     - A grant that reads a load flag at the east end and returns takes about
+       1,140 ps against about 1,086 ps, and a stale flag lets one load buffer
+       be granted twice.
+     - serious
+     - A load-available bit for each hart in the west column, set by a
+       registered arrival notice and cleared at grant.
+     - bench run ``memory`` (back-to-back loads of one hart, data one beat at
+       a time), setup of the grant loop in the routed cluster's sign-off
+   * - 9
+     - A response slot is reserved at grant and freed about 10 edges later, so
+       4 slots a hart cap the rate at 6.4 element operations a cycle.
+     - serious
+     - ``result_unit`` holds at least 10 entries for each hart (the specification
+       sets 12).
+     - bench run ``workload``, figure ``ops_per_cycle``
+   * - 10
+     - With RVT clock cells the clock path from the southwest pin to a far flop
+       is about 624 ps, over the 600 ps limit.
+     - serious
+     - LVT clock buffers, gates and flops. At most 250 ps inside the tile and
+       350 ps at the top.
+     - clock script on the routed cluster
+   * - 11
+     - A tile at its 80 ps skew limit leaves 20 ps of the cluster's 100 ps for
+       the whole trunk.
+     - serious
+     - Tile skew is planned at 50 ps, which leaves 50 ps for the top's taps.
+     - clock script, within a tile and across the cluster
+   * - 12
+     - The hand count gives about 10,500 cells for a 2-lane tile and 20,600
+       for 4, so the sizing rule selects 4. Eight chains a tile would then hold
+       about 590 flops, and a fixed rate goal of 16 is half the peak.
+     - serious
+     - Chains per tile are ``ceil(flops / 350)``, 14 at 4 lanes. The RTL, the
+       memory interface (two beats a vector) and the spine are built for 4
+       from the start, and the rate goal follows ``L``.
+     - trial synthesis run record, every bench run at ``LANES_PER_TILE`` = 4,
+       floorplan check (chains)
+   * - 13
+     - Sign-off holds port registers within 59 ps of the top's mean clock
+       arrival, and the west and east port registers hang off opposite ends of
+       the trunk.
+     - minor
+     - Port registers are clocked within 40 ps of the top's mean at SS and FF.
+     - sign-off's clock check
+   * - 14
+     - The tile's own tree is uncommon clock path on the capture side of spine
+       to tile paths, which are hold-critical by up to about 90 ps.
+     - minor
+     - Hold buffers in the spine, 5 ps of hold margin kept in the tile, tile
+       views written without the driving cell.
+     - flat timing script at FF
+   * - 15
+     - One rotation for each hart in each direction costs about 15,000 cells.
+     - minor
+     - Rotate once at the port, keep the load buffers in lane order, and select
+       4:1 in each lane.
+     - trial synthesis run record, top's count
+   * - 16
+     - A configuration read could overtake older hart 0 completions, and a
+       store's completion could come before ``mem_st_`` accepts its beat.
+     - minor
+     - Both orders are specified in the interface document.
+     - bench run ``order``
+   * - 17
+     - The specification's cell ceilings (44,000 a tile, 28,000 for the top)
+       are twice the estimates.
+     - kept
+     - They are ceilings against a runaway synthesis, because synthesis
+       settings alone move the count by half. The size is held by the count
+       against 22,000 cells a tile and 190,000 in all, which sets the sizing
+       parameter.
+     - trial synthesis run record
+   * - 18
+     - Compares write 0 or 1 into each element in place of a packed mask.
+     - kept
+     - Packing needs a cross-lane path and a second write slot in every lane.
+       The interface document states the departure and its effect on
+       ``vle8``, ``vse8`` and ``vmv.x.s`` of a mask register.
+     - bench runs ``random``, with compare results used as masks
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Hart 1 has base 0 and an 8-element load queued, and its data already
+       sits rotated in lanes 0 to 7 of the load buffer. Hart 0 then writes
+       ``BASE[1]`` = 8. The buffered vector is not in flight, so it stays in
+       lanes 0 to 7 while the load is granted for lanes 8 to 15. A load that
+       was already the head keeps a mask formed from base 0.
+     - serious
+     - While hart ``h``'s grants are stopped, ``mem_ld_ready`` is held low,
+       the buffered vector passes through the port rotator again for the new
+       base, and the head's lane mask is formed again before grants resume.
+     - bench run ``rebase``, with load data waiting and with a load at the
+       head
+   * - 2
+     - Core 0 sends an ``ENABLE`` write that clears hart 0, a ``vadd``, and an
+       ``ENABLE`` write that sets hart 0 again. The ``vadd`` becomes the head
+       and is never granted, so the third packet never reaches the head and
+       no hart can be configured until reset. A weight of 0 does the same.
+     - serious
+     - While hart 0 is disabled, each vector instruction that reaches its head
+       is removed without being executed and returns a completion with
+       ``discarded``. A weight of 0 acts as 1.
+     - bench run ``disable``, with this sequence and with weight 0
+   * - 3
+     - Hart 1 is disabled with a load queued and an empty buffer. Memory sends
+       beats A1 and A2 for hart 1, then B for hart 2. A1 fills the buffer, A2
+       waits in the shared skid register, and B waits behind it for as long as
+       hart 1 stays disabled. Memory that must hold a beat while its ready is
+       low blocks the port as well.
+     - serious
+     - Each hart has its own skid entries and a credit behind the input
+       register, so the input register always drains. Memory may replace a
+       beat that was not transferred with a beat for another hart.
+     - bench run ``memory``, beats for a disabled hart ahead of another hart's
+   * - 4
+     - A ``vle8`` with ``vl`` = 0 gets no beat and its hart hangs. At 4 lanes a
+       tile a ``vle8`` with ``vl`` = 8 fits in one of the two beats of a
+       vector, and a fully masked ``vse8`` may send one beat or none, so later
+       data is paired with the wrong load or address.
+     - serious
+     - Every load and store moves exactly ``NB`` beats whatever its ``vl`` and
+       mask, with strobes at 0 where no element is active.
+     - bench run ``memory``, with ``vl`` = 0, ``vl`` = 8 and fully masked
+       transfers
+   * - 5
+     - Hart 1 has a load outstanding when ``rst_n`` alone is asserted and
+       released. Memory, which was not reset, then delivers the old beat, which
+       sets hart 1's availability bit, and every later load of hart 1 takes
+       its predecessor's data.
+     - serious
+     - Memory must drop every outstanding load beat of the cluster before
+       ``rst_n`` is released. A beat carries only its hart, so the cluster
+       cannot tell an old beat from a new one.
+     - bench run ``reset``, with a reset between request and data and between
+       the two beats of a vector
