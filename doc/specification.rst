@@ -208,8 +208,8 @@ from a register. ``SLOT_W`` is 34.
      - in
      - ``3 * LPT``
      - 2
-     - for lane ``j`` of the tile, bits ``3j+2`` to ``3j``: valid, and the slot
-       that the lane executes
+     - for lane ``j`` of the tile, bit ``3j`` is valid and bits ``3j+2`` to
+       ``3j+1`` give the slot that the lane executes
    * - ``load_data``
      - in
      - ``8 * LPT``
