@@ -1,0 +1,115 @@
+# Placement
+
+source [file join [file dirname [info script]] common setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/regions.tcl
+
+read_kit SS
+if {$level eq "vis_cluster"} {
+  read_liberty $tile_dir/vis_tile_SS.lib
+}
+read_checkpoint scan
+set block [ord::get_db_block]
+
+read_constraints $::env(SDC_FILE)
+read_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Find the chains that this level stitches, those whose ports reach no tile
+set chain_ports {}
+foreach port [lsort -dictionary [get_ports scan_in*]] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  set to_block 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set to_block 1
+    }
+  }
+  if {!$to_block} {
+    regexp {\[([0-9]+)\]} $name -> index
+    lappend chain_ports $index
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+
+# Place once to find where the flops are
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+  }
+}
+if {$chain_style eq "strips"} {
+  set orders {}
+  foreach group [chain_groups $flops [llength $chain_ports]] {
+    set order [chain_loop $group $chain_edge]
+
+    # Keep a synchronizer's first stage off the end of a chain
+    set last [lindex $order end]
+    if {$sync_first_stage ne "" && [regexp $sync_first_stage [plain_name $last]]} {
+      set order [linsert [lrange $order 0 end-1] 0 $last]
+    }
+    lappend orders $order
+  }
+} else {
+  set orders [anchored_chains $flops $chain_ports $snake_strip $sync_first_stage]
+}
+set lengths {}
+foreach index $chain_ports order $orders {
+  stitch_chain $index scan_in\[$index\] scan_out\[$index\] $order $scan_buffer
+  lappend lengths [llength $order]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "place: [llength $lengths] chains of $shortest to $longest flops"
+set chain_report [open $build_dir/chains.rpt w]
+foreach index $chain_ports length $lengths {
+  puts $chain_report "scan_in\[$index\] scan_out\[$index\] $length"
+}
+close $chain_report
+if {$longest > $chain_limit} {
+  fail "a chain holds $longest flops, over $chain_limit"
+}
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports -buffer_cell $port_buffer
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+global_connect
+puts "place: [adopt_into_regions] new cells joined the region they stand in"
+detailed_placement
+optimize_mirroring
+check_macros_and_cells
+
+# Check that scan_en reaches its loads through a tree
+check_buffer_tree scan_en $max_fanout
+
+# Report the wires that the spine carries
+if {$level eq "vis_cluster"} {
+  set die [$block getDieArea]
+  lassign [most_nets_across 0 [microns [$die dx]] 5.0] most where
+  puts [format "place: at most %d nets cross a vertical cut of the spine, at x %.0f um" $most $where]
+}
+
+# Report timing with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build_dir/placed_hold.rpt
+set wns [expr {[worst_slack -max] / 1000.0}]
+set tns [expr {[total_negative_slack -max] / 1000.0}]
+puts [format "place: WNS %.3f ns, TNS %.3f ns at SS" $wns $tns]
+
+# Check what CI holds the placement to
+check_timing_setup
+check_supply_pins
+
+write_checkpoint placed
+write_verilog $build_dir/placed.v

@@ -1,0 +1,101 @@
+# Physical stages through placement
+
+OPENROAD ?= openroad
+STAGES := floorplan power scan placed
+
+.PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan FORCE
+
+floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
+power: $(BUILD)/$(LEVEL)/power.odb
+scan: $(BUILD)/$(LEVEL)/scan.odb
+place: $(BUILD)/$(LEVEL)/placed.odb
+views: $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib $(BUILD)/vis_tile/vis_tile_FF.lib
+picture: $(BUILD)/$(LEVEL)/placed.png
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+TILE_VIEWS := $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib
+BUMP_MAP := flow/bumps/vis_cluster.bumps
+
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SDC_FILE=constraints/$(1).func.sdc
+
+# Inputs of each stage, by level
+floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
+  $(if $(filter vis_cluster,$(1)),$(TILE_VIEWS))
+power_inputs = $(BUILD)/$(1)/floorplan.odb flow/$(1)/power.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
+  $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
+scan_inputs = $(BUILD)/$(1)/power.odb flow/scan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON)
+placed_inputs = $(BUILD)/$(1)/scan.odb flow/place.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
+  constraints/$(1).func.sdc $(if $(filter vis_cluster,$(1)),$(TILE_VIEWS))
+floorplan_script = flow/$(1)/floorplan.tcl
+power_script = flow/$(1)/power.tcl
+scan_script = flow/scan.tcl
+placed_script = flow/place.tcl
+
+# Write a digest of the inputs, and touch the key only when it changes
+# Each stage restarts from the checkpoint before it and depends on its key
+# alone, so a stage is redone when the content of an input changes and never
+# for a new date.
+define content_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage: $(notdir $(basename $@)) of $(notdir $(@D)) has new inputs"; fi
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).key: $(call $(2)_inputs,$(1)) FORCE
+	$$(call content_key,$(call $(2)_inputs,$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	@echo "stage: $(2) of $(1)"
+	$(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -E '^(floorplan|power|scan|place|checks):' $(BUILD)/$(1)/$(2).log || true
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Tile abstract and timing views, one corner a session
+$(BUILD)/vis_tile/views.key: $(BUILD)/vis_tile/placed.odb flow/vis_tile/views.tcl constraints/vis_tile.func.sdc $(FLOW_COMMON) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(BUILD)/vis_tile/vis_tile.lef: $(BUILD)/vis_tile/views.key
+	@echo "stage: abstract of vis_tile"
+	$(call stage_env,vis_tile) VIEW=abstract $(PNR) $(PNR_FLAGS) flow/vis_tile/views.tcl > $(BUILD)/vis_tile/abstract.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/vis_tile/abstract.log; exit 1; }
+
+$(BUILD)/vis_tile/vis_tile_%.lib: $(BUILD)/vis_tile/views.key
+	@echo "stage: $* timing view of vis_tile"
+	$(call stage_env,vis_tile) VIEW=$* $(PNR) $(PNR_FLAGS) flow/vis_tile/views.tcl > $(BUILD)/vis_tile/view_$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/vis_tile/view_$*.log; exit 1; }
+
+# Picture of a placed level
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
+
+# Bump map from the cluster outline
+bumps: $(BUILD)/vis_cluster/floorplan.odb
+	python3 flow/bumps/make_bumps.py $(BUILD)/vis_cluster/floorplan.def flow/bumps
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/$(LEVEL)/placed.odb
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Show that the check refuses tile settings that route signals on M7
+CHECK_CASE := tests/cases/check_floorplan/tile_signals_on_m7.tcl
+test-check-floorplan: $(BUILD)/vis_tile/placed.odb
+	@mkdir -p $(BUILD)/tests
+	@echo "test-check-floorplan: placed tile with $(CHECK_CASE)"
+	@if LEVEL=vis_tile BUILD_DIR=$(BUILD)/vis_tile PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(CHECK_CASE) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/check_floorplan.log 2>&1; then \
+	  cat $(BUILD)/tests/check_floorplan.log; echo "test-check-floorplan: FAIL, the M7 settings passed"; exit 1; \
+	elif grep -q 'FAIL routing layers: the flow routes signals up to M7' $(BUILD)/tests/check_floorplan.log; then \
+	  grep 'check_floorplan: FAIL' $(BUILD)/tests/check_floorplan.log; echo "test-check-floorplan: PASS, the M7 settings were refused"; \
+	else \
+	  cat $(BUILD)/tests/check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
+FORCE:

@@ -1,0 +1,350 @@
+# Floorplan and scan targets of a placed level
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : [file join [file dirname $build_dir] vis_tile]}]
+
+# Targets of the specification
+set tile_utilization 52.0
+set utilization_tolerance 3.0
+set chain_limit_target 350
+set chain_balance_target 0.10
+set channel_limit 10.0
+set top_layer [dict create vis_tile M6 vis_cluster M7]
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "check_floorplan: FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "check_floorplan: ok $message"
+}
+
+# Read the flow's settings, and any file named by SETTINGS after them
+source flow/$level/settings.tcl
+if {[info exists ::env(SETTINGS)]} {
+  puts "check_floorplan: settings from $::env(SETTINGS)"
+  source $::env(SETTINGS)
+}
+
+# Read the placed level
+foreach file [list $build_dir/placed.def $build_dir/chains.rpt] {
+  if {![file exists $file]} {
+    puts "check_floorplan: FAIL no $file"
+    exit 1
+  }
+}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+if {$level eq "vis_cluster"} {
+  read_lef $tile_dir/vis_tile.lef
+}
+read_def $build_dir/placed.def
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check_floorplan: $level, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
+
+proc um {value} {
+  global unit
+  return [expr {$value / double($unit)}]
+}
+
+# Routing layers: settings and every signal pin
+set limit [$tech findLayer [dict get $top_layer $level]]
+set highest [$tech findLayer [lindex [split $signal_layers -] 1]]
+if {[$highest getRoutingLevel] > [$limit getRoutingLevel]} {
+  fail "routing layers: the flow routes signals up to [$highest getName], above [$limit getName]"
+} else {
+  pass "routing layers: signals up to [$highest getName]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
+        fail "routing layers: pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
+      fail "routing layers: net [$net getName] has wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Edge of each signal pin
+proc pin_edge {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+# Utilization of the core by cells and taps
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+if {$level eq "vis_tile"} {
+  set measured [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+  if {abs($measured - $tile_utilization) > $utilization_tolerance} {
+    fail [format "utilization: %.1f%%, not within %.1f points of %.1f%%" $measured $utilization_tolerance $tile_utilization]
+  } else {
+    pass [format "utilization: %.1f%% of the core (target %.1f%%)" $measured $tile_utilization]
+  }
+  if {abs(100.0 * $utilization - $tile_utilization) > 0.01} {
+    fail "utilization: the flow sizes the outline for [expr {100.0 * $utilization}]%"
+  }
+
+  # Pins: every signal pin on the north edge
+  set off_edge 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [pin_edge $bterm] ne "north"} {
+      fail "pin sides: [$bterm getName] is on the [pin_edge $bterm] edge"
+      incr off_edge
+    }
+  }
+  if {$off_edge == 0} {
+    pass "pin sides: every signal pin on the north edge"
+  }
+
+  # Keep-outs: each lane's cells inside its column
+  set strays 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary [$region getBoundaries] {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+            && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr strays
+      }
+    }
+  }
+  if {[llength [$block getGroups]] == 0} {
+    fail "keep-outs: the tile has no lane columns"
+  } elseif {$strays > 0} {
+    fail "keep-outs: $strays lane cells lie outside their column"
+  } else {
+    pass "keep-outs: [llength [$block getGroups]] lane columns hold their cells"
+  }
+}
+
+if {$level eq "vis_cluster"} {
+  set height [$die dy]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend tiles $inst
+    }
+  }
+
+  # Tile orientation: pins of both rows face the spine
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    set want [expr {([$box yMin] + [$box yMax]) / 2 < $height / 2 ? "R0" : "MX"}]
+    if {[$tile getOrient] ne $want} {
+      fail "orientation: [$tile getName] is [$tile getOrient], its row needs $want"
+    }
+    if {[$tile getPlacementStatus] ne "FIRM"} {
+      fail "orientation: [$tile getName] is [$tile getPlacementStatus], not fixed"
+    }
+  }
+  pass "orientation: [llength $tiles] tiles checked, R0 below the spine and MX above"
+
+  # Channels between neighbouring tiles of a row
+  set widest 0.0
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    set nearest ""
+    foreach other $tiles {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMin]} {
+        set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      set widest [expr {max($widest, $nearest)}]
+      if {$nearest > $channel_limit} {
+        fail [format "channels: %.3f um east of %s, over %.1f" $nearest [$tile getName] $channel_limit]
+      }
+      if {$nearest < 0} {
+        fail "channels: [$tile getName] overlaps its neighbour"
+      }
+    }
+  }
+  pass [format "channels: widest %.3f um (limit %.1f)" $widest $channel_limit]
+
+  # Keep-outs: no cell over a tile, its halo or a channel
+  set intruders 0
+  set halo [expr {round($tile_halo * $unit)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach tile $tiles {
+      set tile_box [$tile getBBox]
+      if {[$box xMax] > [$tile_box xMin] - $halo && [$box xMin] < [$tile_box xMax] + $halo
+          && [$box yMax] > [$tile_box yMin] - $halo && [$box yMin] < [$tile_box yMax] + $halo} {
+        incr intruders
+        break
+      }
+    }
+  }
+  if {$intruders > 0} {
+    fail "keep-outs: $intruders cells within [format %.2f $tile_halo] um of a tile"
+  } else {
+    pass "keep-outs: no cell within [format %.2f $tile_halo] um of a tile"
+  }
+
+  # Pins on their edges
+  # Follow a port through buffers to the tile behind it, if any
+  proc tile_behind {bterm} {
+    set net [$bterm getNet]
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return $inst
+        }
+        set buffer [string match BUF* [[$inst getMaster] getName]]
+        if {$buffer && $inward && [$iterm isInputSignal]} {
+          set next [[$inst findITerm Y] getNet]
+        } elseif {$buffer && !$inward && [$iterm isOutputSignal]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+  set misplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set want ""
+    if {[regexp {^(cmd|rsp)[0-9]_} $name]} {
+      set want west
+    } elseif {[regexp {^mem_} $name]} {
+      set want east
+    } elseif {$name in {clk scan_clk}} {
+      if {!($edge eq "west" && [$box yMin] < 10 * $unit) && !($edge eq "south" && [$box xMin] < 10 * $unit)} {
+        fail "pin sides: $name is not at the southwest corner"
+        incr misplaced
+      }
+      continue
+    } elseif {$name in {rst_n test_mode scan_en}} {
+      set want west
+      if {[$box yMin] > $height / 4} {
+        fail "pin sides: $name is not at the south end of the west edge"
+        incr misplaced
+      }
+    } elseif {[regexp {^scan_(in|out)} $name]} {
+      set tile [tile_behind $bterm]
+      if {$tile eq ""} {
+        set want west
+      } else {
+        set want [expr {[$tile getOrient] eq "R0" ? "south" : "north"}]
+        set tile_box [$tile getBBox]
+        if {[$box xMin] < [$tile_box xMin] || [$box xMax] > [$tile_box xMax]} {
+          fail "pin sides: $name is not over its tile's column"
+          incr misplaced
+        }
+      }
+    }
+    if {$want ne "" && $edge ne $want} {
+      fail "pin sides: $name is on the $edge edge, not the $want"
+      incr misplaced
+    }
+  }
+  if {$misplaced == 0} {
+    pass "pin sides: links west, memory east, clocks at the southwest corner, chain ends over their tiles or west"
+  }
+}
+
+# Chains: length and balance over the level, the cluster with its tiles
+set chain_files [list $build_dir/chains.rpt]
+if {$level eq "vis_cluster"} {
+  lappend chain_files $tile_dir/chains.rpt
+}
+set lengths {}
+foreach file $chain_files {
+  if {![file exists $file]} {
+    fail "chains: no $file"
+    continue
+  }
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^scan_in\S+ scan_out\S+ ([0-9]+)$} $line -> length]} {
+      lappend lengths $length
+    } elseif {[string trim $line] ne ""} {
+      fail "chains: unread line '$line' in $file"
+    }
+  }
+  close $report
+}
+if {$chain_limit > $chain_limit_target || $chain_balance > $chain_balance_target} {
+  fail "chains: the flow allows $chain_limit flops and a spread of $chain_balance"
+}
+if {[llength $lengths] == 0} {
+  fail "chains: none reported"
+} else {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set spread [expr {double($longest - $shortest) / $longest}]
+  if {$longest > $chain_limit_target} {
+    fail "chains: the longest holds $longest flops, over $chain_limit_target"
+  }
+  if {$spread > $chain_balance_target} {
+    fail [format "chains: %d to %d flops, %.1f%% apart, over %.0f%%" $shortest $longest [expr {100 * $spread}] [expr {100 * $chain_balance_target}]]
+  }
+  if {$longest <= $chain_limit_target && $spread <= $chain_balance_target} {
+    pass [format "chains: %d chains of %d to %d flops, %.1f%% apart" [llength $lengths] $shortest $longest [expr {100 * $spread}]]
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $level FAILED, $failures faults"
+  exit 1
+}
+puts "check_floorplan: $level PASSED"
