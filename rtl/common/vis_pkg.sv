@@ -14,7 +14,7 @@ package vis_pkg;
 
   // Scan chains, one per 350 flops at most
   localparam int TILE_CHAINS = (LANES_PER_TILE == 4) ? 14 : (LANES_PER_TILE == 2) ? 8 : 4;
-  localparam int TOP_CHAINS = 21;
+  localparam int TOP_CHAINS = 24;
   localparam int SCAN_PORTS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // Links
@@ -72,5 +72,61 @@ package vis_pkg;
   localparam logic [7:0] CFG_WEIGHT = 8'h04;
   localparam logic [7:0] CFG_ENABLE = 8'h08;
   localparam logic [7:0] CFG_PARAMS = 8'h09;
+
+  // Command packet fields
+  localparam int CMD_KIND = 78;
+  localparam int CMD_OP = 73;
+  localparam int CMD_VX = 72;
+  localparam int CMD_VM = 71;
+  localparam int CMD_VD = 66;
+  localparam int CMD_VS1 = 61;
+  localparam int CMD_VS2 = 56;
+  localparam int CMD_VL = 48;
+  localparam int CMD_ADDR = 40;
+  localparam int CMD_TAG = 32;
+  localparam int CMD_SCALAR = 0;
+
+  // Top queues, buffers and placement
+  localparam int VECTOR_REGISTERS = 32;
+  localparam int COLUMNS = TILES / 2;
+  localparam int SKID_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int STORE_DEPTH = 4;
+  localparam int RSP_INDEX_W = $clog2(RSP_DEPTH);
+  localparam int BEAT_INDEX_W = (BEATS > 1) ? $clog2(BEATS) : 1;
+  localparam int CFG_VALUE_W = (LANE_BITS > 4) ? LANE_BITS : 4;
+
+  // Response buffer entry kinds
+  localparam logic [1:0] RESULT_COMPLETION = 2'd0;
+  localparam logic [1:0] RESULT_SIGNED = 2'd1;
+  localparam logic [1:0] RESULT_UNSIGNED = 2'd2;
+  localparam logic [1:0] RESULT_PARAMS = 2'd3;
+
+  // Pre-decoded command in a hart queue
+  typedef struct packed {
+    logic vector;
+    logic config_write;
+    logic config_read;
+    logic error;
+    logic kind_zero;
+    logic load;
+    logic store;
+    logic move;
+    logic reads_vs1;
+    logic reads_vs2;
+    logic reads_vd;
+    logic reads_v0;
+    logic writes_vd;
+    logic [4:0] op;
+    logic vx;
+    logic vm;
+    logic [4:0] vd;
+    logic [4:0] vs1;
+    logic [4:0] vs2;
+    logic [7:0] scalar;
+    logic [7:0] tag;
+    logic [7:0] addr;
+    logic [LANE_BITS:0] count;
+  } queue_entry_t;
 
 endpackage

@@ -1,0 +1,286 @@
+// Fusion arbiter and grant registers
+
+module fusion_arbiter
+  import vis_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [HARTS-1:0]                  head_valid,
+  input  queue_entry_t [HARTS-1:0]          head,
+  input  logic [HARTS-1:0][LANES-1:0]       head_mask,
+  input  logic [HARTS-1:0]                  registers_clear,
+  input  logic [HARTS-1:0]                  enable,
+  input  logic [HARTS-1:0]                  block,
+  input  logic [HARTS-1:0][3:0]             weight,
+  input  logic [HARTS-1:0]                  slot_free,
+  input  logic [HARTS-1:0][RSP_INDEX_W-1:0] write_index,
+  input  logic                              config_done,
+  input  logic [7:0]                        config_value,
+  input  logic                              config_params,
+  input  logic                              arrival_valid,
+  input  logic [1:0]                        arrival_hart,
+  input  logic                              store_done_valid,
+  input  logic                              scalar_valid,
+  output logic [HARTS-1:0]                  grant,
+  output logic [HARTS-1:0]                  pop,
+  output logic [HARTS-1:0]                  reserve_done,
+  output logic [HARTS-1:0]                  reserve_lanes,
+  output logic [HARTS-1:0][1:0]             reserve_kind,
+  output logic [HARTS-1:0][9:0]             reserve_value,
+  output logic [4*SLOT_W-1:0]               slot_data,
+  output logic [3*LANES-1:0]                lane_sel,
+  output logic [HARTS-1:0]                  load_grant,
+  output logic                              store_valid,
+  output logic                              store_scalar,
+  output logic [1:0]                        store_hart,
+  output logic [RSP_INDEX_W-1:0]            store_index
+);
+
+  localparam int CREDIT_W = $clog2(STORE_DEPTH + 1);
+
+  logic [HARTS-1:0]            shared;
+  logic [HARTS-1:0]            move;
+  logic [HARTS-1:0]            want;
+  logic [HARTS-1:0]            discard;
+  logic [HARTS-1:0]            answer;
+  logic [HARTS-1:0][HARTS-1:0] conflict;
+  logic [HARTS-1:0][HARTS-1:0] order_grant;
+  logic [1:0]                  first;
+  logic [1:0]                  next_first;
+  logic [3:0]                  turns;
+  logic [3:0]                  turn_limit;
+  logic                        last_turn;
+  logic [HARTS-1:0]            load_arrived;
+  logic [CREDIT_W-1:0]         credits;
+  logic                        store_grant;
+  logic [LANES-1:0]            lane_hit;
+  logic [LANES-1:0][1:0]       lane_hart;
+  logic [1:0]                  shared_hart;
+  logic [RSP_INDEX_W-1:0]      shared_index;
+  logic [HARTS-1:0]            slot_valid;
+  logic [HARTS-1:0][4:0]       slot_op;
+  logic [HARTS-1:0]            slot_vx;
+  logic [HARTS-1:0]            slot_vm;
+  logic [HARTS-1:0][4:0]       slot_vd;
+  logic [HARTS-1:0][4:0]       slot_vs1;
+  logic [HARTS-1:0][4:0]       slot_vs2;
+  logic [HARTS-1:0][7:0]       slot_scalar;
+  logic [LANES-1:0]            lane_valid;
+  logic [LANES-1:0][1:0]       lane_slot;
+
+  // Check each head
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      move[hart] = head[hart].move;
+      shared[hart] = head[hart].store || head[hart].move;
+      want[hart] = head_valid[hart] && head[hart].vector && enable[hart] && !block[hart]
+                && registers_clear[hart] && slot_free[hart]
+                && (!head[hart].load || load_arrived[hart])
+                && (!shared[hart] || (credits != '0));
+    end
+  end
+
+  // Find overlapping heads
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      for (int other = 0; other < HARTS; other++) begin
+        conflict[hart][other] = (hart != other)
+                             && ((|(head_mask[hart] & head_mask[other])) || (shared[hart] && shared[other]));
+      end
+    end
+  end
+
+  // Grant greedily in each of the four orders
+  // Every order is solved in parallel and the round robin register picks one, which keeps
+  // the order out of the serial chain.
+  always_comb begin
+    logic [1:0] hart;
+    logic [1:0] other;
+    logic       taken;
+    order_grant = '0;
+    for (int start = 0; start < HARTS; start++) begin
+      for (int rank = 0; rank < HARTS; rank++) begin
+        hart = 2'(start + rank);
+        taken = 1'b0;
+        for (int earlier = 0; earlier < rank; earlier++) begin
+          other = 2'(start + earlier);
+          taken = taken || (order_grant[start][other] && conflict[hart][other]);
+        end
+        order_grant[start][hart] = want[hart] && !taken;
+      end
+    end
+  end
+
+  assign grant = order_grant[first];
+
+  // Answer heads that take no lanes
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      discard[hart] = (hart == 0) && !enable[hart] && head[hart].kind_zero;
+      answer[hart] = head_valid[hart] && !block[hart] && slot_free[hart]
+                  && (discard[hart] || (head[hart].error && (enable[hart] || (hart == 0))));
+    end
+  end
+
+  // Reserve response slots
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      pop[hart] = grant[hart] || answer[hart] || ((hart == 0) && config_done);
+      reserve_done[hart] = answer[hart] || ((hart == 0) && config_done);
+      reserve_lanes[hart] = grant[hart] && !shared[hart];
+      if ((hart == 0) && head[hart].config_read) begin
+        reserve_kind[hart] = config_params ? RESULT_PARAMS : RESULT_UNSIGNED;
+        reserve_value[hart] = {2'd0, config_value};
+      end else begin
+        reserve_kind[hart] = (move[hart] && !discard[hart]) ? RESULT_SIGNED : RESULT_COMPLETION;
+        reserve_value[hart] = {discard[hart], head[hart].error && !discard[hart], head[hart].tag};
+      end
+    end
+  end
+
+  // Rotate the first place
+  assign turn_limit = (weight[first] == 4'd0) ? 4'd0 : weight[first] - 4'd1;
+  assign last_turn = turns >= turn_limit;
+
+  always_comb begin
+    next_first = first + 2'd1;
+    for (int offset = HARTS - 1; offset >= 1; offset--) begin
+      if (enable[2'(first + offset)]) begin
+        next_first = 2'(first + offset);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= '0;
+      turns <= '0;
+    end else if (!grant[first] || last_turn) begin
+      first <= next_first;
+      turns <= '0;
+    end else begin
+      turns <= turns + 4'd1;
+    end
+  end
+
+  // Track arrived load vectors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_arrived <= '0;
+    end else begin
+      for (int hart = 0; hart < HARTS; hart++) begin
+        if (arrival_valid && (arrival_hart == 2'(hart))) begin
+          load_arrived[hart] <= 1'b1;
+        end else if (grant[hart] && head[hart].load) begin
+          load_arrived[hart] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Count store and scalar credits
+  assign store_grant = |(grant & shared);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_W'(STORE_DEPTH);
+    end else begin
+      credits <= credits - CREDIT_W'(store_grant) + CREDIT_W'(store_done_valid) + CREDIT_W'(scalar_valid);
+    end
+  end
+
+  // Select a slot for each lane
+  always_comb begin
+    lane_hit = '0;
+    lane_hart = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int hart = 0; hart < HARTS; hart++) begin
+        if (grant[hart] && head_mask[hart][lane]) begin
+          lane_hit[lane] = 1'b1;
+          lane_hart[lane] = lane_hart[lane] | 2'(hart);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    shared_hart = '0;
+    shared_index = '0;
+    for (int hart = 0; hart < HARTS; hart++) begin
+      if (grant[hart] && shared[hart]) begin
+        shared_hart = shared_hart | 2'(hart);
+        shared_index = shared_index | write_index[hart];
+      end
+    end
+  end
+
+  // Register the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      lane_valid <= '0;
+      load_grant <= '0;
+      store_valid <= 1'b0;
+    end else begin
+      slot_valid <= grant;
+      lane_valid <= lane_hit;
+      for (int hart = 0; hart < HARTS; hart++) begin
+        load_grant[hart] <= grant[hart] && head[hart].load;
+      end
+      store_valid <= store_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      if (grant[hart]) begin
+        slot_op[hart] <= head[hart].op;
+        slot_vx[hart] <= head[hart].vx;
+        slot_vm[hart] <= head[hart].vm;
+        slot_vd[hart] <= head[hart].vd;
+        slot_vs1[hart] <= head[hart].vs1;
+        slot_vs2[hart] <= head[hart].vs2;
+        slot_scalar[hart] <= head[hart].scalar;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      lane_slot <= lane_hart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_grant) begin
+      store_scalar <= |(grant & move);
+      store_hart <= shared_hart;
+      store_index <= shared_index;
+    end
+  end
+
+  // Lay out slots and lane selects
+  // Slot s always carries hart s, so a lane's slot number is its hart
+  always_comb begin
+    slot_data = '0;
+    for (int hart = 0; hart < HARTS; hart++) begin
+      slot_data[SLOT_W*hart + SLOT_VALID] = slot_valid[hart];
+      slot_data[SLOT_W*hart + SLOT_OP +: 5] = slot_op[hart];
+      slot_data[SLOT_W*hart + SLOT_VX] = slot_vx[hart];
+      slot_data[SLOT_W*hart + SLOT_VM] = slot_vm[hart];
+      slot_data[SLOT_W*hart + SLOT_VD +: 5] = slot_vd[hart];
+      slot_data[SLOT_W*hart + SLOT_VS1 +: 5] = slot_vs1[hart];
+      slot_data[SLOT_W*hart + SLOT_VS2 +: 5] = slot_vs2[hart];
+      slot_data[SLOT_W*hart + SLOT_HART +: 2] = 2'(hart);
+      slot_data[SLOT_W*hart + SLOT_SCALAR +: 8] = slot_scalar[hart];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sel[3*lane] = lane_valid[lane];
+      lane_sel[3*lane+1 +: 2] = lane_slot[lane];
+    end
+  end
+
+endmodule
