@@ -1,0 +1,19 @@
+# Tool commands and their fixed flags
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place and route
+PNR := laypnr
+PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation
+SIM := poppy
+SIM_FLAGS := --threads $(THREADS)
+
+# Equivalence
+EQCHECK := eqcheck
+EQCHECK_HOOK := tools/equiv.sh
