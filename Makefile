@@ -1,0 +1,100 @@
+# Gilgit-VIS build
+
+include tools/tools.mk
+
+LEVEL ?= vis_tile
+LEVELS := vis_tile vis_cluster
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+RTL_COMMON := rtl/common/vis_pkg.sv $(filter-out rtl/common/vis_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_ALL := $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
+
+.PHONY: help synth synth-all trial equiv clean-synth
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+help:
+	@echo "make synth LEVEL=vis_tile|vis_cluster   synthesis into $(BUILD)/LEVEL/synth.v"
+	@echo "make synth-all                          both levels"
+	@echo "make equiv LEVEL=vis_tile|vis_cluster   synthesized netlist against the RTL"
+	@echo "make trial                              cell counts at 1, 2 and 4 lanes a tile"
+	@echo "make clean-synth                        remove synthesis results"
+
+# File lists
+# A level's design description gives its files where it exists, in its
+# order. Otherwise the package comes first and the rest follows by folder.
+$(BUILD)/%/rtl.f: $(wildcard designs/*.json) $(RTL_ALL)
+	@echo "files: $@"
+	@mkdir -p $(@D)
+	@if [ -f designs/$*.json ]; then \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json > $@; \
+	else \
+	  printf '%s\n' $(RTL_COMMON) $(RTL_TILE) $(if $(filter vis_cluster,$*),$(RTL_TOP)) > $@; \
+	fi
+	@test -s $@
+
+# Synthesis
+synth: $(BUILD)/$(LEVEL)/synth.v
+
+synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/rtl.f constraints/%.func.sdc $(SYNTH_SCRIPT) $(RTL_ALL)
+	$(SYNTH) $(SYNTH_SCRIPT) $* $< constraints/$*.func.sdc $(BUILD)/$* $(THREADS) $(LIB_DIR) \
+	  > $(BUILD)/$*/synth.log 2>&1 || { tail -n 40 $(BUILD)/$*/synth.log; exit 1; }
+	cp constraints/$*.func.sdc $(BUILD)/$*/synth.sdc
+	@cat $(BUILD)/$*/synth.counts
+
+# Equivalence
+equiv: $(BUILD)/$(LEVEL)/synth.v
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
+	  $(EQCHECK_HOOK) $(LEVEL) $(BUILD)/$(LEVEL)/rtl.f $< $(BUILD)/$(LEVEL)/hints $(BUILD)/$(LEVEL)/equiv
+
+# Trial synthesis at each lane count
+TRIAL_LANES := 1 2 4
+
+define trial_package
+$(BUILD)/trial/lanes$(1)/vis_pkg.sv: rtl/common/vis_pkg.sv
+	mkdir -p $$(@D)
+	sed -E 's/(LANES_PER_TILE = )[0-9]+;/\1$(1);/' $$< > $$@
+	grep -q 'LANES_PER_TILE = $(1);' $$@
+endef
+
+define trial_level
+$(BUILD)/trial/lanes$(1)/$(2)/rtl.f: $(BUILD)/$(2)/rtl.f $(BUILD)/trial/lanes$(1)/vis_pkg.sv
+	mkdir -p $$(@D)
+	sed 's|^rtl/common/vis_pkg.sv$$$$|$(BUILD)/trial/lanes$(1)/vis_pkg.sv|' $$< > $$@
+	grep -q 'trial/lanes$(1)/vis_pkg.sv' $$@
+
+$(BUILD)/trial/lanes$(1)/$(2)/synth.v: $(BUILD)/trial/lanes$(1)/$(2)/rtl.f constraints/$(2).func.sdc $(SYNTH_SCRIPT) $(RTL_ALL)
+	$(SYNTH) $(SYNTH_SCRIPT) $(2) $$< constraints/$(2).func.sdc $$(@D) $(THREADS) $(LIB_DIR) \
+	  > $$(@D)/synth.log 2>&1 || { tail -n 40 $$(@D)/synth.log; exit 1; }
+endef
+
+$(foreach lanes,$(TRIAL_LANES),$(eval $(call trial_package,$(lanes))))
+$(foreach lanes,$(TRIAL_LANES),$(foreach level,$(LEVELS),$(eval $(call trial_level,$(lanes),$(level)))))
+
+$(BUILD)/trial/counts.txt: $(foreach lanes,$(TRIAL_LANES),$(foreach level,$(LEVELS),$(BUILD)/trial/lanes$(lanes)/$(level)/synth.v))
+	@for lanes in $(TRIAL_LANES); do \
+	  for level in $(LEVELS); do \
+	    printf 'lanes %s ' $$lanes; tr '\n' ' ' < $(BUILD)/trial/lanes$$lanes/$$level/synth.counts; echo; \
+	  done; \
+	  awk -v lanes=$$lanes '$$1 == "level" { level = $$2 } $$1 == "cells" { cells[level] = $$2 } \
+	    END { printf "lanes %s cluster cells %d (8 x %d + %d)\n", lanes, 8 * cells["vis_tile"] + cells["vis_cluster"], cells["vis_tile"], cells["vis_cluster"] }' \
+	    $(BUILD)/trial/lanes$$lanes/vis_tile/synth.counts $(BUILD)/trial/lanes$$lanes/vis_cluster/synth.counts; \
+	done > $@
+	@cat $@
+
+trial: $(BUILD)/trial/counts.txt
+
+# Remove synthesis results only, and leave the layout stages alone
+clean-synth:
+	rm -rf $(BUILD)/trial
+	for level in $(LEVELS); do \
+	  rm -rf $(BUILD)/$$level/synth.* $(BUILD)/$$level/rtl.f $(BUILD)/$$level/stages $(BUILD)/$$level/hints $(BUILD)/$$level/equiv; \
+	done
+
+-include flow/stages.mk

@@ -1,0 +1,58 @@
+# vis_cluster functional mode
+
+# Core clock
+create_clock -name core_clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Hold test_mode low, so that the test clock mux passes clk alone
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low, so that every scan flop takes its functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" {cmd* rsp* scan_out*}]
+set_load 8 [get_ports -filter "direction == output" mem_*]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Core and result links
+set link_inputs [get_ports -filter "direction == input" {cmd* rsp*}]
+set link_outputs [get_ports -filter "direction == output" {cmd* rsp*}]
+set_input_delay {*}$outside -max 470 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 470 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# Memory port
+set memory_inputs [get_ports -filter "direction == input" mem_*]
+set memory_outputs [get_ports -filter "direction == output" mem_*]
+set_input_delay {*}$outside -max 590 $memory_inputs
+set_input_delay {*}$outside -min 0 $memory_inputs
+set_output_delay {*}$outside -max 590 $memory_outputs
+set_output_delay {*}$outside -min 0 $memory_outputs
+
+# Test control, scan ends and the idle scan clock
+set test_inputs [get_ports {scan_clk test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 470 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Reset
+set_input_delay {*}$outside -max 470 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# rst_n is asynchronous to clk and enters through the synchronizer at the west
+# column's south end. Bound its wire to the first stage to one period in place
+# of a setup check, so that the reset's length in cycles holds to within one.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# The first synchronizer stage may take rst_n in either of two cycles, so its hold check has no meaning.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run that decided something. Its record, named in the first
+column, gives the commands, the reports and what was not checked. Timing is at
+SS (0.63 V, 100 C) in the functional mode unless the record says otherwise.
+Synthesis rows are timed with ideal clocks and no wire load, so their slack is
+an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - cells
+     - area
+   * - trial-synthesis
+     - 2026-12-22
+     - 819ca54
+     - vis_tile
+     - synthesis
+     - +189 ps
+     - 0 ps
+     - -20 ps (inputs, before hold repair)
+     - not routed
+     - not routed
+     - 12,041
+     - 2,309 um2
+   * - trial-synthesis
+     - 2026-12-22
+     - 819ca54
+     - vis_cluster
+     - synthesis
+     - +31 ps
+     - 0 ps
+     - +13 ps
+     - not routed
+     - not routed
+     - 29,195 (own logic)
+     - 4,239 um2 (own logic)
