@@ -597,23 +597,59 @@ or clock-to-output, and the port register's own offset from the mean (up to
 register's advance without a register, so that path must fit in the same
 budget.
 
-The tile's port budgets
-~~~~~~~~~~~~~~~~~~~~~~~
+Constraints and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is signed off alone, so its constraints need input and output delays
-that stand for the top's paths. They are derived from the placed top and are
-not chosen freely. For an input that is registered at the tile's pins
-(``slot_data``, ``lane_sel``, ``load_data``, ``rst_n``), the input delay is the
-spine bank's clock arrival less the tile ``clk`` pin's arrival, plus the bank's
-clock-to-output delay and the wire to the tile pin. For ``out_data`` and
-``out_valid`` the output delay is the wire from the tile pin to the return bank
-plus that bank's setup, corrected by the same clock difference. The minimum
-delays come from the same paths at FF and keep the tile's 5 ps of hold margin.
+Each level has one constraints file for each mode
+(``constraints/LEVEL.MODE.sdc``), in ps and fF. Each sets its mode's clock with
+35 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on
+cells and nets, a ``BUFx4_ASAP7_75t_R`` driver on every input, the loads below,
+and every port delay from the mean clock arrival at the registers. Every
+minimum delay is 0.
 
-.. note::
+=====  ==========================================================  ================================
+mode   clock                                                       case analysis
+=====  ==========================================================  ================================
+func   ``core_clk``, 1,176 ps, on ``clk``                          ``test_mode`` 0, ``scan_en`` 0
+shift  ``scan_clk``, 10,000 ps, on ``scan_clk`` (tile: ``clk``)    ``test_mode`` 1, ``scan_en`` 1
+=====  ==========================================================  ================================
 
-   The constraints work enters the tile's port budgets here, once the spine has
-   been placed. Until then the tile is constrained only by this method.
+================================================  =========  ==========  ======
+cluster ports                                     func (ps)  shift (ps)  load
+================================================  =========  ==========  ======
+``cmd*``, ``rsp*``                                470        4,000       4 fF
+``mem_*``                                         590        4,000       8 fF
+``rst_n``, test control, scan ends, idle clock    470        4,000       4 fF
+================================================  =========  ==========  ======
+
+``rst_n`` is the only exception. Its path to the synchronizer's first stage is
+bounded to one period of the mode's clock, outside delay included, in place of
+a setup check, and has no hold check.
+
+The tile's budgets are the top's share of each boundary path at SS, with
+100 ps of margin, rounded up to 10 ps:
+
+==========================================  ==================  ==================
+top's share (ps)                            input, edge 1 to 2  output, edge 6 to 7
+                                            and 3 to 4
+==========================================  ==================  ==================
+bank clocked against the tile's mean        50 late             50 early
+bank clock-to-output (DFFHQNx2, 8.5 fF)     86
+repeater and 50 um of channel wire          80                  80
+hold buffers in the spine                   60
+bank setup                                                      23
+5% derate                                   14                  8
+sum, with margin                            290, **390**        161, **270**
+==========================================  ==================  ==================
+
+The tile keeps 751 ps from its input pins to its registers, and 871 ps from its
+output registers to its pins. Scan ends take the top's 470 ps outside delay
+and about 100 ps of M7 over the tile (600 ps in func), or 4,000 ps and 200 ps
+(4,200 ps in shift, for every tile port). The minimum of 0 holds because the
+spine's hold buffers keep the bank's earliest arrival at the tile pin no
+earlier than the tile's mean clock, and the tile keeps its own 5 ps on top.
+Tile outputs carry 8 fF, about 45 um of channel wire at 0.17 fF/um and a bank
+input.
 
 Power grid and IR drop
 ----------------------

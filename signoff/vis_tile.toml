@@ -1,0 +1,52 @@
+# vis_tile: sign-off configuration
+include = "signoff/vis_tile.limits.toml"
+design = "designs/vis_tile.json"
+
+[files]
+synth = "build/vis_tile/synth.v"
+def = "build/vis_tile/final.def"
+gds = "build/vis_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vis_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vis_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[timing.port]]                    # spine bank to tile input register
+name = ["rst_n", "slot_data*", "lane_sel*", "load_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.39]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]                    # tile output register to return bank
+name = ["out_data*", "out_valid*"]
+modes = ["func"]
+output_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]                    # scan ends and the clock, over the tile on M7 to the cluster edge
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]                    # every port in scan shift
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
