@@ -46,7 +46,7 @@
       "tb/vis_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

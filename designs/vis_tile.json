@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "instance": "dut.tile_slot[0].u_tile",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

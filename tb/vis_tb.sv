@@ -1,0 +1,1266 @@
+// Cluster testbench
+
+`timescale 1ns / 1ps
+
+module vis_tb;
+
+  import vis_pkg::*;
+  import vis_model::*;
+  import vis_tb_pkg::*;
+
+  // Allow 8 edges after rst_n falls for the synchronizer and the reset
+  // distribution before every ready and valid must be 0. The internal reset
+  // ends at most 6 cycles after rst_n rises and a registered ready follows,
+  // so every command link must be ready 8 edges after the rise.
+  localparam int RESET_ACT_EDGES = 8;
+  localparam int READY_EDGES = 8;
+
+  // Watchdog limits
+  localparam int STALL_EDGES = 1500;
+  localparam int RUN_EDGES = 30000;
+
+  localparam int NO_LIMIT = -1;
+
+  // Clock, reset and test controls
+  real period_ns;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  wire scan_clk = 1'b0;
+  wire test_mode = 1'b0;
+  wire scan_en = 1'b0;
+  wire [SCAN_PORTS-1:0] scan_in = '0;
+  wire [SCAN_PORTS-1:0] scan_out;
+
+  // Testbench drive registers, forced to 0 at the pins while rst_n is low
+  logic cmd_valid_drive [HARTS];
+  packet_t cmd_data_drive [HARTS];
+  logic rsp_ready_drive [HARTS];
+  logic ld_valid_drive;
+  logic [127:0] ld_data_drive;
+  logic [1:0] ld_hart_drive;
+  logic st_ready_drive;
+
+  wire cmd_valid_pin [HARTS];
+  wire [CMD_W-1:0] cmd_data_pin [HARTS];
+  wire cmd_ready_pin [HARTS];
+  wire rsp_valid_pin [HARTS];
+  wire [RSP_W-1:0] rsp_data_pin [HARTS];
+  wire rsp_ready_pin [HARTS];
+  wire ld_valid_pin;
+  wire [HARTS-1:0] ld_ready_pin;
+  wire st_valid_pin;
+  wire [127:0] st_data_pin;
+  wire [1:0] st_hart_pin;
+  wire [15:0] st_strb_pin;
+  wire st_ready_pin;
+
+  for (genvar h = 0; h < HARTS; h++) begin : g_link
+    assign cmd_valid_pin[h] = cmd_valid_drive[h] & rst_n;
+    assign cmd_data_pin[h] = cmd_data_drive[h];
+    assign rsp_ready_pin[h] = rsp_ready_drive[h] & rst_n;
+  end
+
+  assign ld_valid_pin = ld_valid_drive & rst_n;
+  assign st_ready_pin = st_ready_drive & rst_n;
+
+  vis_cluster dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd0_valid(cmd_valid_pin[0]),
+    .cmd0_data(cmd_data_pin[0]),
+    .cmd0_ready(cmd_ready_pin[0]),
+    .cmd1_valid(cmd_valid_pin[1]),
+    .cmd1_data(cmd_data_pin[1]),
+    .cmd1_ready(cmd_ready_pin[1]),
+    .cmd2_valid(cmd_valid_pin[2]),
+    .cmd2_data(cmd_data_pin[2]),
+    .cmd2_ready(cmd_ready_pin[2]),
+    .cmd3_valid(cmd_valid_pin[3]),
+    .cmd3_data(cmd_data_pin[3]),
+    .cmd3_ready(cmd_ready_pin[3]),
+    .rsp0_valid(rsp_valid_pin[0]),
+    .rsp0_data(rsp_data_pin[0]),
+    .rsp0_ready(rsp_ready_pin[0]),
+    .rsp1_valid(rsp_valid_pin[1]),
+    .rsp1_data(rsp_data_pin[1]),
+    .rsp1_ready(rsp_ready_pin[1]),
+    .rsp2_valid(rsp_valid_pin[2]),
+    .rsp2_data(rsp_data_pin[2]),
+    .rsp2_ready(rsp_ready_pin[2]),
+    .rsp3_valid(rsp_valid_pin[3]),
+    .rsp3_data(rsp_data_pin[3]),
+    .rsp3_ready(rsp_ready_pin[3]),
+    .mem_ld_valid(ld_valid_pin),
+    .mem_ld_data(ld_data_drive),
+    .mem_ld_hart(ld_hart_drive),
+    .mem_ld_ready(ld_ready_pin),
+    .mem_st_valid(st_valid_pin),
+    .mem_st_data(st_data_pin),
+    .mem_st_hart(st_hart_pin),
+    .mem_st_strb(st_strb_pin),
+    .mem_st_ready(st_ready_pin)
+  );
+
+  // Model, stimulus and scoreboard
+  vis_cluster_model model;
+  vis_stimulus stim;
+  vis_scoreboard board;
+  vis_random traffic;
+  string test_name;
+  int seed;
+
+  // Reset tracking
+  int edge_count;
+  bit in_reset;
+  bit reset_acted;
+  int reset_edges;
+  int release_edge;
+  bit ready_seen [HARTS];
+  int first_ready_edge [HARTS];
+  int first_transfer_edge [HARTS];
+  int first_load_ready_edge [HARTS];
+  int first_load_edge [HARTS];
+
+  // Link behaviour
+  int cmd_gap_pct;
+  bit cmd_hold [HARTS];
+  int rsp_ready_pct [HARTS];
+  int st_ready_pct;
+  int ld_gap_pct;
+  int ld_switch_pct;
+  int ld_spacing;
+  int ld_priority;
+  int ld_allow [HARTS];
+
+  // Link state between edges
+  bit cmd_presented [HARTS];
+  bit rsp_pending [HARTS];
+  logic [RSP_W-1:0] rsp_held [HARTS];
+  int rsp_first_valid [HARTS];
+  bit st_pending;
+  logic [127:0] st_held_data;
+  logic [15:0] st_held_strb;
+  logic [1:0] st_held_hart;
+  bit ld_presenting;
+  int ld_presented_hart;
+  int ld_last_edge;
+  int ld_taken [HARTS];
+  int ld_replaced;
+  int stall_edges;
+  bit progress;
+
+  function automatic void fail(string message);
+    bench_fail(edge_count, test_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", edge_count, test_name, message);
+  endfunction
+
+  // Drop all traffic, as cores and memory do at a reset
+  function automatic void flush();
+    model.reset();
+    stim.clear();
+    board.clear();
+    for (int h = 0; h < HARTS; h++) begin
+      cmd_presented[h] = 1'b0;
+      rsp_pending[h] = 1'b0;
+    end
+    st_pending = 1'b0;
+    ld_presenting = 1'b0;
+  endfunction
+
+  // Random link behaviour
+  function automatic void random_links();
+    cmd_gap_pct = stim.source.between(0, 40);
+    for (int h = 0; h < HARTS; h++)
+      rsp_ready_pct[h] = stim.source.between(30, 100);
+    st_ready_pct = stim.source.between(30, 100);
+    ld_gap_pct = stim.source.between(0, 50);
+    ld_switch_pct = stim.source.between(0, 100);
+    stim.early_pct = stim.source.between(0, 100);
+  endfunction
+
+  function automatic void steady_links();
+    cmd_gap_pct = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      rsp_ready_pct[h] = 100;
+      cmd_hold[h] = 1'b0;
+      ld_allow[h] = NO_LIMIT;
+    end
+    st_ready_pct = 100;
+    ld_gap_pct = 0;
+    ld_switch_pct = 100;
+    ld_spacing = 0;
+    ld_priority = -1;
+    stim.early_pct = 100;
+  endfunction
+
+  // Port checks
+  function automatic void check_quiet();
+    for (int h = 0; h < HARTS; h++) begin
+      if (cmd_ready_pin[h] !== 1'b0)
+        fail($sformatf("cmd%0d_ready is %b in reset", h, cmd_ready_pin[h]));
+      if (rsp_valid_pin[h] !== 1'b0)
+        fail($sformatf("rsp%0d_valid is %b in reset", h, rsp_valid_pin[h]));
+    end
+    if (ld_ready_pin !== '0)
+      fail($sformatf("mem_ld_ready is %b in reset", ld_ready_pin));
+    if (st_valid_pin !== 1'b0)
+      fail($sformatf("mem_st_valid is %b in reset", st_valid_pin));
+  endfunction
+
+  function automatic void check_known();
+    for (int h = 0; h < HARTS; h++) begin
+      if ($isunknown(cmd_ready_pin[h]) || $isunknown(rsp_valid_pin[h]))
+        fail($sformatf("cmd%0d_ready or rsp%0d_valid unknown", h, h));
+    end
+    if ($isunknown(ld_ready_pin) || $isunknown(st_valid_pin))
+      fail("mem_ld_ready or mem_st_valid unknown");
+  endfunction
+
+  function automatic void check_release();
+    bit all_ready;
+    all_ready = 1'b1;
+    for (int h = 0; h < HARTS; h++) begin
+      if (cmd_ready_pin[h] === 1'b1 && !ready_seen[h]) begin
+        ready_seen[h] = 1'b1;
+        first_ready_edge[h] = edge_count;
+      end
+      if (ld_ready_pin[h] === 1'b1 && first_load_ready_edge[h] == NEVER)
+        first_load_ready_edge[h] = edge_count;
+      all_ready &= ready_seen[h];
+    end
+    if (edge_count - release_edge == READY_EDGES && !all_ready)
+      fail($sformatf("command links not ready %0d edges after reset", READY_EDGES));
+  endfunction
+
+  // Command links
+  function automatic void watch_commands();
+    packet_t packet;
+    for (int h = 0; h < HARTS; h++) begin
+      if (cmd_valid_pin[h] === 1'b1 && cmd_ready_pin[h] === 1'b1) begin
+        packet = cmd_data_drive[h];
+        if (stim.programs[h].size() == 0 || stim.programs[h][0] !== packet)
+          fail($sformatf("testbench: cmd%0d sent a packet it did not plan", h));
+        void'(stim.programs[h].pop_front());
+        board.command(h, packet);
+        if (first_transfer_edge[h] == NEVER)
+          first_transfer_edge[h] = edge_count;
+        cmd_presented[h] = 1'b0;
+        progress = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic drive_commands();
+    for (int h = 0; h < HARTS; h++) begin
+      if (!cmd_presented[h]) begin
+        if (stim.programs[h].size() > 0 && !cmd_hold[h] && !traffic.percent(cmd_gap_pct)) begin
+          cmd_presented[h] = 1'b1;
+          cmd_valid_drive[h] <= 1'b1;
+          cmd_data_drive[h] <= stim.programs[h][0];
+        end else begin
+          cmd_valid_drive[h] <= 1'b0;
+          cmd_data_drive[h] <= CMD_W'(traffic.beat());
+        end
+      end
+    end
+  endtask
+
+  // Response links
+  function automatic void watch_responses();
+    for (int h = 0; h < HARTS; h++) begin
+      if (rsp_pending[h] && (rsp_valid_pin[h] !== 1'b1 || rsp_data_pin[h] !== rsp_held[h]))
+        fail($sformatf("rsp%0d: response %09h withdrawn or changed before its transfer", h, rsp_held[h]));
+      if (rsp_valid_pin[h] === 1'b1) begin
+        if (!rsp_pending[h])
+          rsp_first_valid[h] = edge_count;
+        if (rsp_ready_pin[h] === 1'b1) begin
+          rsp_pending[h] = 1'b0;
+          board.response(h, rsp_data_pin[h], rsp_first_valid[h]);
+          progress = 1'b1;
+        end else begin
+          rsp_pending[h] = 1'b1;
+          rsp_held[h] = rsp_data_pin[h];
+        end
+      end
+    end
+  endfunction
+
+  task automatic drive_responses();
+    for (int h = 0; h < HARTS; h++)
+      rsp_ready_drive[h] <= traffic.percent(rsp_ready_pct[h]);
+  endtask
+
+  // Store port
+  function automatic void watch_stores();
+    if (st_pending && (st_valid_pin !== 1'b1 || st_data_pin !== st_held_data || st_strb_pin !== st_held_strb ||
+                       st_hart_pin !== st_held_hart))
+      fail("mem_st: beat withdrawn or changed before its transfer");
+    st_pending = 1'b0;
+    if (st_valid_pin !== 1'b1)
+      return;
+    if (st_ready_pin === 1'b1) begin
+      board.store_beat(st_hart_pin, st_data_pin, st_strb_pin);
+      progress = 1'b1;
+    end else begin
+      st_pending = 1'b1;
+      st_held_data = st_data_pin;
+      st_held_strb = st_strb_pin;
+      st_held_hart = st_hart_pin;
+    end
+  endfunction
+
+  task automatic drive_stores();
+    st_ready_drive <= traffic.percent(st_ready_pct);
+  endtask
+
+  // Load port: one beat presented at a time, each hart's beats in order
+  function automatic bit load_eligible(int hart);
+    if (stim.load_beats[hart].size() == 0 || ld_allow[hart] == 0)
+      return 1'b0;
+    return stim.load_beats[hart][0].after_packet < board.sent_count[hart];
+  endfunction
+
+  function automatic int pick_load_hart(int exclude);
+    int start;
+    if (ld_priority >= 0 && ld_priority != exclude && load_eligible(ld_priority))
+      return ld_priority;
+    start = traffic.below(HARTS);
+    for (int i = 0; i < HARTS; i++) begin
+      if ((start + i) % HARTS != exclude && load_eligible((start + i) % HARTS))
+        return (start + i) % HARTS;
+    end
+    return -1;
+  endfunction
+
+  function automatic void watch_loads();
+    int hart;
+    if (!ld_presenting)
+      return;
+    hart = ld_presented_hart;
+    if (ld_ready_pin[hart] === 1'b1) begin
+      void'(stim.load_beats[hart].pop_front());
+      if (first_load_edge[hart] == NEVER)
+        first_load_edge[hart] = edge_count;
+      ld_taken[hart]++;
+      if (ld_allow[hart] > 0)
+        ld_allow[hart]--;
+      ld_presenting = 1'b0;
+      ld_last_edge = edge_count;
+      progress = 1'b1;
+    end
+  endfunction
+
+  task automatic drive_loads();
+    int hart;
+    hart = -1;
+
+    // A waiting beat may give way only while its hart is not ready
+    if (ld_presenting) begin
+      if (ld_ready_pin[ld_presented_hart] === 1'b0 && traffic.percent(ld_switch_pct)) begin
+        hart = pick_load_hart(ld_presented_hart);
+        if (hart >= 0)
+          ld_replaced++;
+      end
+    end else if (edge_count - ld_last_edge >= ld_spacing && !traffic.percent(ld_gap_pct)) begin
+      hart = pick_load_hart(-1);
+    end
+
+    if (hart >= 0) begin
+      ld_presenting = 1'b1;
+      ld_presented_hart = hart;
+      ld_valid_drive <= 1'b1;
+      ld_data_drive <= stim.load_beats[hart][0].data;
+      ld_hart_drive <= 2'(hart);
+    end else if (!ld_presenting) begin
+      ld_valid_drive <= 1'b0;
+      ld_data_drive <= traffic.beat();
+      ld_hart_drive <= 2'(traffic.below(HARTS));
+    end
+  endtask
+
+  task automatic drive_idle();
+    for (int h = 0; h < HARTS; h++) begin
+      cmd_valid_drive[h] <= 1'b0;
+      cmd_data_drive[h] <= '0;
+      rsp_ready_drive[h] <= 1'b0;
+    end
+    ld_valid_drive <= 1'b0;
+    ld_data_drive <= '0;
+    ld_hart_drive <= '0;
+    st_ready_drive <= 1'b0;
+  endtask
+
+  function automatic bit work_pending();
+    for (int h = 0; h < HARTS; h++) begin
+      if (!stim.idle(h) || !board.answered(h) || load_eligible(h))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Sample every link at the edge, then drive the next cycle
+  always @(posedge clk) begin
+    edge_count++;
+    board.edge_count = edge_count;
+    if (edge_count > RUN_EDGES)
+      fail($sformatf("watchdog: run longer than %0d edges", RUN_EDGES));
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        flush();
+        drive_idle();
+        in_reset = 1'b1;
+        reset_edges = 0;
+      end else begin
+        // Present what is queued, so that it reaches the pins as rst_n rises
+        drive_commands();
+        if (!ld_presenting)
+          drive_loads();
+      end
+      reset_edges++;
+      if (reset_edges >= RESET_ACT_EDGES) begin
+        check_quiet();
+        reset_acted = 1'b1;
+      end
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_edge = edge_count - 1;
+        for (int h = 0; h < HARTS; h++) begin
+          ready_seen[h] = 1'b0;
+          first_ready_edge[h] = NEVER;
+          first_transfer_edge[h] = NEVER;
+          first_load_ready_edge[h] = NEVER;
+          first_load_edge[h] = NEVER;
+        end
+      end
+      if (reset_acted)
+        check_known();
+      check_release();
+      progress = 1'b0;
+      watch_commands();
+      watch_responses();
+      watch_stores();
+      watch_loads();
+      if (progress || !work_pending())
+        stall_edges = 0;
+      else
+        stall_edges++;
+      if (stall_edges > STALL_EDGES)
+        fail($sformatf("watchdog: no transfer for %0d edges with work pending", STALL_EDGES));
+      drive_commands();
+      drive_responses();
+      drive_stores();
+      drive_loads();
+    end
+  end
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Test sequences run at falling edges
+  task automatic tick(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit answered(int hart);
+    return stim.idle(hart) && board.answered(hart);
+  endfunction
+
+  function automatic bit all_answered();
+    for (int h = 0; h < HARTS; h++) begin
+      if (!answered(h))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_hart(int hart, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!answered(hart)) begin
+      tick(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("hart %0d not answered after %0d cycles (%s): %0d queued, %0d outstanding", hart, limit,
+                       what, stim.programs[hart].size(), board.outstanding[hart].size()));
+    end
+  endtask
+
+  task automatic wait_responses(int limit, string what);
+    for (int h = 0; h < HARTS; h++)
+      wait_hart(h, limit, what);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    wait_responses(limit, what);
+    for (int h = 0; h < HARTS; h++) begin
+      if (stim.load_beats[h].size() != 0)
+        fail($sformatf("%0d load beats of hart %0d never taken (%s)", stim.load_beats[h].size(), h, what));
+      if (board.store_beats[h].size() != 0)
+        fail($sformatf("%0d store beats of hart %0d without a store (%s)", board.store_beats[h].size(), h, what));
+    end
+    note($sformatf("%s done", what));
+  endtask
+
+  task automatic wait_loads_taken(int hart, int count, int limit);
+    int waited;
+    waited = 0;
+    while (ld_taken[hart] < count) begin
+      tick(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("hart %0d load beats not taken after %0d cycles", hart, limit));
+    end
+  endtask
+
+  // Packets waiting on every link when reset ends
+  function automatic void queue_first_access();
+    steady_links();
+    ld_priority = 1;
+    stim.config_read(CFG_PARAMS);
+    stim.fill(0, 1, 8'h5A);
+    stim.scalar_move(0, 1);
+    for (int h = 1; h < HARTS; h++) begin
+      stim.load(h, 2, LANES, 1'b1);
+      stim.store(h, 2, LANES, 1'b1);
+      stim.scalar_move(h, 2);
+    end
+  endfunction
+
+  // Assert rst_n for a number of edges, from a random point of the cycle
+  task automatic reset_cluster(int low_edges, bit first_access);
+    real offset;
+    offset = period_ns * (0.1 + 0.8 * real'(stim.source.below(1000)) / 1000.0);
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+
+    // Queue after the testbench has dropped its traffic at the first edge
+    @(posedge clk);
+    @(negedge clk);
+    if (first_access)
+      queue_first_access();
+    repeat (low_edges - 1) @(posedge clk);
+    #(offset);
+    rst_n = 1'b1;
+    note($sformatf("reset held %0d cycles", low_edges));
+    tick(1);
+  endtask
+
+  // Check that the first packets went in the first cycle of each ready
+  function automatic void check_first_access();
+    for (int h = 0; h < HARTS; h++) begin
+      if (first_transfer_edge[h] != first_ready_edge[h])
+        fail($sformatf("cmd%0d: first transfer at edge %0d, ready first at edge %0d", h, first_transfer_edge[h],
+                       first_ready_edge[h]));
+    end
+    if (first_load_edge[1] != first_load_ready_edge[1])
+      fail($sformatf("mem_ld: first beat of hart 1 at edge %0d, ready first at edge %0d", first_load_edge[1],
+                     first_load_ready_edge[1]));
+    note($sformatf("command links ready %0d edges after rst_n rose", first_ready_edge[0] - release_edge));
+  endfunction
+
+  // Workload: every hart runs vmacc across its quarter of the lanes
+  task automatic test_workload();
+    int count;
+    int start_edge;
+    int end_edge;
+    longint start_ops;
+    longint end_ops;
+    real start_ns;
+    real end_ns;
+    real rate;
+    count = 400;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.config_read(CFG_BASE + h);
+    for (int h = 0; h < HARTS; h++) begin
+      for (int r = 16; r < 24; r++)
+        stim.load(h, r, QUARTER, 1'b1);
+      for (int r = 0; r < 8; r++)
+        stim.xop(h, OP_VMV_V, r, 0, 8'(stim.source.word()), QUARTER, 1'b1);
+    end
+    wait_idle(2000, "workload sources");
+
+    // Rotate over eight accumulators, so that no instruction waits on another
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < HARTS; h++)
+        stim.random_vop(h, OP_VMACC, i % 8, 16, 8, QUARTER, 1'b1);
+    end
+    start_edge = 0;
+    end_edge = 0;
+    while (end_edge == 0) begin
+      int low;
+      int high;
+      tick(1);
+      low = board.macc_done[0];
+      high = board.macc_done[0];
+      for (int h = 1; h < HARTS; h++) begin
+        if (board.macc_done[h] < low)
+          low = board.macc_done[h];
+        if (board.macc_done[h] > high)
+          high = board.macc_done[h];
+      end
+      if (start_edge == 0 && low >= 40) begin
+        start_edge = edge_count;
+        start_ops = board.element_ops;
+        start_ns = $realtime;
+      end
+      if (start_edge != 0 && high >= count - 40) begin
+        end_edge = edge_count;
+        end_ops = board.element_ops;
+        end_ns = $realtime;
+      end
+      if (edge_count - start_edge > 4 * count && start_edge != 0)
+        fail("workload window never closed");
+    end
+    wait_idle(2000, "workload vmacc");
+    rate = real'(end_ops - start_ops) / real'(end_edge - start_edge);
+    note($sformatf("%0d element operations in %0d cycles", end_ops - start_ops, end_edge - start_edge));
+    $display("FIGURE ops_per_cycle %0.2f", rate);
+    $display("FIGURE window_start_ns %0.3f", start_ns);
+    $display("FIGURE window_end_ns %0.3f", end_ns);
+
+    // Judge the accumulators
+    for (int h = 0; h < HARTS; h++) begin
+      for (int r = 0; r < 8; r++)
+        stim.store(h, r, QUARTER, 1'b1);
+      stim.scalar_move(h, 0);
+    end
+    wait_idle(2000, "workload results");
+  endtask
+
+  // Random traffic in phases, with random bases between them
+  task automatic test_random();
+    stim.random_enables = 1'b1;
+    for (int phase = 0; phase < 3; phase++) begin
+      random_links();
+      if (phase > 0) begin
+        for (int h = 0; h < HARTS; h++) begin
+          stim.config_write(CFG_BASE + h, stim.source.word());
+          stim.config_read(CFG_BASE + h);
+          stim.config_write(CFG_WEIGHT + h, stim.source.word());
+        end
+        stim.config_read(CFG_ENABLE);
+        stim.config_read(CFG_PARAMS);
+        wait_idle(500, $sformatf("phase %0d bases", phase));
+      end
+      for (int h = 0; h < HARTS; h++) begin
+        stim.init_registers(h);
+        stim.random_program(h, 110);
+        stim.store_all(h);
+      end
+      stim.config_write(CFG_ENABLE, 32'hF);
+      wait_idle(8000, $sformatf("phase %0d", phase));
+    end
+  endtask
+
+  // Side by side and alternating issue
+  task automatic timed_run(int harts, int length, int count, output int elapsed);
+    int start_edge;
+    int last;
+    start_edge = edge_count;
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < harts; h++)
+        stim.vop(h, OP_VADD, 8 + i % 8, 16, 17, length, 1'b1);
+    end
+    wait_idle(2000, $sformatf("%0d harts with vl=%0d", harts, length));
+    last = 0;
+    for (int h = 0; h < harts; h++) begin
+      if (board.last_response_edge[h] > last)
+        last = board.last_response_edge[h];
+    end
+    elapsed = last - start_edge;
+  endtask
+
+  task automatic test_lanes();
+    logic [4:0] op;
+    int length;
+    int count;
+    int alone;
+    int side;
+    int alternate;
+    count = 48;
+    steady_links();
+    for (int h = 0; h < 2; h++) begin
+      stim.load(h, 16, LANES, 1'b1);
+      stim.load(h, 17, LANES, 1'b1);
+    end
+    wait_idle(500, "lanes sources");
+
+    timed_run(1, QUARTER, count, alone);
+    timed_run(2, QUARTER, count, side);
+    timed_run(2, LANES, count, alternate);
+    note($sformatf("%0d instructions: one hart %0d cycles, two side by side %0d, two alternating %0d", count,
+                   alone, side, alternate));
+    if (side > alone + 8)
+      fail($sformatf("side-by-side harts took %0d cycles against %0d for one hart", side, alone));
+    if (alternate < 2 * count)
+      fail($sformatf("two L-element streams took %0d cycles, under %0d", alternate, 2 * count));
+
+    // Judge the results of both layouts
+    for (int h = 0; h < 2; h++) begin
+      for (int r = 8; r < 18; r++)
+        stim.store(h, r, LANES, 1'b1);
+      stim.scalar_move(h, 8);
+    end
+    wait_idle(500, "lanes results");
+
+    // Half-vector lengths on all harts, with the bases left as they are
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      for (int i = 0; i < 24; i++) begin
+        op = 5'(stim.source.below(21));
+        length = stim.source.between(QUARTER, LANES / 2);
+        stim.random_vop(h, op, 1 + i % 31, 0, 32, length, 1'b1);
+      end
+      stim.store_all(h);
+    end
+    wait_idle(2000, "mixed lengths");
+  endtask
+
+  // Reset in several states
+  task automatic test_reset();
+    steady_links();
+
+    // First access when reset ends
+    reset_cluster(20, 1'b1);
+    wait_idle(500, "first access");
+    check_first_access();
+
+    // Mid-traffic, at a random cycle
+    random_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 60);
+    end
+    tick(stim.source.between(40, 250));
+    reset_cluster(stim.source.between(16, 24), 1'b0);
+    steady_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 20);
+      stim.store_all(h);
+    end
+    wait_idle(3000, "after mid-traffic reset");
+
+    // Minimum length from a random state
+    random_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 40);
+    end
+    tick(stim.source.between(60, 200));
+    reset_cluster(16, 1'b1);
+    wait_idle(500, "first access after minimum reset");
+    check_first_access();
+
+    // Between a load's request and its data
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "registers before the load reset");
+    stim.early_pct = 0;
+    ld_allow[2] = 0;
+    stim.load(2, 9, LANES, 1'b1);
+    stim.store(2, 9, LANES, 1'b1);
+    tick(40);
+    reset_cluster(16, 1'b0);
+    ld_allow[2] = NO_LIMIT;
+    stim.load(2, 9, LANES, 1'b1);
+    stim.store(2, 9, LANES, 1'b1);
+    stim.scalar_move(2, 9);
+    wait_idle(500, "reset between request and data");
+
+    // Between the two beats of a vector
+    ld_allow[3] = 1;
+    stim.load(3, 11, LANES, 1'b1);
+    wait_loads_taken(3, ld_taken[3] + 1, 200);
+    tick(stim.source.between(1, 6));
+    reset_cluster(16, 1'b0);
+    ld_allow[3] = NO_LIMIT;
+    stim.load(3, 11, LANES, 1'b1);
+    stim.store(3, 11, LANES, 1'b1);
+    for (int h = 0; h < 3; h++) begin
+      stim.load(h, 11, LANES, 1'b1);
+      stim.store(h, 11, LANES, 1'b1);
+    end
+    wait_idle(500, "reset between beats");
+  endtask
+
+  // Base lane changes with work in flight
+  task automatic test_rebase();
+    int taken;
+    steady_links();
+    random_links();
+    rsp_ready_pct[1] = 100;
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "rebase setup");
+
+    // Instructions queued on hart 1, traffic on the others
+    for (int i = 0; i < 16; i++)
+      stim.random_instruction(1);
+    for (int h = 2; h < HARTS; h++)
+      stim.random_program(h, 30);
+    stim.random_program(0, 4);
+    stim.config_write(CFG_BASE + 1, 20);
+    stim.config_read(CFG_BASE + 1);
+    stim.random_program(0, 10);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(3000, "base change with queued work");
+    stim.init_registers(1);
+    stim.random_program(1, 30);
+    stim.store_all(1);
+    for (int h = 2; h < HARTS; h++)
+      stim.random_program(h, 20);
+    wait_idle(3000, "hart 1 on its new base");
+
+    // A whole load vector buffered before the write
+    steady_links();
+    taken = ld_taken[2];
+    stim.preload(2);
+    wait_loads_taken(2, taken + BEATS, 200);
+    stim.config_write(CFG_BASE + 2, 5);
+    stim.random_program(3, 20);
+    wait_responses(500, "base of hart 2");
+    stim.load(2, 7, LANES, 1'b1);
+    stim.store(2, 7, LANES, 1'b1);
+    stim.scalar_move(2, 7);
+    stim.init_registers(2);
+    stim.random_program(2, 20);
+    stim.store_all(2);
+    wait_idle(2000, "buffered vector on the new base");
+
+    // Half a load vector buffered before the write
+    taken = ld_taken[3];
+    stim.preload(3);
+    ld_allow[3] = 1;
+    wait_loads_taken(3, taken + 1, 200);
+    stim.config_write(CFG_BASE + 3, LANES - 2);
+    stim.config_read(CFG_BASE + 3);
+    for (int h = 1; h < 3; h++)
+      stim.random_program(h, 15);
+    wait_responses(1000, "base of hart 3");
+    ld_allow[3] = NO_LIMIT;
+    stim.load(3, 9, LANES, 1'b1);
+    stim.store(3, 9, LANES, 1'b1);
+    stim.init_registers(3);
+    stim.store_all(3);
+    wait_idle(2000, "half vector on the new base");
+
+    // The vle8 already at the head of a disabled hart, half and whole vectors
+    for (int h = 1; h < 3; h++) begin
+      stim.config_write(CFG_ENABLE, 32'hF & ~(32'h1 << h));
+      wait_responses(200, "disable");
+      stim.early_pct = 0;
+      ld_allow[h] = (h == 1) ? 1 : NO_LIMIT;
+      taken = ld_taken[h];
+      stim.load(h, 12, LANES, 1'b1);
+      stim.vop(h, OP_VADD, 13, 12, 12, LANES, 1'b1);
+      wait_loads_taken(h, taken + ((h == 1) ? 1 : BEATS), 200);
+      tick(5);
+      stim.config_write(CFG_BASE + h, 3 + 7 * h);
+      stim.config_read(CFG_BASE + h);
+      stim.random_program(3, 10);
+      wait_hart(0, 500, "base write behind a disabled vle8");
+      ld_allow[h] = NO_LIMIT;
+      stim.config_write(CFG_ENABLE, 32'hF);
+      stim.store(h, 12, LANES, 1'b1);
+      stim.store(h, 13, LANES, 1'b1);
+      stim.scalar_move(h, 13);
+      wait_idle(1000, $sformatf("queued vle8 of hart %0d on its new base", h));
+    end
+
+    // Hart 0's own base, with traffic on the others
+    random_links();
+    for (int h = 1; h < HARTS; h++)
+      stim.random_program(h, 25);
+    stim.random_program(0, 5);
+    stim.config_write(CFG_BASE + 0, 12);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.init_registers(0);
+    stim.random_program(0, 20);
+    stim.store_all(0);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(3000, "hart 0 on its new base");
+  endtask
+
+  // Run a set of harts on all lanes, so that the weights alone share them out
+  task automatic contend(logic [HARTS-1:0] harts, int count, output int finish [HARTS]);
+    int start_edge;
+    start_edge = edge_count;
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < HARTS; h++) begin
+        if (harts[h])
+          stim.vop(h, OP_VADD, 8 + i % 8, 16, 17, LANES, 1'b1);
+      end
+    end
+    wait_idle(2000, $sformatf("harts %b contending", harts));
+    for (int h = 0; h < HARTS; h++)
+      finish[h] = board.last_response_edge[h];
+    note($sformatf("last responses at edges %0d %0d %0d %0d", finish[0], finish[1], finish[2], finish[3]));
+
+    // Every busy hart is first once in each turn of the four enabled harts
+    for (int h = 0; h < HARTS; h++) begin
+      if (harts[h] && finish[h] - start_edge > HARTS * count + 32)
+        fail($sformatf("hart %0d took %0d cycles for %0d instructions", h, finish[h] - start_edge, count));
+    end
+  endtask
+
+  // Check that harts of equal weight ended their turns together
+  function automatic void check_together(logic [HARTS-1:0] harts, int finish [HARTS]);
+    int low;
+    int high;
+    low = NEVER;
+    high = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (harts[h] && finish[h] < low)
+        low = finish[h];
+      if (harts[h] && finish[h] > high)
+        high = finish[h];
+    end
+    if (high - low > 8)
+      fail($sformatf("harts %b of equal weight finished %0d cycles apart", harts, high - low));
+  endfunction
+
+  // Enables and weights
+  task automatic test_disable();
+    logic [4:0] op;
+    int length;
+    int answered_before;
+    int sent_before;
+    int finish [HARTS];
+    logic [HARTS-1:0] harts;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "disable setup");
+
+    // Hart 0 disabled by packet, with read-back
+    stim.config_write(CFG_ENABLE, 32'hE);
+    stim.config_read(CFG_ENABLE);
+    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
+    stim.store(0, 3, LANES, 1'b1);
+    stim.scalar_move(0, 3);
+    stim.send(0, reserved_packet(36'h5_A5A5_A5A5));
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.config_read(CFG_ENABLE);
+    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
+    stim.store(0, 3, LANES, 1'b1);
+    wait_idle(500, "hart 0 disabled and enabled");
+
+    // Disable, vadd, enable back to back
+    for (int i = 0; i < 3; i++) begin
+      stim.config_write(CFG_ENABLE, 32'hE);
+      stim.vop(0, OP_VADD, 4, 1, 2, LANES, 1'b1);
+      stim.config_write(CFG_ENABLE, 32'hF);
+    end
+    stim.vop(0, OP_VSUB, 4, 1, 2, LANES, 1'b1);
+    stim.store(0, 4, LANES, 1'b1);
+    wait_idle(500, "disable, vadd, enable");
+
+    // Weight 0 acts as 1, so equal turns end together
+    stim.config_write(CFG_WEIGHT + 1, 0);
+    stim.config_read(CFG_WEIGHT + 1);
+    wait_idle(200, "weight 0");
+    contend(4'b1111, 32, finish);
+    check_together(4'b1111, finish);
+
+    // Idle harts give their turns away
+    for (int i = 0; i < 4; i++) begin
+      harts = (i == 0) ? 4'b1110 : (i == 1) ? 4'b0101 : (i == 2) ? 4'b1010 : 4'b1011;
+      contend(harts, 24, finish);
+    end
+
+    // Weight 3 holds the first place three times as long
+    stim.config_write(CFG_WEIGHT + 1, 1);
+    stim.config_write(CFG_WEIGHT + 2, 3);
+    stim.config_read(CFG_WEIGHT + 2);
+    wait_idle(200, "weight 3");
+    contend(4'b1111, 32, finish);
+    for (int h = 0; h < HARTS; h++) begin
+      if (h != 2 && finish[h] < finish[2] + 16)
+        fail($sformatf("hart %0d finished at edge %0d, hart 2 of weight 3 at edge %0d", h, finish[h], finish[2]));
+    end
+    stim.config_write(CFG_WEIGHT + 2, 1);
+
+    // Disabled hart 1 with queued work while the others run
+    stim.config_write(CFG_ENABLE, 32'hD);
+    stim.config_read(CFG_ENABLE);
+    wait_idle(200, "hart 1 disabled");
+    answered_before = board.responded[1];
+    sent_before = board.sent_count[1];
+    for (int i = 0; i < 12; i++) begin
+      op = 5'(stim.source.below(21));
+      length = stim.random_length();
+      stim.random_vop(1, op, 8 + i % 8, 16, 4, length, 1'b1);
+    end
+    stim.store_all(1);
+    for (int h = 2; h < HARTS; h++)
+      stim.random_program(h, 40);
+    stim.random_program(0, 20);
+    stim.config_write(CFG_ENABLE, 32'hD);
+    wait_hart(2, 2000, "hart 2 beside a disabled hart 1");
+    wait_hart(3, 2000, "hart 3 beside a disabled hart 1");
+    wait_hart(0, 2000, "hart 0 beside a disabled hart 1");
+    tick(20);
+    if (board.responded[1] != answered_before)
+      fail($sformatf("disabled hart 1 returned %0d responses", board.responded[1] - answered_before));
+    if (stim.programs[1].size() == 0)
+      fail("disabled hart 1 took every packet; its command link never stopped");
+    note($sformatf("disabled hart 1 took %0d packets", board.sent_count[1] - sent_before));
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(2000, "hart 1 enabled");
+  endtask
+
+  // Back-pressure on one result link and on one hart's loads
+  task automatic test_backpressure();
+    int sent_before;
+    int taken_before;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "backpressure setup");
+
+    // Result link of hart 2 held not ready
+    rsp_ready_pct[2] = 0;
+    sent_before = board.sent_count[2];
+    for (int h = 0; h < HARTS; h++) begin
+      for (int i = 0; i < 30; i++) begin
+        if (i % 3 == 0)
+          stim.load(h, 20 + i % 8, LANES, 1'b1);
+        else
+          stim.random_instruction(h);
+      end
+      stim.store_all(h);
+    end
+    stim.config_write(CFG_ENABLE, 32'hF);
+    for (int h = 0; h < HARTS; h++) begin
+      if (h != 2)
+        wait_hart(h, 3000, "beside a stalled result link");
+    end
+    note($sformatf("hart 2 took %0d packets with its result link stalled", board.sent_count[2] - sent_before));
+    rsp_ready_pct[2] = 100;
+    wait_idle(3000, "result link released");
+
+    // Full load buffer of a disabled hart 1
+    stim.config_write(CFG_ENABLE, 32'hD);
+    wait_idle(200, "hart 1 disabled");
+    ld_priority = 1;
+    stim.early_pct = 100;
+    ld_replaced = 0;
+    taken_before = ld_taken[1];
+    for (int i = 0; i < 3; i++)
+      stim.load(1, 20 + i, LANES, 1'b1);
+    for (int h = 0; h < HARTS; h++) begin
+      if (h == 1)
+        continue;
+      for (int i = 0; i < 12; i++) begin
+        stim.load(h, 20 + i % 8, LANES, 1'b1);
+        stim.vop(h, OP_VXOR, 24 + i % 8, 20 + i % 8, stim.source.below(32), LANES, 1'b1);
+      end
+      stim.store_all(h);
+    end
+    for (int h = 0; h < HARTS; h++) begin
+      if (h != 1)
+        wait_hart(h, 3000, "loads beside a full buffer");
+    end
+    note($sformatf("%0d waiting beats of hart 1 replaced, %0d beats of hart 1 taken", ld_replaced,
+                   ld_taken[1] - taken_before));
+    ld_priority = -1;
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.store_all(1);
+    wait_idle(2000, "hart 1 loads after enable");
+  endtask
+
+  // Masked stores, load pacing and lengths
+  task automatic test_memory();
+    logic [4:0] op;
+    int vd;
+    int length;
+    steady_links();
+    st_ready_pct = 60;
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "memory setup");
+
+    // Masked stores with compare results as the mask
+    for (int h = 0; h < HARTS; h++) begin
+      for (int i = 0; i < 6; i++) begin
+        op = 5'(OP_VMSEQ + stim.source.below(8));
+        stim.random_xop(h, op, 0, LANES, 1'b1);
+        vd = stim.source.between(1, 31);
+        length = stim.random_length();
+        stim.store(h, vd, length, 1'b0);
+        vd = stim.source.between(1, 31);
+        length = stim.random_length();
+        stim.random_vop(h, OP_VMACC, vd, 0, 32, length, 1'b0);
+        stim.store(h, stim.source.between(1, 31), LANES, 1'b0);
+      end
+    end
+    wait_idle(2000, "masked stores");
+
+    // Back-to-back loads of one hart, one beat at a time
+    ld_spacing = 3;
+    stim.early_pct = 0;
+    for (int i = 0; i < 8; i++)
+      stim.load(0, 8 + i, LANES, 1'b1);
+    for (int i = 0; i < 8; i++)
+      stim.store(0, 8 + i, LANES, 1'b1);
+    wait_idle(1000, "paced loads");
+    ld_spacing = 0;
+
+    // Zero lengths, fully masked stores and lengths above L
+    for (int h = 0; h < HARTS; h++) begin
+      stim.load(h, 5, 0, 1'b1);
+      stim.store(h, 5, 0, 1'b1);
+      stim.xop(h, OP_VMV_V, 0, 0, 8'h00, LANES, 1'b1);
+      stim.store(h, 6, LANES, 1'b0);
+      stim.load(h, 7, LANES, 1'b0);
+      stim.xop(h, OP_VMV_V, 0, 0, 8'hFE, LANES, 1'b1);
+      stim.store(h, 7, 200, 1'b0);
+      stim.load(h, 8, 255, 1'b1);
+      stim.store(h, 8, LANES + 1, 1'b1);
+      stim.xop(h, OP_VADD, 9, 8, 8'h11, 100, 1'b1);
+      stim.store(h, 9, 255, 1'b1);
+      stim.store(h, 5, LANES, 1'b1);
+    end
+    wait_idle(2000, "lengths and full masks");
+
+    // Random stores and loads of every hart together
+    random_links();
+    for (int h = 0; h < HARTS; h++) begin
+      for (int i = 0; i < 20; i++)
+        stim.random_access(h, stim.source.percent(50));
+      stim.store_all(h);
+    end
+    wait_idle(3000, "mixed memory traffic");
+  endtask
+
+  // Response order on hart 0's link
+  task automatic test_order();
+    int answered_before;
+    int vd;
+    int length;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "order setup");
+
+    // Configuration reads behind an older load that waits for its data
+    ld_allow[0] = 0;
+    stim.early_pct = 0;
+    answered_before = board.responded[0];
+    stim.load(0, 3, LANES, 1'b1);
+    stim.vop(0, OP_VADD, 4, 3, 3, LANES, 1'b1);
+    stim.config_read(CFG_ENABLE);
+    stim.config_write(CFG_WEIGHT + 2, 3);
+    stim.config_read(CFG_WEIGHT + 2);
+    stim.config_read(CFG_PARAMS);
+    tick(60);
+    if (board.responded[0] != answered_before)
+      fail("rsp0 returned a response ahead of a load that had no data");
+    ld_allow[0] = NO_LIMIT;
+    wait_idle(500, "reads behind a load");
+
+    // Store completion waits for the last beat
+    st_ready_pct = 0;
+    answered_before = board.responded[0];
+    stim.store(0, 4, LANES, 1'b1);
+    stim.scalar_move(0, 4);
+    stim.config_read(CFG_ENABLE);
+    stim.vop(0, OP_VADD, 5, 4, 4, LANES, 1'b1);
+    tick(60);
+    if (board.responded[0] != answered_before)
+      fail("rsp0 returned a response while mem_st_ready was held at 0");
+    st_ready_pct = 100;
+    wait_idle(500, "store completion");
+
+    // Stores of every hart with later responses behind them
+    random_links();
+    for (int i = 0; i < 10; i++) begin
+      for (int h = 0; h < HARTS; h++) begin
+        stim.random_access(h, 1'b0);
+        stim.scalar_move(h, stim.source.below(32));
+        if (h == 0)
+          stim.config_read(stim.source.below(16));
+        vd = stim.source.between(1, 31);
+        length = stim.random_length();
+        stim.random_vop(h, OP_VADD, vd, 0, 32, length, 1'b1);
+      end
+    end
+    wait_idle(3000, "stores with later responses");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rst_n = 1'b0;
+    edge_count = 0;
+    in_reset = 1'b0;
+    reset_acted = 1'b0;
+    reset_edges = 0;
+    release_edge = 0;
+    stall_edges = 0;
+    ld_last_edge = 0;
+    ld_replaced = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      ld_taken[h] = 0;
+      ready_seen[h] = 1'b0;
+      first_ready_edge[h] = NEVER;
+      first_transfer_edge[h] = NEVER;
+      first_load_ready_edge[h] = NEVER;
+      first_load_edge[h] = NEVER;
+    end
+    model = new();
+    stim = new(model, seed);
+    board = new(model, test_name);
+    traffic = new(seed * 7919 + 17);
+    flush();
+    steady_links();
+
+    // Power-on reset
+    tick(1);
+    note($sformatf("seed %0d, period %0.3f ns, %0d lanes", seed, period_ns, LANES));
+    tick(19);
+    rst_n = 1'b1;
+    tick(READY_EDGES + 2);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "lanes": test_lanes();
+      "reset": test_reset();
+      "rebase": test_rebase();
+      "disable": test_disable();
+      "backpressure": test_backpressure();
+      "memory": test_memory();
+      "order": test_order();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may follow the last response
+    tick(30);
+    wait_idle(100, "final drain");
+    note(board.summary());
+    $display("FIGURE cycles %0d", edge_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
