@@ -406,19 +406,21 @@ reserved kind or operation returns ``error`` whether hart 0 is enabled or not.
 A weight of 0 acts as 1 and reads back as 0. A write of ``PARAMS`` is ignored
 and returns a completion.
 
-The arbiter orders the enabled harts by weighted round robin: the hart first in
-the order keeps that place for ``WEIGHT`` cycles in which it issues, or until it
-has nothing that can issue, and the next hart in turn then takes it. The weights
-change rates alone, never a result.
+The arbiter orders the enabled harts by weighted round robin. The hart first
+in the order keeps that place for up to ``WEIGHT`` consecutive cycles in which
+it issues. After a cycle in which it issues nothing, or after its
+``WEIGHT``-th such cycle, the next enabled hart in turn takes the first place.
+The weights change rates alone, never a result.
 
 Base lane
 ~~~~~~~~~
 
-A write of ``BASE[h]`` stops issue for hart ``h`` until every instruction of hart
+A write of ``BASE[h]``, even of the value that it holds, stops issue for hart ``h`` until every instruction of hart
 ``h`` already issued has completed in the lanes. The cluster then applies the new
 base, moves a load vector that is waiting in hart ``h``'s buffer, in whole or in
 part, to the lanes of the new base, and only then resumes issue for hart ``h``
-and returns the write's completion. The whole change takes at most 24 cycles:
+and returns the write's completion. The whole change takes at most 24 cycles,
+counted from the cycle in which the write reaches the head of hart 0's queue:
 up to 8 for the issued instructions to pass the register file write, and
 the rest for the request to reach the east column, the move and the
 acknowledgement to return. The move shares the load port's rotator, so
@@ -437,8 +439,9 @@ synchronizer, the reset distribution to the tiles (four register stages) and
 the eight-cycle issue pipeline. The internal reset ends at most 6 cycles after
 ``rst_n`` rises.
 
-While the internal reset is active, and from the cycle in which it is first
-active, every ready output is 0 and every valid output is 0, so that no port
+The internal reset is active from at most 4 edges after ``rst_n`` falls. While
+the internal reset is active, and from the cycle in which it is first active,
+every ready output is 0 and every valid output is 0, so that no port
 accepts or offers a transfer while the logic behind it is in reset. The first
 transfer can take place in the first cycle in which a ready output is 1 after
 reset.
