@@ -97,4 +97,40 @@ clean-synth:
 	  rm -rf $(BUILD)/$$level/synth.* $(BUILD)/$$level/rtl.f $(BUILD)/$$level/stages $(BUILD)/$$level/hints $(BUILD)/$$level/equiv; \
 	done
 
+# Continuous integration
+# The README's test command. Bench checks run at both levels, the tile is
+# laid out through placement and proved equal to the RTL, the early sign-off
+# holds each level's constraints, and the floorplan check holds the placed
+# tile to its targets.
+CI_CHECKS ?= lock,design,bench,mutants
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
+
+ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+ci-bench:
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off $(CI_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level || exit 1; \
+	done
+
+ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
+
+ci-equiv: equiv-placed
+
+equiv-placed: $(BUILD)/vis_tile/placed.odb
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
+	  $(EQCHECK_HOOK) vis_tile $(BUILD)/vis_tile/rtl.f $(BUILD)/vis_tile/placed.v \
+	  $(BUILD)/vis_tile/hints $(BUILD)/vis_tile/equiv_placed
+
+ci-early: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
+	signoff run signoff/vis_tile.toml --early $(BUILD)/vis_tile/placed.def
+	signoff run signoff/vis_cluster.toml --early $(BUILD)/vis_cluster/synth.v
+
+ci-floorplan:
+	$(MAKE) check-floorplan LEVEL=vis_tile
+	$(MAKE) test-check-floorplan
+
 -include flow/stages.mk
