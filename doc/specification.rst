@@ -145,7 +145,15 @@ configuration packet on harts 1 to 3, is answered at once with ``error``. While
 hart 0 is disabled, a vector instruction at its head is discarded: it is
 answered at once with ``discarded``, except that ``vle8`` and ``vse8`` are
 granted with an empty lane set, so that ``vle8`` still consumes its load vector
-and ``vse8`` still sends its beats with every strobe at 0.
+and ``vse8`` still sends its beats with every strobe at 0. Such a grant waits
+for the load vector or a store credit as any other, and its completion carries
+``discarded`` when the instruction completes. A reserved operation (24 to 31)
+is not a vector instruction, so it is answered with ``error`` whether hart 0 is
+enabled or not.
+
+The first place in the round robin order passes to the next enabled hart after
+a cycle in which the first hart is granted nothing, or after its ``WEIGHT``-th
+granted cycle in a row. A hart that is the only enabled one keeps it.
 
 The head's lane mask is formed from the hart's base and the head's vector
 length when the entry becomes the head, and formed again when the hart's base
@@ -470,7 +478,49 @@ that it feeds are clocked together.
 Clock buffers, clock gates and flops are LVT. With RVT clock cells the review of
 the plan estimated about 624 ps from the pin to a far flop, over the 600 ps
 limit. Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with
-the test enable on ``scan_en``.
+the test enable on ``scan_en`` straight from its port.
+
+Synthesis infers no clock gates behind the test clock mux, so the top
+instantiates its own for the wide storage that is written rarely. Each gate's
+enable comes from registers or a port through a few gates, because it must
+meet the gate's setup ahead of the clock edge. Gated registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated group
+     - enable
+   * - ``hart_queue``
+     - link register
+     - ``cmdN_valid``
+   * - ``hart_queue``
+     - each queue entry
+     - link register valid and the write pointer
+   * - ``hart_queue``
+     - head entry, head lane mask
+     - a new head, or a base change for the mask
+   * - ``fusion_arbiter``
+     - slot fields of each hart, lane slots
+     - the hart's grant, any grant
+   * - ``result_unit``
+     - each response buffer entry
+     - a free entry at the tail with a head waiting, or a scalar result
+   * - ``result_unit``
+     - response link data
+     - the head entry leaves
+   * - ``issue_spine``
+     - slot body of each slot in each column bank, east lane slots
+     - the slot's valid bit, a load grant
+   * - ``load_unit``
+     - input register, each hart's buffer in groups of one beat's lanes, lane
+       output register
+     - ``mem_ld_valid`` or a move, a write that touches the group, a load grant
+   * - ``store_unit``
+     - input register, each store buffer entry, ``mem_st_`` output register
+     - a store or scalar result, a push at the entry, a new beat
+
+The spine's load and return byte banks load in every cycle and are not gated.
 
 You must clock the top's port registers in the west and east columns within
 40 ps of the mean of the top's own registers, at SS and at FF. Sign-off holds
@@ -556,6 +606,19 @@ Sign-off adds 5% derates on cells and nets.
 The grant loop must close in one cycle at the west end. The arbiter therefore
 reads only registers of the west column, and the load-available bits and the
 store and response credits are kept there too.
+
+Five notices cross from the east column to the west column: load arrival (one
+bit for each hart), store done, the scalar result of ``vmv.x.s``, the store and
+scalar credits that these two return, and the acknowledgement of a base change.
+Each leaves a register of the east column with no logic after it and is taken
+by a register of the west column with no logic before it, so the wire across
+the cluster has a cycle of its own and the placer can keep each register beside
+the logic that it serves. The logic ahead of each east register is kept within
+about half a cycle. The store unit therefore takes the hart's base into a
+register together with the returned bytes, so the scalar byte is a single
+select away from a register. The west registers add one cycle to every notice.
+The workload's rate does not depend on them, because its ``vmacc`` instructions
+take no credit and wait for no notice.
 
 The spine has room for one stage. Grant to operands in the farthest lane takes
 3 edges, with the spine bank at edge 1, the tile input registers at edge 2 and
@@ -794,9 +857,16 @@ reset. The sum is 14 cycles, and the Reset section of Interface of vis_cluster
 sets the minimum at 16 cycles with ``clk`` running, which leaves 2 cycles of
 margin. The internal reset ends 6 cycles after ``rst_n`` rises at the latest.
 
-While the internal reset is active, every ready and valid output is 0, so no
-port accepts or offers a transfer while the logic behind it is in reset. A
-reset alone clears every queue, buffer, scoreboard, credit and pending
+The internal reset is the register behind the synchronizer in the west
+column. It is active from the third edge after ``rst_n`` falls, or from the
+fourth when the synchronizer's first stage misses the fall at the first edge.
+The port registers of both columns take the synchronizer's output directly, so
+every ready and valid output is 0 from the same cycle. The east port registers
+leave reset one edge after the west ones, together with the east units that
+they serve, so no port accepts or offers a transfer while the logic behind it
+is in reset.
+
+A reset alone clears every queue, buffer, scoreboard, credit and pending
 response, and returns the configuration registers to their reset values.
 Vector register contents are unspecified after it. There is no functional
 transfer between ``core_clk`` and ``scan_clk``, so the only reset to test

@@ -108,7 +108,6 @@ package vis_pkg;
     logic config_write;
     logic config_read;
     logic error;
-    logic kind_zero;
     logic load;
     logic store;
     logic move;

@@ -5,6 +5,7 @@ module fusion_arbiter
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic [HARTS-1:0]                  head_valid,
   input  queue_entry_t [HARTS-1:0]          head,
   input  logic [HARTS-1:0][LANES-1:0]       head_mask,
@@ -17,8 +18,7 @@ module fusion_arbiter
   input  logic                              config_done,
   input  logic [7:0]                        config_value,
   input  logic                              config_params,
-  input  logic                              arrival_valid,
-  input  logic [1:0]                        arrival_hart,
+  input  logic [HARTS-1:0]                  arrival,
   input  logic                              store_done_valid,
   input  logic                              scalar_valid,
   output logic [HARTS-1:0]                  grant,
@@ -41,6 +41,9 @@ module fusion_arbiter
   logic [HARTS-1:0]            shared;
   logic [HARTS-1:0]            move;
   logic [HARTS-1:0]            want;
+  logic [HARTS-1:0]            dropped;
+  logic [HARTS-1:0]            lanes_live;
+  logic [HARTS-1:0]            issue_enable;
   logic [HARTS-1:0]            discard;
   logic [HARTS-1:0]            answer;
   logic [HARTS-1:0][HARTS-1:0] conflict;
@@ -50,6 +53,9 @@ module fusion_arbiter
   logic [3:0]                  turns;
   logic [3:0]                  turn_limit;
   logic                        last_turn;
+  logic [HARTS-1:0]            arrival_notice;
+  logic                        store_done_notice;
+  logic                        scalar_notice;
   logic [HARTS-1:0]            load_arrived;
   logic [CREDIT_W-1:0]         credits;
   logic                        store_grant;
@@ -67,13 +73,26 @@ module fusion_arbiter
   logic [HARTS-1:0][7:0]       slot_scalar;
   logic [LANES-1:0]            lane_valid;
   logic [LANES-1:0][1:0]       lane_slot;
+  logic                        lane_slot_clk;
+
+  // Drop hart 0's instructions while it is disabled
+  // A dropped vle8 or vse8 is still granted, with no lanes, so that it takes its load vector or
+  // sends its store beats and memory stays aligned. Other dropped instructions are answered.
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      dropped[hart] = (hart == 0) && !enable[hart] && head[hart].vector;
+      lanes_live[hart] = (hart != 0) || enable[hart];
+      issue_enable[hart] = enable[hart] || ((hart == 0) && (head[hart].load || head[hart].store));
+      discard[hart] = dropped[hart] && !head[hart].load && !head[hart].store;
+    end
+  end
 
   // Check each head
   always_comb begin
     for (int hart = 0; hart < HARTS; hart++) begin
       move[hart] = head[hart].move;
       shared[hart] = head[hart].store || head[hart].move;
-      want[hart] = head_valid[hart] && head[hart].vector && enable[hart] && !block[hart]
+      want[hart] = head_valid[hart] && head[hart].vector && issue_enable[hart] && !block[hart]
                 && registers_clear[hart] && slot_free[hart]
                 && (!head[hart].load || load_arrived[hart])
                 && (!shared[hart] || (credits != '0));
@@ -85,7 +104,8 @@ module fusion_arbiter
     for (int hart = 0; hart < HARTS; hart++) begin
       for (int other = 0; other < HARTS; other++) begin
         conflict[hart][other] = (hart != other)
-                             && ((|(head_mask[hart] & head_mask[other])) || (shared[hart] && shared[other]));
+                             && (((|(head_mask[hart] & head_mask[other])) && lanes_live[hart] && lanes_live[other])
+                                 || (shared[hart] && shared[other]));
       end
     end
   end
@@ -116,7 +136,6 @@ module fusion_arbiter
   // Answer heads that take no lanes
   always_comb begin
     for (int hart = 0; hart < HARTS; hart++) begin
-      discard[hart] = (hart == 0) && !enable[hart] && head[hart].kind_zero;
       answer[hart] = head_valid[hart] && !block[hart] && slot_free[hart]
                   && (discard[hart] || (head[hart].error && (enable[hart] || (hart == 0))));
     end
@@ -132,8 +151,8 @@ module fusion_arbiter
         reserve_kind[hart] = config_params ? RESULT_PARAMS : RESULT_UNSIGNED;
         reserve_value[hart] = {2'd0, config_value};
       end else begin
-        reserve_kind[hart] = (move[hart] && !discard[hart]) ? RESULT_SIGNED : RESULT_COMPLETION;
-        reserve_value[hart] = {discard[hart], head[hart].error && !discard[hart], head[hart].tag};
+        reserve_kind[hart] = (move[hart] && !dropped[hart]) ? RESULT_SIGNED : RESULT_COMPLETION;
+        reserve_value[hart] = {dropped[hart], head[hart].error, head[hart].tag};
       end
     end
   end
@@ -143,7 +162,7 @@ module fusion_arbiter
   assign last_turn = turns >= turn_limit;
 
   always_comb begin
-    next_first = first + 2'd1;
+    next_first = first;
     for (int offset = HARTS - 1; offset >= 1; offset--) begin
       if (enable[2'(first + offset)]) begin
         next_first = 2'(first + offset);
@@ -163,13 +182,28 @@ module fusion_arbiter
     end
   end
 
+  // Capture the east notices
+  // The notices cross the cluster in a cycle of their own, from a register at the east end to
+  // these registers, with no logic on either side of the wire.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_notice <= '0;
+      store_done_notice <= 1'b0;
+      scalar_notice <= 1'b0;
+    end else begin
+      arrival_notice <= arrival;
+      store_done_notice <= store_done_valid;
+      scalar_notice <= scalar_valid;
+    end
+  end
+
   // Track arrived load vectors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_arrived <= '0;
     end else begin
       for (int hart = 0; hart < HARTS; hart++) begin
-        if (arrival_valid && (arrival_hart == 2'(hart))) begin
+        if (arrival_notice[hart]) begin
           load_arrived[hart] <= 1'b1;
         end else if (grant[hart] && head[hart].load) begin
           load_arrived[hart] <= 1'b0;
@@ -185,7 +219,7 @@ module fusion_arbiter
     if (!rst_n) begin
       credits <= CREDIT_W'(STORE_DEPTH);
     end else begin
-      credits <= credits - CREDIT_W'(store_grant) + CREDIT_W'(store_done_valid) + CREDIT_W'(scalar_valid);
+      credits <= credits - CREDIT_W'(store_grant) + CREDIT_W'(store_done_notice) + CREDIT_W'(scalar_notice);
     end
   end
 
@@ -195,7 +229,7 @@ module fusion_arbiter
     lane_hart = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int hart = 0; hart < HARTS; hart++) begin
-        if (grant[hart] && head_mask[hart][lane]) begin
+        if (grant[hart] && lanes_live[hart] && head_mask[hart][lane]) begin
           lane_hit[lane] = 1'b1;
           lane_hart[lane] = lane_hart[lane] | 2'(hart);
         end
@@ -231,24 +265,51 @@ module fusion_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int hart = 0; hart < HARTS; hart++) begin
-      if (grant[hart]) begin
-        slot_op[hart] <= head[hart].op;
-        slot_vx[hart] <= head[hart].vx;
-        slot_vm[hart] <= head[hart].vm;
-        slot_vd[hart] <= head[hart].vd;
-        slot_vs1[hart] <= head[hart].vs1;
-        slot_vs2[hart] <= head[hart].vs2;
-        slot_scalar[hart] <= head[hart].scalar;
-      end
+  for (genvar hart = 0; hart < HARTS; hart++) begin : slot_fields
+    logic       slot_clk;
+    logic [4:0] op;
+    logic       vx;
+    logic       vm;
+    logic [4:0] vd;
+    logic [4:0] vs1;
+    logic [4:0] vs2;
+    logic [7:0] scalar;
+
+    clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (grant[hart]),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      op <= head[hart].op;
+      vx <= head[hart].vx;
+      vm <= head[hart].vm;
+      vd <= head[hart].vd;
+      vs1 <= head[hart].vs1;
+      vs2 <= head[hart].vs2;
+      scalar <= head[hart].scalar;
     end
+
+    assign slot_op[hart] = op;
+    assign slot_vx[hart] = vx;
+    assign slot_vm[hart] = vm;
+    assign slot_vd[hart] = vd;
+    assign slot_vs1[hart] = vs1;
+    assign slot_vs2[hart] = vs2;
+    assign slot_scalar[hart] = scalar;
   end
 
-  always_ff @(posedge clk) begin
-    if (|grant) begin
-      lane_slot <= lane_hart;
-    end
+  clock_gate u_lane_slot_gate (
+    .clk        (clk),
+    .enable     (|grant),
+    .test_enable(scan_en),
+    .gated_clk  (lane_slot_clk)
+  );
+
+  always_ff @(posedge lane_slot_clk) begin
+    lane_slot <= lane_hart;
   end
 
   always_ff @(posedge clk) begin

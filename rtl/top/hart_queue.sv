@@ -8,6 +8,7 @@ module hart_queue
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 port_rst_n,
+  input  logic                 scan_en,
   input  logic                 cmd_valid,
   input  logic [CMD_W-1:0]     cmd_data,
   output logic                 cmd_ready,
@@ -27,6 +28,7 @@ module hart_queue
   localparam int SPAN_W = LANE_BITS + 1;
 
   logic                            accept;
+  logic                            link_clk;
   logic                            link_valid;
   logic [CMD_W-1:0]                link_data;
   logic [1:0]                      kind;
@@ -44,6 +46,10 @@ module hart_queue
   logic                            from_fifo;
   logic                            bypass;
   logic                            push;
+  logic                            head_load;
+  logic                            head_clk;
+  logic                            mask_load;
+  logic                            mask_clk;
   logic [OCCUPANCY_W-1:0]          occupancy;
   logic [SPAN_W-1:0]               span_count;
   logic [LANES-1:0][LANE_BITS-1:0] offset;
@@ -67,10 +73,17 @@ module hart_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      link_data <= cmd_data;
-    end
+  // Load the data on any offered packet, so the gate enable comes straight from the pin. The
+  // link register is read only in the cycle after an accepted packet.
+  clock_gate u_link_gate (
+    .clk        (clk),
+    .enable     (cmd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    link_data <= cmd_data;
   end
 
   // Pre-decode the packet
@@ -84,7 +97,6 @@ module hart_queue
     incoming.config_write = (HART == 0) && (kind == KIND_CFG_WRITE);
     incoming.config_read = (HART == 0) && (kind == KIND_CFG_READ);
     incoming.error = !lane_operation && !incoming.config_write && !incoming.config_read;
-    incoming.kind_zero = kind == KIND_VECTOR;
     incoming.load = lane_operation && (op == OP_VLE8);
     incoming.store = lane_operation && (op == OP_VSE8);
     incoming.move = lane_operation && (op == OP_VMV_X_S);
@@ -118,12 +130,24 @@ module hart_queue
   assign bypass = take && fifo_empty && link_valid;
   assign push = link_valid && !bypass;
 
-  // Write the link packet at the tail even when it bypasses to the head, so the data enable
+  // Write the link packet at the tail even when it bypasses to the head, so the gate enable
   // does not wait for the grant. The pointer does not move then, so the entry is free again.
-  always_ff @(posedge clk) begin
-    if (link_valid) begin
-      fifo[write_pointer] <= incoming;
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : fifo_entry
+    logic         entry_clk;
+    queue_entry_t stored;
+
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (link_valid && (write_pointer == POINTER_W'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= incoming;
     end
+
+    assign fifo[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -159,12 +183,19 @@ module hart_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_fifo) begin
-      head <= fifo_head;
-    end else if (bypass) begin
-      head <= incoming;
-    end
+  // Load the head
+  // The grant reaches only the gate enable, and the data select comes from the queue state.
+  assign head_load = from_fifo || bypass;
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= fifo_empty ? incoming : fifo_head;
   end
 
   // Form the head lane set
@@ -187,10 +218,17 @@ module hart_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_fifo || bypass || rebase) begin
-      head_mask <= lane_set;
-    end
+  assign mask_load = from_fifo || bypass || rebase;
+
+  clock_gate u_mask_gate (
+    .clk        (clk),
+    .enable     (mask_load),
+    .test_enable(scan_en),
+    .gated_clk  (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    head_mask <= lane_set;
   end
 
   // Keep room for the packet in the link register and one more

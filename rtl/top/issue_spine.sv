@@ -5,6 +5,7 @@ module issue_spine
 (
   input  logic                             clk,
   input  logic                             west_rst_n,
+  input  logic                             scan_en,
   input  logic [4*SLOT_W-1:0]              slot_data,
   input  logic [3*LANES-1:0]               lane_sel,
   input  logic [HARTS-1:0]                 load_grant,
@@ -31,6 +32,8 @@ module issue_spine
 );
 
   localparam int TILE_LANES = LANES_PER_TILE;
+
+  logic lane_slot_clk;
 
   // Column c feeds tile c below the spine and tile c + 4 above it
   for (genvar column = 0; column < COLUMNS; column++) begin : column_bank
@@ -64,15 +67,20 @@ module issue_spine
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < HARTS; slot++) begin
-        if (slot_data[SLOT_W*slot + SLOT_VALID]) begin
-          slot_body[slot] <= slot_data[SLOT_W*slot + 1 +: SLOT_W-1];
-        end
-      end
-    end
-
     for (genvar slot = 0; slot < HARTS; slot++) begin : slot_layout
+      logic body_clk;
+
+      clock_gate u_body_gate (
+        .clk        (clk),
+        .enable     (slot_data[SLOT_W*slot + SLOT_VALID]),
+        .test_enable(scan_en),
+        .gated_clk  (body_clk)
+      );
+
+      always_ff @(posedge body_clk) begin
+        slot_body[slot] <= slot_data[SLOT_W*slot + 1 +: SLOT_W-1];
+      end
+
       assign column_slot_data[column][SLOT_W*slot +: SLOT_W] = {slot_body[slot], slot_valid[slot]};
     end
 
@@ -139,11 +147,16 @@ module issue_spine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|load_grant) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        east_lane_slot[lane] <= lane_sel[3*lane+1 +: 2];
-      end
+  clock_gate u_lane_slot_gate (
+    .clk        (clk),
+    .enable     (|load_grant),
+    .test_enable(scan_en),
+    .gated_clk  (lane_slot_clk)
+  );
+
+  always_ff @(posedge lane_slot_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      east_lane_slot[lane] <= lane_sel[3*lane+1 +: 2];
     end
   end
 

@@ -6,6 +6,7 @@ module load_unit
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
+  input  logic                            scan_en,
   input  logic                            mem_ld_valid,
   input  logic [MEM_W-1:0]                mem_ld_data,
   input  logic [1:0]                      mem_ld_hart,
@@ -16,8 +17,7 @@ module load_unit
   input  logic [1:0]                      request_hart,
   input  logic [LANE_BITS-1:0]            request_base,
   output logic [8*LANES-1:0]              load_data,
-  output logic                            arrival_valid,
-  output logic [1:0]                      arrival_hart,
+  output logic [HARTS-1:0]                arrival,
   output logic                            rebase_ack,
   output logic [HARTS-1:0][LANE_BITS-1:0] base
 );
@@ -25,9 +25,12 @@ module load_unit
   localparam int BEAT_W = 8 * BEAT_BYTES;
   localparam int BEAT_BITS = $clog2(BEAT_BYTES);
   localparam int HELD_W = $clog2(BEATS + 1);
+  localparam int GROUPS = LANES / BEAT_BYTES;
 
   logic                                    accept;
   logic                                    in_valid;
+  logic                                    in_load;
+  logic                                    in_clk;
   logic [BEAT_BYTES-1:0][7:0]              in_data;
   logic [1:0]                              in_hart;
   logic [HARTS-1:0][HELD_W-1:0]            held;
@@ -49,6 +52,7 @@ module load_unit
   logic [LANE_BITS-1:0]                    start;
   logic [BEAT_BITS:0][BEAT_BYTES-1:0][7:0] rotate_data;
   logic [LANE_BITS:0][LANES-1:0]           window;
+  logic                                    output_clk;
 
   // Capture the port
   assign accept = mem_ld_valid && mem_ld_ready[mem_ld_hart];
@@ -63,19 +67,23 @@ module load_unit
 
   // Load the data on any valid beat, so the enable does not wait for the per-hart ready. The
   // register also keeps the upper half of a buffer between the two passes of a move, when every
-  // ready is low.
-  always_ff @(posedge clk) begin
+  // ready is low. The hart field is read only behind an accepted beat.
+  assign in_load = mem_ld_valid || (first_move && (BEATS > 1));
+
+  clock_gate u_in_gate (
+    .clk        (clk),
+    .enable     (in_load),
+    .test_enable(scan_en),
+    .gated_clk  (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     if (first_move && (BEATS > 1)) begin
       in_data <= lane_byte[LANES-1 -: BEAT_BYTES];
-    end else if (mem_ld_valid) begin
+    end else begin
       in_data <= mem_ld_data[BEAT_W-1:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mem_ld_valid) begin
-      in_hart <= mem_ld_hart;
-    end
+    in_hart <= mem_ld_hart;
   end
 
   // Hold the port during a base change
@@ -175,13 +183,31 @@ module load_unit
   end
 
   // Write the buffers
-  always_ff @(posedge clk) begin
-    for (int hart = 0; hart < HARTS; hart++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (write && (write_hart == 2'(hart)) && window[LANE_BITS][lane]) begin
-          buffer[hart][lane] <= rotate_data[BEAT_BITS][lane % BEAT_BYTES];
+  // Each hart's buffer is gated in groups of one beat's lanes. A beat that does not start on a
+  // group boundary touches two groups, so the lanes keep their own write enables.
+  for (genvar hart = 0; hart < HARTS; hart++) begin : hart_buffer
+    for (genvar group = 0; group < GROUPS; group++) begin : beat_group
+      localparam int FIRST = group * BEAT_BYTES;
+
+      logic                       group_clk;
+      logic [BEAT_BYTES-1:0][7:0] stored;
+
+      clock_gate u_group_gate (
+        .clk        (clk),
+        .enable     (write && (write_hart == 2'(hart)) && (|window[LANE_BITS][FIRST +: BEAT_BYTES])),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+          if (window[LANE_BITS][FIRST + lane]) begin
+            stored[lane] <= rotate_data[BEAT_BITS][lane];
+          end
         end
       end
+
+      assign buffer[hart][FIRST +: BEAT_BYTES] = stored;
     end
   end
 
@@ -210,15 +236,11 @@ module load_unit
   // Notify the west of a whole vector
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrival_valid <= 1'b0;
+      arrival <= '0;
     end else begin
-      arrival_valid <= in_valid && (beat[in_hart] == BEAT_INDEX_W'(BEATS - 1));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      arrival_hart <= in_hart;
+      for (int hart = 0; hart < HARTS; hart++) begin
+        arrival[hart] <= in_valid && (in_hart == 2'(hart)) && (beat[hart] == BEAT_INDEX_W'(BEATS - 1));
+      end
     end
   end
 
@@ -229,10 +251,15 @@ module load_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|load_grant) begin
-      load_data <= lane_byte;
-    end
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (|load_grant),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    load_data <= lane_byte;
   end
 
 endmodule

@@ -6,6 +6,8 @@ module result_unit
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              port_rst_n,
+  input  logic                              scan_en,
+  input  logic [HARTS-1:0]                  head_valid,
   input  logic [HARTS-1:0]                  reserve,
   input  logic [HARTS-1:0]                  reserve_done,
   input  logic [HARTS-1:0]                  reserve_lanes,
@@ -29,8 +31,15 @@ module result_unit
   localparam int COMPLETION_EDGES = 6;
   localparam int COUNT_W = $clog2(RSP_DEPTH + 1);
 
-  logic [RSP_DEPTH-1:0] store_done_entry;
-  logic [RSP_DEPTH-1:0] scalar_entry;
+  logic                   done_notice;
+  logic [1:0]             done_hart;
+  logic [RSP_INDEX_W-1:0] done_index;
+  logic                   scalar_notice;
+  logic [1:0]             scalar_notice_hart;
+  logic [RSP_INDEX_W-1:0] scalar_notice_index;
+  logic [7:0]             scalar_notice_data;
+  logic [RSP_DEPTH-1:0]   store_done_entry;
+  logic [RSP_DEPTH-1:0]   scalar_entry;
 
   function automatic logic [RSP_INDEX_W-1:0] advance(input logic [RSP_INDEX_W-1:0] pointer);
     if (pointer == RSP_INDEX_W'(RSP_DEPTH - 1)) begin
@@ -39,11 +48,32 @@ module result_unit
     return pointer + 1'b1;
   endfunction
 
+  // Capture the east notices
+  // The notices cross the cluster in a cycle of their own, from a register at the east end to
+  // these registers, with no logic on either side of the wire.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_notice <= 1'b0;
+      scalar_notice <= 1'b0;
+    end else begin
+      done_notice <= store_done_valid;
+      scalar_notice <= scalar_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_hart <= store_done_hart;
+    done_index <= store_done_index;
+    scalar_notice_hart <= scalar_hart;
+    scalar_notice_index <= scalar_index;
+    scalar_notice_data <= scalar_data;
+  end
+
   // Decode the east notices once for all harts
   always_comb begin
     for (int entry = 0; entry < RSP_DEPTH; entry++) begin
-      store_done_entry[entry] = store_done_valid && (store_done_index == RSP_INDEX_W'(entry));
-      scalar_entry[entry] = scalar_valid && (scalar_index == RSP_INDEX_W'(entry));
+      store_done_entry[entry] = done_notice && (done_index == RSP_INDEX_W'(entry));
+      scalar_entry[entry] = scalar_notice && (scalar_notice_index == RSP_INDEX_W'(entry));
     end
   end
 
@@ -57,6 +87,7 @@ module result_unit
     logic [COMPLETION_EDGES-1:0] delay_valid;
     logic [RSP_INDEX_W-1:0]      delay_index [COMPLETION_EDGES];
     logic [RSP_DEPTH-1:0]        reserve_entry;
+    logic [RSP_DEPTH-1:0]        tail_write;
     logic [RSP_DEPTH-1:0]        lane_entry;
     logic [RSP_DEPTH-1:0]        scalar_fill;
     logic [RSP_DEPTH-1:0]        store_fill;
@@ -65,6 +96,8 @@ module result_unit
     logic [9:0]                  head_value;
     logic                        head_ready;
     logic                        drain;
+    logic                        output_clk;
+    logic [RSP_W-1:0]            link_data;
     logic [COUNT_W-1:0]          count_reserved;
 
     assign slot_free[hart] = count < COUNT_W'(RSP_DEPTH);
@@ -94,8 +127,8 @@ module result_unit
       end
     end
 
-    assign scalar_fill = (scalar_hart == 2'(hart)) ? scalar_entry : '0;
-    assign store_fill = (store_done_hart == 2'(hart)) ? store_done_entry : '0;
+    assign scalar_fill = (scalar_notice_hart == 2'(hart)) ? scalar_entry : '0;
+    assign store_fill = (done_hart == 2'(hart)) ? store_done_entry : '0;
 
     // Mark filled entries
     always_ff @(posedge clk) begin
@@ -108,15 +141,37 @@ module result_unit
     end
 
     // Write entry contents
-    always_ff @(posedge clk) begin
+    // The free entry at the tail takes the head's response whether or not the head is granted,
+    // so the gate enable does not wait for the grant. A full buffer has no free tail entry.
+    always_comb begin
       for (int entry = 0; entry < RSP_DEPTH; entry++) begin
-        if (reserve_entry[entry]) begin
-          entry_kind[entry] <= reserve_kind[hart];
-          entry_value[entry] <= reserve_value[hart];
-        end else if (scalar_fill[entry]) begin
-          entry_value[entry] <= {2'd0, scalar_data};
+        tail_write[entry] = head_valid[hart] && slot_free[hart] && (write_pointer == RSP_INDEX_W'(entry));
+      end
+    end
+
+    for (genvar entry = 0; entry < RSP_DEPTH; entry++) begin : entry_store
+      logic       entry_clk;
+      logic [1:0] kind;
+      logic [9:0] value;
+
+      clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (tail_write[entry] || scalar_fill[entry]),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (scalar_fill[entry]) begin
+          value <= {2'd0, scalar_notice_data};
+        end else begin
+          kind <= reserve_kind[hart];
+          value <= reserve_value[hart];
         end
       end
+
+      assign entry_kind[entry] = kind;
+      assign entry_value[entry] = value;
     end
 
     // Read the head entry
@@ -163,16 +218,23 @@ module result_unit
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (drain) begin
-        case (head_kind)
-          RESULT_COMPLETION: rsp_data[hart] <= {1'b0, 22'd0, head_value};
-          RESULT_SIGNED: rsp_data[hart] <= {1'b1, {24{head_value[7]}}, head_value[7:0]};
-          RESULT_UNSIGNED: rsp_data[hart] <= {1'b1, 24'd0, head_value[7:0]};
-          default: rsp_data[hart] <= {1'b1, 16'd0, 8'(LANES_PER_TILE), 8'(LANES)};
-        endcase
-      end
+    clock_gate u_output_gate (
+      .clk        (clk),
+      .enable     (drain),
+      .test_enable(scan_en),
+      .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      case (head_kind)
+        RESULT_COMPLETION: link_data <= {1'b0, 22'd0, head_value};
+        RESULT_SIGNED: link_data <= {1'b1, {24{head_value[7]}}, head_value[7:0]};
+        RESULT_UNSIGNED: link_data <= {1'b1, 24'd0, head_value[7:0]};
+        default: link_data <= {1'b1, 16'd0, 8'(LANES_PER_TILE), 8'(LANES)};
+      endcase
     end
+
+    assign rsp_data[hart] = link_data;
   end
 
 endmodule

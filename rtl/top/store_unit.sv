@@ -6,6 +6,7 @@ module store_unit
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
+  input  logic                            scan_en,
   input  logic                            op_valid,
   input  logic                            op_scalar,
   input  logic [1:0]                      op_hart,
@@ -37,12 +38,13 @@ module store_unit
   logic [1:0]                         delay_hart [OP_DELAY];
   logic [RSP_INDEX_W-1:0]             delay_index [OP_DELAY];
   logic                               in_valid;
+  logic                               in_clk;
   logic                               in_scalar;
   logic [1:0]                         in_hart;
   logic [RSP_INDEX_W-1:0]             in_index;
+  logic [LANE_BITS-1:0]               in_amount;
   logic [LANES-1:0][7:0]              in_data;
   logic [LANES-1:0]                   in_strobe;
-  logic [LANE_BITS-1:0]               amount;
   logic [LANE_BITS:0][LANES-1:0][7:0] rotate_data;
   logic [LANE_BITS:0][LANES-1:0]      rotate_strobe;
   logic [LANES-1:0][7:0]              entry_data [STORE_DEPTH];
@@ -59,6 +61,7 @@ module store_unit
   logic                               last_beat;
   logic                               out_last;
   logic [RSP_INDEX_W-1:0]             out_index;
+  logic                               output_clk;
 
   // Delay the operation
   always_ff @(posedge clk) begin
@@ -88,30 +91,38 @@ module store_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (delay_valid[OP_DELAY-1]) begin
-      in_scalar <= delay_scalar[OP_DELAY-1];
-      in_hart <= delay_hart[OP_DELAY-1];
-      in_index <= delay_index[OP_DELAY-1];
-      in_data <= return_data;
-      in_strobe <= return_valid;
-    end
+  // Take the hart's base with the operation, so the rotation starts from a register
+  clock_gate u_in_gate (
+    .clk        (clk),
+    .enable     (delay_valid[OP_DELAY-1]),
+    .test_enable(scan_en),
+    .gated_clk  (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_scalar <= delay_scalar[OP_DELAY-1];
+    in_hart <= delay_hart[OP_DELAY-1];
+    in_index <= delay_index[OP_DELAY-1];
+    in_amount <= base[delay_hart[OP_DELAY-1]];
+    in_data <= return_data;
+    in_strobe <= return_valid;
   end
 
   // Rotate lanes to element order
-  assign amount = base[in_hart];
   assign rotate_data[0] = in_data;
   assign rotate_strobe[0] = in_strobe;
 
   for (genvar step = 0; step < LANE_BITS; step++) begin : rotate_step
     localparam int SHIFT = 1 << step;
-    assign rotate_data[step+1] = amount[step] ? {rotate_data[step][SHIFT-1:0], rotate_data[step][LANES-1:SHIFT]}
-                                              : rotate_data[step];
-    assign rotate_strobe[step+1] = amount[step] ? {rotate_strobe[step][SHIFT-1:0], rotate_strobe[step][LANES-1:SHIFT]}
-                                                : rotate_strobe[step];
+    assign rotate_data[step+1] = in_amount[step] ? {rotate_data[step][SHIFT-1:0], rotate_data[step][LANES-1:SHIFT]}
+                                                 : rotate_data[step];
+    assign rotate_strobe[step+1] = in_amount[step] ? {rotate_strobe[step][SHIFT-1:0], rotate_strobe[step][LANES-1:SHIFT]}
+                                                   : rotate_strobe[step];
   end
 
   // Return a scalar element
+  // Element 0 is picked straight from its lane, so the notice register is one select away from
+  // the input register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scalar_valid <= 1'b0;
@@ -124,20 +135,38 @@ module store_unit
     if (in_valid && in_scalar) begin
       scalar_hart <= in_hart;
       scalar_index <= in_index;
-      scalar_data <= rotate_data[LANE_BITS][0];
+      scalar_data <= in_data[in_amount];
     end
   end
 
   // Queue whole store vectors
   assign push = in_valid && !in_scalar;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= rotate_data[LANE_BITS];
-      entry_strobe[write_pointer] <= rotate_strobe[LANE_BITS];
-      entry_hart[write_pointer] <= in_hart;
-      entry_index[write_pointer] <= in_index;
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : store_entry
+    logic                   entry_clk;
+    logic [LANES-1:0][7:0]  data;
+    logic [LANES-1:0]       strobe;
+    logic [1:0]             hart;
+    logic [RSP_INDEX_W-1:0] index;
+
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (push && (write_pointer == STORE_POINTER_W'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= rotate_data[LANE_BITS];
+      strobe <= rotate_strobe[LANE_BITS];
+      hart <= in_hart;
+      index <= in_index;
     end
+
+    assign entry_data[entry] = data;
+    assign entry_strobe[entry] = strobe;
+    assign entry_hart[entry] = hart;
+    assign entry_index[entry] = index;
   end
 
   // Send beats in order
@@ -174,14 +203,19 @@ module store_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_beat) begin
-      mem_st_data <= MEM_W'(entry_data[read_pointer][BEAT_BYTES*int'(beat) +: BEAT_BYTES]);
-      mem_st_strb <= (MEM_W/8)'(entry_strobe[read_pointer][BEAT_BYTES*int'(beat) +: BEAT_BYTES]);
-      mem_st_hart <= entry_hart[read_pointer];
-      out_index <= entry_index[read_pointer];
-      out_last <= last_beat;
-    end
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (load_beat),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    mem_st_data <= MEM_W'(entry_data[read_pointer][BEAT_BYTES*int'(beat) +: BEAT_BYTES]);
+    mem_st_strb <= (MEM_W/8)'(entry_strobe[read_pointer][BEAT_BYTES*int'(beat) +: BEAT_BYTES]);
+    mem_st_hart <= entry_hart[read_pointer];
+    out_index <= entry_index[read_pointer];
+    out_last <= last_beat;
   end
 
   // Notify the west of an accepted store

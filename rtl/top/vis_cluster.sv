@@ -49,6 +49,7 @@ module vis_cluster
   logic                              sync_rst_n;
   logic                              west_rst_n;
   logic                              east_rst_n;
+  logic                              east_port_rst_n;
   logic [TILES-1:0]                  tile_rst_n;
 
   logic [HARTS-1:0]                  cmd_valid;
@@ -106,8 +107,7 @@ module vis_cluster
   logic [RSP_INDEX_W-1:0]            east_store_index;
 
   logic [8*LANES-1:0]                load_data;
-  logic                              arrival_valid;
-  logic [1:0]                        arrival_hart;
+  logic [HARTS-1:0]                  arrival;
   logic                              rebase_ack;
   logic [HARTS-1:0][LANE_BITS-1:0]   east_base;
   logic                              store_done_valid;
@@ -127,8 +127,9 @@ module vis_cluster
   );
 
   // Synchronize and stage the reset
-  // Port flops take the reset one stage ahead of their unit, so every ready and valid output is
-  // 0 in each cycle in which the unit behind it is in reset
+  // Port flops take the reset one stage ahead of the west reset register, so every ready and
+  // valid output is 0 from the first cycle of the internal reset. The east port flops leave
+  // reset one edge later than the west ones, together with the east units behind them.
   sync_cell u_reset_sync (
     .clk(core_clk),
     .d  (rst_n),
@@ -138,6 +139,8 @@ module vis_cluster
   always_ff @(posedge core_clk) begin
     west_rst_n <= sync_rst_n;
   end
+
+  assign east_port_rst_n = sync_rst_n && west_rst_n;
 
   // Gather the core links
   assign cmd_valid = {cmd3_valid, cmd2_valid, cmd1_valid, cmd0_valid};
@@ -164,6 +167,7 @@ module vis_cluster
       .clk       (core_clk),
       .rst_n     (west_rst_n),
       .port_rst_n(sync_rst_n),
+      .scan_en   (scan_en),
       .cmd_valid (cmd_valid[hart]),
       .cmd_data  (cmd_data[hart]),
       .cmd_ready (cmd_ready[hart]),
@@ -217,6 +221,7 @@ module vis_cluster
   fusion_arbiter u_arbiter (
     .clk             (core_clk),
     .rst_n           (west_rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head            (head),
     .head_mask       (head_mask),
@@ -229,8 +234,7 @@ module vis_cluster
     .config_done     (config_done),
     .config_value    (config_value),
     .config_params   (config_params),
-    .arrival_valid   (arrival_valid),
-    .arrival_hart    (arrival_hart),
+    .arrival         (arrival),
     .store_done_valid(store_done_valid),
     .scalar_valid    (scalar_valid),
     .grant           (grant),
@@ -252,6 +256,8 @@ module vis_cluster
     .clk             (core_clk),
     .rst_n           (west_rst_n),
     .port_rst_n      (sync_rst_n),
+    .scan_en         (scan_en),
+    .head_valid      (head_valid),
     .reserve         (pop),
     .reserve_done    (reserve_done),
     .reserve_lanes   (reserve_lanes),
@@ -275,6 +281,7 @@ module vis_cluster
   issue_spine u_spine (
     .clk              (core_clk),
     .west_rst_n       (west_rst_n),
+    .scan_en          (scan_en),
     .slot_data        (slot_data),
     .lane_sel         (lane_sel),
     .load_grant       (load_grant),
@@ -325,7 +332,8 @@ module vis_cluster
   load_unit u_load (
     .clk          (core_clk),
     .rst_n        (east_rst_n),
-    .port_rst_n   (west_rst_n),
+    .port_rst_n   (east_port_rst_n),
+    .scan_en      (scan_en),
     .mem_ld_valid (mem_ld_valid),
     .mem_ld_data  (mem_ld_data),
     .mem_ld_hart  (mem_ld_hart),
@@ -336,8 +344,7 @@ module vis_cluster
     .request_hart (request_hart),
     .request_base (request_base),
     .load_data    (load_data),
-    .arrival_valid(arrival_valid),
-    .arrival_hart (arrival_hart),
+    .arrival      (arrival),
     .rebase_ack   (rebase_ack),
     .base         (east_base)
   );
@@ -345,7 +352,8 @@ module vis_cluster
   store_unit u_store (
     .clk         (core_clk),
     .rst_n       (east_rst_n),
-    .port_rst_n  (west_rst_n),
+    .port_rst_n  (east_port_rst_n),
+    .scan_en     (scan_en),
     .op_valid    (east_store_valid),
     .op_scalar   (east_store_scalar),
     .op_hart     (east_store_hart),
