@@ -55,6 +55,7 @@
       "+test=reset",
       "+test=rebase",
       "+test=disable",
+      "+test=discard",
       "+test=backpressure",
       "+test=memory",
       "+test=order"

@@ -51,6 +51,7 @@
       "+test=reset",
       "+test=rebase",
       "+test=disable",
+      "+test=discard",
       "+test=backpressure",
       "+test=memory",
       "+test=order"

@@ -878,9 +878,9 @@ Verification and sign-off
 The self-checking testbench is written from the interface document, by an
 engineer other than the RTL's author. It drives the cluster at its ports and
 tests the tiles where they stand, so each tile's power comes from the
-cluster's workload. It has ten runs: ``workload``, ``random`` with two seeds,
-``lanes``, ``reset``, ``rebase``, ``disable``, ``backpressure``, ``memory`` and
-``order``. The ``workload`` run has all four harts issue multiply-accumulates
+cluster's workload. It has eleven runs: ``workload``, ``random`` with two
+seeds, ``lanes``, ``reset``, ``rebase``, ``disable``, ``discard``,
+``backpressure``, ``memory`` and ``order``. The ``workload`` run has all four harts issue multiply-accumulates
 on random data across all lanes every cycle, prints ``FIGURE ops_per_cycle``
 from its steady window, and gives the activity for power.
 

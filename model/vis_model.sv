@@ -233,14 +233,15 @@ package vis_model;
         return outcome;
       end
 
-      // Disabled hart 0 drops vector instructions
-      if (hart == 0 && !enable[0]) begin
-        outcome.discarded = 1'b1;
+      // Reserved operations, whatever hart 0's enable
+      if (op > OP_VSE8) begin
+        outcome.error = 1'b1;
         return outcome;
       end
 
-      if (op > OP_VSE8) begin
-        outcome.error = 1'b1;
+      // Disabled hart 0 discards vector instructions
+      if (hart == 0 && !enable[0]) begin
+        discard(harts[0], op, outcome);
         return outcome;
       end
 
@@ -248,6 +249,24 @@ package vis_model;
         harts[hart].forget();
       execute_vector(harts[hart], packet, uncertain, outcome);
       return outcome;
+    endfunction
+
+    // Discard a vector instruction. A vle8 still takes its load vector and
+    // a vse8 still sends its beats, all strobes 0, so that memory stays aligned.
+    function void discard(vis_hart_state state, logic [4:0] op, vis_outcome outcome);
+      outcome.discarded = 1'b1;
+      if (op == OP_VLE8) begin
+        if (state.loads.size() == 0)
+          $fatal(1, "vis_model: discarded vle8 without a load vector");
+        void'(state.loads.pop_front());
+      end
+      if (op == OP_VSE8) begin
+        outcome.is_store = 1'b1;
+        outcome.store_data = '0;
+        outcome.store_known = '0;
+        outcome.store_active = '0;
+        outcome.store_active_known = '1;
+      end
     endfunction
 
     // Execute a vector instruction on one hart's registers

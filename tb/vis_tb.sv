@@ -8,12 +8,18 @@ module vis_tb;
   import vis_model::*;
   import vis_tb_pkg::*;
 
-  // Allow 8 edges after rst_n falls for the synchronizer and the reset
-  // distribution before every ready and valid must be 0. The internal reset
-  // ends at most 6 cycles after rst_n rises and a registered ready follows,
-  // so every command link must be ready 8 edges after the rise.
-  localparam int RESET_ACT_EDGES = 8;
+  // The internal reset is active from at most 4 edges after rst_n falls, so
+  // every ready and valid must be 0 after the fourth edge. An edge samples the
+  // outputs of the cycle before it, so the check starts at the fifth. The
+  // internal reset ends at most 6 cycles after rst_n rises and a registered
+  // ready follows, so every command link must be ready 8 edges after the rise.
+  localparam int RESET_ACT_EDGES = 4;
   localparam int READY_EDGES = 8;
+
+  // A base change completes within 24 cycles of reaching the head of hart
+  // 0's queue, and may hold the load readies at 0 for 4 of them
+  localparam int BASE_CHANGE_CYCLES = 24;
+  localparam int LOAD_PAUSE_CYCLES = 4;
 
   // Watchdog limits
   localparam int STALL_EDGES = 1500;
@@ -151,6 +157,8 @@ module vis_tb;
   int ld_last_edge;
   int ld_taken [HARTS];
   int ld_replaced;
+  logic [HARTS-1:0] ld_watch;
+  int ld_low_cycles [HARTS];
   int stall_edges;
   bit progress;
 
@@ -347,6 +355,7 @@ module vis_tb;
     hart = ld_presented_hart;
     if (ld_ready_pin[hart] === 1'b1) begin
       void'(stim.load_beats[hart].pop_front());
+      board.load_beat(hart);
       if (first_load_edge[hart] == NEVER)
         first_load_edge[hart] = edge_count;
       ld_taken[hart]++;
@@ -425,7 +434,7 @@ module vis_tb;
           drive_loads();
       end
       reset_edges++;
-      if (reset_edges >= RESET_ACT_EDGES) begin
+      if (reset_edges > RESET_ACT_EDGES) begin
         check_quiet();
         reset_acted = 1'b1;
       end
@@ -449,6 +458,10 @@ module vis_tb;
       watch_responses();
       watch_stores();
       watch_loads();
+      for (int h = 0; h < HARTS; h++) begin
+        if (ld_watch[h] && ld_ready_pin[h] !== 1'b1)
+          ld_low_cycles[h]++;
+      end
       if (progress || !work_pending())
         stall_edges = 0;
       else
@@ -731,9 +744,45 @@ module vis_tb;
     wait_idle(2000, "mixed lengths");
   endtask
 
+  // Read every listed configuration address, the unlisted ones below 0x10,
+  // and a few above it that a short decode would alias
+  function automatic void read_configuration();
+    for (int address = 0; address < 16; address++)
+      stim.config_read(address);
+    stim.config_read(8'h10);
+    stim.config_read(8'h48);
+    stim.config_read(8'h80);
+    stim.config_read(8'h88);
+    stim.config_read(8'hC9);
+  endfunction
+
   // Reset in several states
   task automatic test_reset();
+    logic [31:0] value;
+    int unlisted [8];
     steady_links();
+
+    // Configuration away from its reset values, then back at them after a reset
+    for (int h = 1; h < HARTS; h++)
+      stim.config_write(CFG_BASE + h, stim.source.word());
+    for (int h = 0; h < HARTS; h++)
+      stim.config_write(CFG_WEIGHT + h, stim.source.word());
+    stim.config_write(CFG_ENABLE, 32'h6);
+    read_configuration();
+    wait_idle(500, "configuration before reset");
+    reset_cluster(16, 1'b0);
+    read_configuration();
+    wait_idle(500, "configuration after reset");
+
+    // Writes of unlisted and read-only addresses change nothing
+    unlisted = '{8'h0A, 8'h0F, 8'h10, 8'h44, 8'h80, 8'h84, 8'h88, 8'h89};
+    for (int i = 0; i < 8; i++) begin
+      value = stim.source.word();
+      stim.config_write(unlisted[i], {value[31:4], 4'h5});
+    end
+    stim.config_write(CFG_PARAMS, stim.source.word());
+    read_configuration();
+    wait_idle(500, "unlisted configuration writes");
 
     // First access when reset ends
     reset_cluster(20, 1'b1);
@@ -800,9 +849,69 @@ module vis_tb;
     wait_idle(500, "reset between beats");
   endtask
 
+  // Write a base on an empty hart 0 queue, and time it against a weight
+  // write on the same empty queue. That write's completion is offered 2
+  // edges after its head cycle starts at the earliest, so each write reaches
+  // the head at most reference - 2 edges after its transfer.
+  task automatic timed_base_write(int hart, int value, logic [HARTS-1:0] watch, int reference);
+    int sent_before;
+    int answered_before;
+    int waited;
+    int limit;
+    int pause;
+    if (!answered(0))
+      fail("testbench: timed base write behind other hart 0 packets");
+    for (int h = 0; h < HARTS; h++) begin
+      if (watch[h] && stim.load_beats[h].size() != 0)
+        fail($sformatf("testbench: load readiness of hart %0d watched with beats to send", h));
+      ld_low_cycles[h] = 0;
+    end
+    sent_before = board.sent_count[0];
+    answered_before = board.responded[0];
+    stim.config_write(CFG_BASE + hart, value);
+
+    // Watch the load readies from the transfer to the completion
+    waited = 0;
+    while (board.sent_count[0] == sent_before) begin
+      tick(1);
+      waited++;
+      if (waited > 50)
+        fail("cmd0 did not take the base write");
+    end
+    ld_watch = watch;
+    while (board.responded[0] == answered_before) begin
+      tick(1);
+      waited++;
+      if (waited > 300)
+        fail($sformatf("base write of hart %0d not answered", hart));
+    end
+    ld_watch = '0;
+
+    limit = reference - 2 + BASE_CHANGE_CYCLES + 1;
+    pause = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (watch[h] && ld_low_cycles[h] > pause)
+        pause = ld_low_cycles[h];
+    end
+    note($sformatf("base of hart %0d set to %0d, answered %0d edges after its transfer (limit %0d)", hart, value,
+                   board.last_latency[0], limit));
+    note($sformatf("load readies of idle harts at 0 for %0d cycles of the change", pause));
+    if (board.last_latency[0] > limit)
+      fail($sformatf("base write of hart %0d answered %0d edges after its transfer, over the limit of %0d", hart,
+                     board.last_latency[0], limit));
+    for (int h = 0; h < HARTS; h++) begin
+      if (watch[h] && ld_low_cycles[h] > LOAD_PAUSE_CYCLES)
+        fail($sformatf("mem_ld_ready[%0d] at 0 for %0d cycles of a base change of hart %0d, with an empty buffer", h,
+                       ld_low_cycles[h], hart));
+    end
+  endtask
+
   // Base lane changes with work in flight
   task automatic test_rebase();
     int taken;
+    int reference;
+    logic [7:0] first_value;
+    logic [7:0] second_value;
     steady_links();
     random_links();
     rsp_ready_pct[1] = 100;
@@ -896,6 +1005,72 @@ module vis_tb;
     stim.store_all(0);
     stim.config_write(CFG_ENABLE, 32'hF);
     wait_idle(3000, "hart 0 on its new base");
+
+    // Time a weight write on the empty hart 0 queue as the reference
+    steady_links();
+    stim.config_write(CFG_WEIGHT + 0, 1);
+    wait_responses(200, "reference weight write");
+    reference = board.last_latency[0];
+    note($sformatf("weight write answered %0d edges after its transfer", reference));
+
+    // New base of hart 1, with issued instructions to drain and a whole vector to move
+    taken = ld_taken[1];
+    stim.preload(1);
+    wait_loads_taken(1, taken + BEATS, 200);
+    for (int i = 0; i < 16; i++)
+      stim.random_vop(1, OP_VMACC, 8 + i % 8, 16, 8, LANES, 1'b1);
+    tick(8);
+    timed_base_write(1, 6, 4'b1101, reference);
+    stim.load(1, 7, LANES, 1'b1);
+    stim.store(1, 7, LANES, 1'b1);
+    wait_idle(1000, "timed base of hart 1");
+
+    // The value that BASE[2] already holds, with hart 2 busy
+    for (int i = 0; i < 16; i++)
+      stim.random_vop(2, OP_VMACC, 8 + i % 8, 16, 8, LANES, 1'b1);
+    tick(8);
+    timed_base_write(2, int'(model.base[2]), 4'b1011, reference);
+    stim.init_registers(2);
+    stim.random_program(2, 10);
+    stim.store_all(2);
+    wait_idle(1000, "unchanged base of hart 2");
+
+    // The value that BASE[0] already holds
+    timed_base_write(0, int'(model.base[0]), 4'b1110, reference);
+    stim.init_registers(0);
+    stim.store_all(0);
+    wait_idle(1000, "unchanged base of hart 0");
+
+    // New base of hart 3 with half a vector to move
+    taken = ld_taken[3];
+    stim.preload(3);
+    ld_allow[3] = 1;
+    wait_loads_taken(3, taken + 1, 200);
+    timed_base_write(3, LANES - 3, 4'b0111, reference);
+    ld_allow[3] = NO_LIMIT;
+    stim.load(3, 9, LANES, 1'b1);
+    stim.store(3, 9, LANES, 1'b1);
+    wait_idle(1000, "timed base of hart 3");
+
+    // Put element 0 of each hart in every lane. Neither vmv.x.s, whose vd
+    // field names a live register, nor vse8 may write a register there.
+    for (int step = 0; step < QUARTER; step++) begin
+      for (int h = 0; h < HARTS; h++)
+        stim.config_write(CFG_BASE + h, h * QUARTER + step);
+      wait_responses(500, "bases of the lane sweep");
+      for (int h = 0; h < HARTS; h++) begin
+        first_value = 8'(stim.source.word());
+        second_value = first_value + 8'(stim.source.between(1, 255));
+        stim.fill(h, 10, first_value);
+        stim.fill(h, 11, second_value);
+        stim.send(h, stim.scalar_move_packet(10, 11));
+        stim.store(h, 10, LANES, 1'b1);
+        stim.store(h, 10, LANES, 1'b1);
+        stim.scalar_move(h, 10);
+      end
+      wait_idle(1000, $sformatf("element 0 in lanes %0d, %0d, %0d and %0d", step, QUARTER + step,
+                                2 * QUARTER + step, 3 * QUARTER + step));
+    end
   endtask
 
   // Run a set of harts on all lanes, so that the weights alone share them out
@@ -936,6 +1111,118 @@ module vis_tb;
       fail($sformatf("harts %b of equal weight finished %0d cycles apart", harts, high - low));
   endfunction
 
+  // Next enabled hart after a hart, in the round robin order
+  function automatic int next_in_turn(int hart, logic [HARTS-1:0] enabled);
+    for (int step = 1; step <= HARTS; step++) begin
+      if (enabled[(hart + step) % HARTS])
+        return (hart + step) % HARTS;
+    end
+    return hart;
+  endfunction
+
+  // Judge the turn rule from completions. Every enabled hart always has an
+  // instruction ready to issue, and each one takes all lanes, so exactly one
+  // hart issues in each cycle and the completions follow the issue order.
+  // Each turn must then last the hart's weight and pass to the next enabled
+  // hart. The first turn is cut by the start, so it is judged for its length
+  // limit alone, and the window ends at the first hart's last completion.
+  task automatic check_turns(logic [HARTS-1:0] enabled, logic [3:0] weights [HARTS], int count);
+    int edges [$];
+    int harts [$];
+    int run_hart [$];
+    int run_length [$];
+    int run_start [$];
+    int run_end [$];
+    int cutoff;
+    int last;
+    int moved;
+    int turn;
+    string pattern;
+
+    // Set the enables and weights, then give every enabled hart its work
+    for (int h = 0; h < HARTS; h++)
+      stim.config_write(CFG_WEIGHT + h, 32'(weights[h]));
+    stim.config_write(CFG_ENABLE, 32'(enabled));
+    wait_idle(200, $sformatf("turn setup %b", enabled));
+    board.completion_edges.delete();
+    board.completion_harts.delete();
+    board.log_completions = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < HARTS; h++) begin
+        if (enabled[h])
+          stim.vop(h, OP_VADD, 18 + i % 14, 16, 17, LANES, 1'b1);
+      end
+    end
+    wait_idle(2000, $sformatf("turns of harts %b", enabled));
+    board.log_completions = 1'b0;
+
+    // Sort the completions by edge
+    for (int i = 0; i < board.completion_edges.size(); i++) begin
+      moved = 0;
+      while (moved < edges.size() && edges[edges.size() - 1 - moved] > board.completion_edges[i])
+        moved++;
+      edges.insert(edges.size() - moved, board.completion_edges[i]);
+      harts.insert(harts.size() - moved, board.completion_harts[i]);
+    end
+
+    // End the window at the first hart to run out
+    cutoff = NEVER;
+    for (int h = 0; h < HARTS; h++) begin
+      if (!enabled[h])
+        continue;
+      last = -1;
+      for (int i = 0; i < edges.size(); i++) begin
+        if (harts[i] == h)
+          last = edges[i];
+      end
+      if (last < 0)
+        fail($sformatf("turns: enabled hart %0d completed nothing", h));
+      if (last < cutoff)
+        cutoff = last;
+    end
+
+    // Group the completions into turns
+    pattern = "";
+    for (int i = 0; i < edges.size() && edges[i] <= cutoff; i++) begin
+      if (i > 0 && edges[i] == edges[i - 1])
+        fail($sformatf("turns: harts %0d and %0d completed at edge %0d, so two full-length vectors issued together",
+                       harts[i - 1], harts[i], edges[i]));
+      if (run_hart.size() > 0 && harts[i] == run_hart[run_hart.size() - 1]
+          && edges[i] == run_end[run_end.size() - 1] + 1) begin
+        run_length[run_length.size() - 1]++;
+        run_end[run_end.size() - 1] = edges[i];
+      end else begin
+        run_hart.push_back(harts[i]);
+        run_length.push_back(1);
+        run_start.push_back(edges[i]);
+        run_end.push_back(edges[i]);
+      end
+    end
+    for (int r = 0; r < run_hart.size(); r++)
+      pattern = {pattern, $sformatf(" %0dx%0d", run_hart[r], run_length[r])};
+    note($sformatf("turns of harts %b, weights %0d %0d %0d %0d:%s", enabled, weights[0], weights[1], weights[2],
+                   weights[3], pattern));
+    if (run_hart.size() < 2 * $countones(enabled) + 1)
+      fail($sformatf("turns: only %0d turns before the first hart ran out", run_hart.size()));
+
+    // Judge each turn against the one before it
+    for (int r = 0; r < run_hart.size(); r++) begin
+      turn = (weights[run_hart[r]] == 0) ? 1 : int'(weights[run_hart[r]]);
+      if (run_length[r] > turn)
+        fail($sformatf("turns: hart %0d of weight %0d issued %0d cycles in a row from edge %0d", run_hart[r],
+                       weights[run_hart[r]], run_length[r], run_start[r]));
+      if (r > 0 && r < run_hart.size() - 1 && run_length[r] != turn)
+        fail($sformatf("turns: hart %0d of weight %0d kept the first place for %0d cycles from edge %0d",
+                       run_hart[r], weights[run_hart[r]], run_length[r], run_start[r]));
+      if (r > 0 && run_start[r] != run_end[r - 1] + 1)
+        fail($sformatf("turns: no hart issued in the %0d cycles before edge %0d, while every enabled hart had work",
+                       run_start[r] - run_end[r - 1] - 1, run_start[r]));
+      if (r > 0 && run_hart[r] != next_in_turn(run_hart[r - 1], enabled))
+        fail($sformatf("turns: hart %0d followed hart %0d at edge %0d, where hart %0d is next with harts %b enabled",
+                       run_hart[r], run_hart[r - 1], run_start[r], next_in_turn(run_hart[r - 1], enabled), enabled));
+    end
+  endtask
+
   // Enables and weights
   task automatic test_disable();
     logic [4:0] op;
@@ -944,33 +1231,28 @@ module vis_tb;
     int sent_before;
     int finish [HARTS];
     logic [HARTS-1:0] harts;
+    logic [3:0] weights [HARTS];
     steady_links();
     for (int h = 0; h < HARTS; h++)
       stim.init_registers(h);
     wait_idle(1000, "disable setup");
 
-    // Hart 0 disabled by packet, with read-back
-    stim.config_write(CFG_ENABLE, 32'hE);
-    stim.config_read(CFG_ENABLE);
-    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
-    stim.store(0, 3, LANES, 1'b1);
-    stim.scalar_move(0, 3);
-    stim.send(0, reserved_packet(36'h5_A5A5_A5A5));
+    // Turns where the next enabled hart lies one, two or three places on, onto every hart
+    weights = '{4'd2, 4'd1, 4'd3, 4'd0};
+    check_turns(4'b1111, weights, 16);
+    weights = '{4'd1, 4'd3, 4'd2, 4'd1};
+    check_turns(4'b1101, weights, 16);
+    check_turns(4'b0101, weights, 16);
+    check_turns(4'b1010, weights, 16);
+    check_turns(4'b0011, weights, 16);
+    check_turns(4'b0110, weights, 16);
+    weights = '{4'd3, 4'd1, 4'd2, 4'd2};
+    check_turns(4'b1100, weights, 16);
+    check_turns(4'b1001, weights, 16);
+    for (int h = 0; h < HARTS; h++)
+      stim.config_write(CFG_WEIGHT + h, 1);
     stim.config_write(CFG_ENABLE, 32'hF);
-    stim.config_read(CFG_ENABLE);
-    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
-    stim.store(0, 3, LANES, 1'b1);
-    wait_idle(500, "hart 0 disabled and enabled");
-
-    // Disable, vadd, enable back to back
-    for (int i = 0; i < 3; i++) begin
-      stim.config_write(CFG_ENABLE, 32'hE);
-      stim.vop(0, OP_VADD, 4, 1, 2, LANES, 1'b1);
-      stim.config_write(CFG_ENABLE, 32'hF);
-    end
-    stim.vop(0, OP_VSUB, 4, 1, 2, LANES, 1'b1);
-    stim.store(0, 4, LANES, 1'b1);
-    wait_idle(500, "disable, vadd, enable");
+    wait_idle(200, "turns done");
 
     // Weight 0 acts as 1, so equal turns end together
     stim.config_write(CFG_WEIGHT + 1, 0);
@@ -1026,6 +1308,118 @@ module vis_tb;
     wait_idle(2000, "hart 1 enabled");
   endtask
 
+  // Hart 0 disabled: discarded instructions, memory alignment and errors
+  task automatic test_discard();
+    logic [31:0] noise;
+    int answered_before;
+    int vd;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "discard setup");
+
+    // Hart 0 disabled by packet, with read-back
+    stim.config_write(CFG_ENABLE, 32'hE);
+    stim.config_read(CFG_ENABLE);
+    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
+    stim.store(0, 3, LANES, 1'b1);
+    stim.scalar_move(0, 3);
+    stim.send(0, reserved_packet(36'h5_A5A5_A5A5));
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.config_read(CFG_ENABLE);
+    stim.vop(0, OP_VADD, 3, 1, 2, LANES, 1'b1);
+    stim.store(0, 3, LANES, 1'b1);
+    wait_idle(500, "hart 0 disabled and enabled");
+
+    // Disable, vadd, enable back to back
+    for (int i = 0; i < 3; i++) begin
+      stim.config_write(CFG_ENABLE, 32'hE);
+      stim.vop(0, OP_VADD, 4, 1, 2, LANES, 1'b1);
+      stim.config_write(CFG_ENABLE, 32'hF);
+    end
+    stim.vop(0, OP_VSUB, 4, 1, 2, LANES, 1'b1);
+    stim.store(0, 4, LANES, 1'b1);
+    wait_idle(500, "disable, vadd, enable");
+
+    // Discard every operation, then judge every register of hart 0. The two
+    // discarded vle8 take vectors A and B, so the next vle8 must get C.
+    stim.config_write(CFG_ENABLE, 32'hE);
+    for (int op = 0; op <= OP_VMV_V; op++) begin
+      vd = (op >= OP_VMSEQ && op <= OP_VMSGT) ? 0 : 1 + op;
+      stim.random_vop(0, 5'(op), vd, 0, 32, LANES, 1'b1);
+      stim.random_xop(0, 5'(op), vd, LANES, 1'b0);
+    end
+    stim.load(0, 5, LANES, 1'b1);
+    stim.scalar_move(0, 3);
+    stim.store(0, 6, LANES, 1'b1);
+    stim.store(0, 7, 0, 1'b0);
+    for (int op = OP_VSE8 + 1; op < 32; op++) begin
+      noise = stim.source.word();
+      stim.send(0, vector_packet(5'(op), noise[8], noise[9], 5'(noise[14:10]), 5'(noise[19:15]),
+                                 5'(noise[24:20]), noise[31:25], noise));
+    end
+    noise = stim.source.word();
+    stim.send(0, reserved_packet({noise, 4'hC}));
+    stim.config_read(CFG_ENABLE);
+    stim.load(0, 9, LANES, 1'b0);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.load(0, 10, LANES, 1'b1);
+    stim.store_all(0);
+    wait_idle(1000, "every operation discarded");
+
+    // A discarded vle8 waits for its vector, and the packets behind it wait too
+    stim.config_write(CFG_ENABLE, 32'hE);
+    wait_responses(200, "hart 0 disabled");
+    ld_allow[0] = 0;
+    stim.early_pct = 0;
+    answered_before = board.responded[0];
+    stim.load(0, 11, LANES, 1'b1);
+    stim.config_read(CFG_ENABLE);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.load(0, 12, LANES, 1'b1);
+    tick(60);
+    if (board.responded[0] != answered_before)
+      fail("rsp0 answered a discarded vle8, or a packet behind it, before any of its load beats");
+    ld_allow[0] = 1;
+    wait_loads_taken(0, ld_taken[0] + 1, 200);
+    tick(30);
+    if (board.responded[0] != answered_before)
+      fail("rsp0 answered a discarded vle8, or a packet behind it, with half its load vector");
+    ld_allow[0] = NO_LIMIT;
+    stim.early_pct = 100;
+    stim.store(0, 11, LANES, 1'b1);
+    stim.store(0, 12, LANES, 1'b1);
+    wait_idle(500, "discarded vle8 without its vector");
+
+    // A discarded vse8 sends its beats, strobes 0, and completes after the last
+    stim.config_write(CFG_ENABLE, 32'hE);
+    wait_responses(200, "hart 0 disabled");
+    st_ready_pct = 0;
+    answered_before = board.responded[0];
+    stim.store(0, 13, LANES, 1'b1);
+    stim.store(0, 14, 0, 1'b0);
+    stim.config_read(CFG_ENABLE);
+    tick(60);
+    if (board.responded[0] != answered_before)
+      fail("rsp0 completed a discarded vse8 while mem_st_ready was held at 0");
+    st_ready_pct = 100;
+    stim.config_write(CFG_ENABLE, 32'hF);
+    stim.store(0, 13, LANES, 1'b1);
+    wait_idle(500, "discarded vse8 behind a stalled store port");
+
+    // Disable behind issued instructions, beside the stores and loads of other harts
+    random_links();
+    for (int h = 1; h < HARTS; h++)
+      stim.random_program(h, 30);
+    stim.random_program(0, 10);
+    stim.config_write(CFG_ENABLE, 32'hE);
+    stim.random_program(0, 40);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    for (int h = 0; h < HARTS; h++)
+      stim.store_all(h);
+    wait_idle(3000, "hart 0 discarding beside traffic");
+  endtask
+
   // Back-pressure on one result link and on one hart's loads
   task automatic test_backpressure();
     int sent_before;
@@ -1055,6 +1449,21 @@ module vis_tb;
     note($sformatf("hart 2 took %0d packets with its result link stalled", board.sent_count[2] - sent_before));
     rsp_ready_pct[2] = 100;
     wait_idle(3000, "result link released");
+
+    // Result link of hart 0 held not ready behind configuration packets
+    rsp_ready_pct[0] = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 0)
+        stim.config_write(CFG_WEIGHT + i % HARTS, stim.source.word());
+      else
+        stim.config_read(stim.source.below(16));
+    end
+    for (int h = 1; h < HARTS; h++)
+      stim.random_program(h, 15);
+    for (int h = 1; h < HARTS; h++)
+      wait_hart(h, 2000, "beside a stalled hart 0 result link");
+    rsp_ready_pct[0] = 100;
+    wait_idle(1000, "configuration behind a stalled result link");
 
     // Full load buffer of a disabled hart 1
     stim.config_write(CFG_ENABLE, 32'hD);
@@ -1219,6 +1628,7 @@ module vis_tb;
     stall_edges = 0;
     ld_last_edge = 0;
     ld_replaced = 0;
+    ld_watch = '0;
     for (int h = 0; h < HARTS; h++) begin
       ld_taken[h] = 0;
       ready_seen[h] = 1'b0;
@@ -1248,6 +1658,7 @@ module vis_tb;
       "reset": test_reset();
       "rebase": test_rebase();
       "disable": test_disable();
+      "discard": test_discard();
       "backpressure": test_backpressure();
       "memory": test_memory();
       "order": test_order();

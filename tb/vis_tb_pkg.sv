@@ -11,6 +11,7 @@ package vis_tb_pkg;
   typedef struct {
     packet_t packet;
     int index;
+    int edge_sent;
   } sent_t;
 
   typedef struct {
@@ -240,10 +241,34 @@ package vis_tb_pkg;
       preloaded[hart]++;
     endfunction
 
-    // Queue a packet on a hart's command link, tagged with its index
+    // Fill the fields that the packet's kind does not use with noise
+    function packet_t kind_noise(packet_t packet);
+      logic [31:0] high;
+      logic [31:0] low;
+      high = source.word();
+      low = source.word();
+      case (packet[79:78])
+        KIND_VECTOR: packet[47:40] = high[7:0];
+        KIND_CFG_WRITE: packet[77:48] = high[29:0];
+        KIND_CFG_READ: begin
+          packet[77:48] = high[29:0];
+          packet[31:0] = low;
+        end
+        default: begin
+          packet[77:48] = high[29:0];
+          packet[47:40] = high[7:0] ^ low[31:24];
+          packet[31:0] = low;
+        end
+      endcase
+      return packet;
+    endfunction
+
+    // Queue a packet on a hart's command link, tagged with its index. Every
+    // vle8 gets a load vector, even one that a disabled hart 0 discards.
     function void send(int hart, packet_t packet);
+      packet = kind_noise(packet);
       packet[39:32] = 8'(planned[hart]);
-      if (is_op(packet, OP_VLE8) && !(hart == 0 && !plan_enable[0])) begin
+      if (is_op(packet, OP_VLE8)) begin
         if (preloaded[hart] > 0)
           preloaded[hart]--;
         else
@@ -299,25 +324,50 @@ package vis_tb_pkg;
         store(hart, vd, length, unmasked);
     endfunction
 
+    // Load or store, with noise in vx, vs1, vs2 and the scalar, which it does not read
+    function packet_t memory_packet(logic [4:0] op, int vd, int length, bit unmasked);
+      logic [31:0] noise;
+      int vs1;
+      int vs2;
+      noise = source.word();
+      vs1 = source.below(32);
+      vs2 = source.below(32);
+      return vector_packet(op, noise[31], unmasked, vd, vs1, vs2, length, noise);
+    endfunction
+
     function void load(int hart, int vd, int length, bit unmasked);
-      send(hart, vector_packet(OP_VLE8, 1'b0, unmasked, vd, 0, 0, length, 32'h0));
+      send(hart, memory_packet(OP_VLE8, vd, length, unmasked));
     endfunction
 
     function void store(int hart, int vd, int length, bit unmasked);
-      send(hart, vector_packet(OP_VSE8, 1'b0, unmasked, vd, 0, 0, length, 32'h0));
+      send(hart, memory_packet(OP_VSE8, vd, length, unmasked));
     endfunction
 
-    // Scalar move, with random length and mask that it must ignore
-    function void scalar_move(int hart, int vs2);
+    // Scalar move, with vd, vs1, vx, the scalar, the length and the mask
+    // drawn at random, since it ignores them
+    function packet_t scalar_move_packet(int vd, int vs2);
       bit unmasked;
       int length;
+      int vs1;
+      logic [31:0] noise;
       unmasked = source.percent(50);
       length = source.below(256);
-      send(hart, vector_packet(OP_VMV_X_S, 1'b0, unmasked, 0, 0, vs2, length, 32'h0));
+      vs1 = source.below(32);
+      noise = source.word();
+      return vector_packet(OP_VMV_X_S, noise[30], unmasked, vd, vs1, vs2, length, noise);
     endfunction
 
+    function void scalar_move(int hart, int vs2);
+      int vd;
+      vd = source.below(32);
+      send(hart, scalar_move_packet(vd, vs2));
+    endfunction
+
+    // Fill a register, with noise in the unread vs2
     function void fill(int hart, int vd, logic [7:0] value);
-      xop(hart, OP_VMV_V, vd, 0, value, LANES, 1'b1);
+      int vs2;
+      vs2 = source.below(32);
+      xop(hart, OP_VMV_V, vd, vs2, value, LANES, 1'b1);
     endfunction
 
     function void config_write(int address, logic [31:0] value);
@@ -366,7 +416,6 @@ package vis_tb_pkg;
       int pick;
       int length;
       bit unmasked;
-      bit hart0_off;
       logic [4:0] op;
       int vd;
       int vs2;
@@ -375,7 +424,6 @@ package vis_tb_pkg;
       pick = source.below(100);
       length = random_length();
       unmasked = !source.percent(25);
-      hart0_off = (hart == 0 && !plan_enable[0]);
 
       // Bring disabled harts back after a few packets
       if (hart == 0 && reenable_countdown > 0) begin
@@ -391,12 +439,12 @@ package vis_tb_pkg;
       vs2 = source.below(32);
       vs1 = source.below(32);
       word = source.word();
-      if (pick < 2 && !hart0_off) begin
+      if (pick < 2) begin
         op = 5'(24 + source.below(8));
         send(hart, vector_packet(op, word[8], unmasked, vd, vs1, vs2, length, word));
         return;
       end
-      if (pick < 3 && !hart0_off) begin
+      if (pick < 3) begin
         send(hart, reserved_packet({word, 4'(vd)}));
         return;
       end
@@ -409,7 +457,7 @@ package vis_tb_pkg;
       end
 
       // Memory and scalar results
-      if (pick < 12 && !hart0_off) begin
+      if (pick < 12) begin
         load(hart, vd, length, unmasked);
         return;
       end
@@ -484,6 +532,18 @@ package vis_tb_pkg;
     int store_run_beats;
     int store_run_hart;
 
+    // Edges at which each hart's load vectors were whole
+    int vector_edges [HARTS][$];
+    int vector_beats [HARTS];
+
+    // Latency of the last response of each hart, from its packet's transfer
+    int last_latency [HARTS];
+
+    // Completions of vector instructions, logged for the arbitration checks
+    bit log_completions;
+    int completion_edges [$];
+    int completion_harts [$];
+
     // Base change windows. Packets of hart h that were answered after the
     // write was sent, and sent before its completion came back, may have run
     // on either base, so their registers are taken as unspecified. A hart
@@ -527,7 +587,12 @@ package vis_tb_pkg;
         macc_done[h] = 0;
         window_writes[h] = 0;
         frozen_index[h] = NEVER;
+        vector_edges[h].delete();
+        vector_beats[h] = 0;
       end
+      log_completions = 1'b0;
+      completion_edges.delete();
+      completion_harts.delete();
       shadow_enable = '1;
       store_run_beats = 0;
     endfunction
@@ -565,6 +630,7 @@ package vis_tb_pkg;
       logic [HARTS-1:0] enabled;
       entry.packet = packet;
       entry.index = sent_count[hart];
+      entry.edge_sent = edge_count;
       outstanding[hart].push_back(entry);
       sent_count[hart]++;
       if (hart != 0 || packet[79:78] != KIND_CFG_WRITE)
@@ -606,6 +672,15 @@ package vis_tb_pkg;
       closed_start[hart].push_back(window_start[hart]);
       closed_end[hart].push_back(last);
       model.harts[hart].forget();
+    endfunction
+
+    // Record a load beat taken by mem_ld_
+    function void load_beat(int hart);
+      vector_beats[hart]++;
+      if (vector_beats[hart] == BEATS) begin
+        vector_edges[hart].push_back(edge_count);
+        vector_beats[hart] = 0;
+      end
     endfunction
 
     // Record a store beat taken by mem_st_
@@ -675,6 +750,17 @@ package vis_tb_pkg;
                        mask, entry.index, describe(entry.packet)));
       if (outcome.is_store)
         check_store(hart, outcome, entry, first_valid);
+
+      // Every vle8, discarded or not, waits for its whole vector
+      if (is_op(entry.packet, OP_VLE8)) begin
+        if (vector_edges[hart].size() == 0)
+          fail($sformatf("rsp%0d: vle8 completed before its load vector was taken: %s", hart,
+                         describe(entry.packet)));
+        if (vector_edges[hart][0] >= first_valid)
+          fail($sformatf("rsp%0d: vle8 completion offered at edge %0d, its last load beat taken at edge %0d: %s",
+                         hart, first_valid, vector_edges[hart][0], describe(entry.packet)));
+        void'(vector_edges[hart].pop_front());
+      end
       if (hart == 0 && outcome.base_write && outcome.base_hart != 0)
         close_window(outcome.base_hart);
       if (hart == 0 && outcome.enable_write) begin
@@ -691,9 +777,14 @@ package vis_tb_pkg;
         if (entry.packet[77:73] == OP_VMACC)
           macc_done[hart]++;
       end
+      if (log_completions && entry.packet[79:78] == KIND_VECTOR) begin
+        completion_edges.push_back(first_valid);
+        completion_harts.push_back(hart);
+      end
       responded[hart]++;
       judged_responses++;
       last_response_edge[hart] = edge_count;
+      last_latency[hart] = first_valid - entry.edge_sent;
     endfunction
 
     function string summary();
