@@ -102,7 +102,7 @@ clean-synth:
 # laid out through placement and proved equal to the RTL, the early sign-off
 # holds each level's constraints, and the floorplan check holds the placed
 # tile to its targets.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
