@@ -9,7 +9,8 @@ floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 power: $(BUILD)/$(LEVEL)/power.odb
 scan: $(BUILD)/$(LEVEL)/scan.odb
 place: $(BUILD)/$(LEVEL)/placed.odb
-views: $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib $(BUILD)/vis_tile/vis_tile_FF.lib
+views: $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib $(BUILD)/vis_tile/vis_tile_FF.lib \
+  $(BUILD)/vis_tile/vis_tile_TT.lib $(BUILD)/vis_tile/vis_tile.v $(BUILD)/vis_tile/vis_tile.sdc $(BUILD)/vis_tile/final.gds
 picture: $(BUILD)/$(LEVEL)/placed.png
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -54,11 +55,11 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Tile abstract and timing views, one corner a session
-$(BUILD)/vis_tile/views.key: $(BUILD)/vis_tile/placed.odb flow/vis_tile/views.tcl constraints/vis_tile.func.sdc $(FLOW_COMMON) FORCE
+# Tile abstract and timing views from the routed tile, one corner a session
+$(BUILD)/vis_tile/views.key: $(BUILD)/vis_tile/final.odb flow/vis_tile/views.tcl constraints/vis_tile.func.sdc $(FLOW_COMMON) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
-$(BUILD)/vis_tile/vis_tile.lef: $(BUILD)/vis_tile/views.key
+$(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile.v $(BUILD)/vis_tile/vis_tile.sdc &: $(BUILD)/vis_tile/views.key
 	@echo "stage: abstract of vis_tile"
 	$(call stage_env,vis_tile) VIEW=abstract $(PNR) $(PNR_FLAGS) flow/vis_tile/views.tcl > $(BUILD)/vis_tile/abstract.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/vis_tile/abstract.log; exit 1; }
@@ -97,5 +98,66 @@ test-check-floorplan: $(BUILD)/vis_tile/placed.odb
 	else \
 	  cat $(BUILD)/tests/check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped for another reason"; exit 1; \
 	fi
+
+# Physical stages after placement
+# cts builds the clock tree and repairs timing at SS and FF, route routes
+# globally and in detail, and final fills the rows and writes the hand-off
+# database, netlist and parasitics.
+ROUTE_STAGES := cts route final
+LAYOUT_TILE_VIEWS := $(TILE_VIEWS) $(BUILD)/vis_tile/vis_tile_FF.lib
+KLAYOUT ?= klayout
+
+.PHONY: cts route finish gds final-picture
+
+cts: $(BUILD)/$(LEVEL)/cts.odb
+route: $(BUILD)/$(LEVEL)/route.odb
+finish: $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.gds $(if $(filter vis_cluster,$(LEVEL)),views)
+gds: $(BUILD)/$(LEVEL)/final.gds
+final-picture: $(BUILD)/$(LEVEL)/final.png
+
+layout_inputs = flow/$(1)/settings.tcl flow/$(1)/route_settings.tcl $(FLOW_COMMON) constraints/$(1).func.sdc \
+  $(if $(filter vis_cluster,$(1)),$(LAYOUT_TILE_VIEWS))
+cts_inputs = $(BUILD)/$(1)/placed.odb flow/cts.tcl $(call layout_inputs,$(1)) \
+  $(if $(filter vis_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl)
+route_inputs = $(BUILD)/$(1)/cts.odb flow/route.tcl $(call layout_inputs,$(1))
+final_inputs = $(BUILD)/$(1)/route.odb flow/finish.tcl $(call layout_inputs,$(1))
+cts_script = flow/cts.tcl
+route_script = flow/route.tcl
+final_script = flow/finish.tcl
+
+define route_stage_rules
+$(BUILD)/$(1)/$(2).key: $(call $(2)_inputs,$(1)) FORCE
+	$$(call content_key,$(call $(2)_inputs,$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	@echo "stage: $(2) of $(1)"
+	$(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -E '^(cts|cts_tree|global_route|global_route_repaired|detailed_route|detailed_route_repaired|route|finish|final|checks):' \
+	  $(BUILD)/$(1)/$(2).log || true
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(level),$(stage)))))
+
+# GDS from the final DEF, with the kit's cells kept as instances
+# The cluster takes each tile from the tile's own GDS.
+$(BUILD)/vis_tile/final.gds: $(BUILD)/vis_tile/final.odb flow/gds.py
+	@echo "stage: GDS of vis_tile"
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/vis_tile/final.def -rd out=$@ -rd top=vis_tile \
+	  -rd platform=$(PLATFORM_DIR) > $(BUILD)/vis_tile/gds.log 2>&1 || { tail -n 20 $(BUILD)/vis_tile/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/vis_tile/gds.log
+
+$(BUILD)/vis_cluster/final.gds: $(BUILD)/vis_cluster/final.odb flow/gds.py $(BUILD)/vis_tile/final.gds $(BUILD)/vis_tile/vis_tile.lef
+	@echo "stage: GDS of vis_cluster with the tiles merged"
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/vis_cluster/final.def -rd out=$@ -rd top=vis_cluster \
+	  -rd platform=$(PLATFORM_DIR) -rd blocks=vis_tile=$(BUILD)/vis_tile/final.gds \
+	  -rd block_lefs=$(BUILD)/vis_tile/vis_tile.lef > $(BUILD)/vis_cluster/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/vis_cluster/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/vis_cluster/gds.log
+
+# Picture of a finished level
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/final_picture.log; exit 1; }
 
 FORCE:

@@ -46,3 +46,39 @@ an upper bound.
      - not routed
      - 29,195 (own logic)
      - 4,239 um2 (own logic)
+   * - tile-layout
+     - 2026-12-22
+     - 2c5583c
+     - vis_tile
+     - GDS and views
+     - +186 ps (sign-off)
+     - 0 ps
+     - +4 ps (FF, sign-off)
+     - 0
+     - 0
+     - 16,444
+     - 3,026 um2
+   * - cluster-clock-trunk
+     - 2026-12-22
+     - 2c5583c
+     - vis_cluster
+     - GDS with the tiles merged
+     - +45 ps (sign-off)
+     - 0 ps
+     - +9 ps (FF, sign-off)
+     - 0
+     - 0
+     - 40,601 (own logic)
+     - 5,837 um2 (own logic)
+   * - cluster-clock-gates
+     - 2026-12-23
+     - 77de1e6
+     - vis_cluster
+     - GDS with the tiles merged
+     - +73 ps (sign-off)
+     - 0 ps
+     - +7 ps (FF, sign-off)
+     - 0
+     - 0
+     - 38,019 (own logic)
+     - 5,672 um2 (own logic)

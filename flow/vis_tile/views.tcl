@@ -1,14 +1,32 @@
 # Tile abstract and timing views
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/checks.tcl
 
 set view $::env(VIEW)
 set corner [expr {$view eq "abstract" ? "SS" : $view}]
 read_kit $corner
-read_checkpoint placed
+read_checkpoint final
 set block [ord::get_db_block]
 
 if {$view eq "abstract"} {
+  # Write the netlist without fill and taps, and the constraints as timed
+  # The SDC is read against the routed tree, so every port budget names the
+  # register that sign-off takes as the mean clock arrival.
+  set physical {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $build_dir/vis_tile.v
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc $build_dir/vis_tile.sdc
+  puts "views: wrote $build_dir/vis_tile.v and vis_tile.sdc"
+
   # Block every tile layer, so that the top routes over the tile on M7 alone
   set die [$block getDieArea]
   foreach layer {M1 M2 M3 M4 M5 M6} {
@@ -62,8 +80,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 
-read_sdc $build_dir/views_$corner.sdc
-read_wire_values
-estimate_parasitics -placement
+# Time the routed tile with its extracted wires and its built tree
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_constraints $build_dir/views_$corner.sdc
+set_propagated_clock [all_clocks]
 write_timing_model -library_name vis_tile_$corner -cell_name vis_tile $build_dir/vis_tile_$corner.lib
-puts "views: wrote $build_dir/vis_tile_$corner.lib from the placed tile"
+puts "views: wrote $build_dir/vis_tile_$corner.lib from the routed tile"

@@ -1,0 +1,41 @@
+# vis_tile settings after placement
+
+# Clock tree
+# The tile's own tree is planned at 250 ps of insertion at SS and 50 ps of
+# skew. Its wires are estimated as M5, where the tree is routed, because the
+# kit's default clock wire is nearly three times as resistive.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 50
+set clock_sink_slew 60
+set clock_cluster_size 20
+
+# Each register file entry's clock gate drives its eight flops alone. An
+# ICGx1 behind which the tree builder put a BUFx12f took 124 ps and put the
+# gated flops 160 ps after the rest. An ICGx2 drives them in 67 ps at 34 ps
+# of slew, with no buffer.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_direct 8
+
+# Timing repair
+# The tile keeps 5 ps of hold margin at its input registers, because flat
+# timing reads hold inside a block a few ps worse than the block alone.
+set setup_margin 10
+set hold_margin 5
+
+# Scan hops from one register file entry to the next run from one clock gate
+# to another, 20 to 40 ps apart, and about 3,000 of them need a hold buffer.
+# The repair's default cap of 20% of the cells stopped it short of them.
+set hold_buffer_percent 40
+
+# Routing
+set routing_adjustment 0.15
+set route_repair_design 1
+
+# Finish
+# Each threshold voltage has its own fill, since the implant layers differ
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
