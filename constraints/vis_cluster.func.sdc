@@ -56,3 +56,11 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 # The first synchronizer stage may take rst_n in either of two cycles, so its hold check has no meaning.
 set_false_path -hold -from [get_ports rst_n]
+
+# Idle scan clock
+# scan_clk is asynchronous to clk and idle in this mode, and test_mode holds
+# the clock mux on clk. Bound its wire into the mux to one period in place of
+# a clock gating check, as for any asynchronous input.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_clk]
+# The mux never passes scan_clk while test_mode is 0, so its hold check has no meaning.
+set_false_path -hold -from [get_ports scan_clk]

@@ -1,5 +1,5 @@
 # vis_cluster: sign-off configuration
-include = "signoff/vis_cluster.limits.toml"
+include = ["signoff/vis_cluster.limits.toml", "flow/bumps/vis_cluster_sources.toml"]
 design = "designs/vis_cluster.json"
 
 [files]
@@ -32,3 +32,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[power]                            # the sustained workload's steady window
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -50,3 +50,7 @@ input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
+
+[power]                            # the sustained workload's steady window
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
