@@ -133,4 +133,22 @@ ci-floorplan:
 	$(MAKE) check-floorplan LEVEL=vis_tile
 	$(MAKE) test-check-floorplan
 
+# Whole sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on the tile and then
+# on the cluster, and the project's own checks. Every step runs; the target
+# fails at the end if any of them failed.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) finish LEVEL=vis_tile || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/vis_tile.toml || status=1; \
+	$(MAKE) finish LEVEL=vis_cluster || status=1; \
+	signoff run signoff/vis_cluster.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 -include flow/stages.mk
+-include scripts/checks.mk

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed or routed level
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -30,8 +30,13 @@ if {[info exists ::env(SETTINGS)]} {
   source $::env(SETTINGS)
 }
 
-# Read the placed level
-foreach file [list $build_dir/placed.def $build_dir/chains.rpt] {
+# Read the placed level, or the stage that STAGE names
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set files [list $build_dir/$stage.def $build_dir/chains.rpt]
+if {$stage ne "placed"} {
+  lappend files $build_dir/placed.def
+}
+foreach file $files {
   if {![file exists $file]} {
     puts "check_floorplan: FAIL no $file"
     exit 1
@@ -44,17 +49,43 @@ foreach flavor {R L SL} {
 if {$level eq "vis_cluster"} {
   read_lef $tile_dir/vis_tile.lef
 }
-read_def $build_dir/placed.def
+read_def $build_dir/$stage.def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "check_floorplan: $level, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
+puts "check_floorplan: $level at $stage, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
 
 proc um {value} {
   global unit
   return [expr {$value / double($unit)}]
+}
+
+# Outline: a later stage keeps the die of the placed level
+if {$stage ne "placed"} {
+  set placed_def [open $build_dir/placed.def]
+  set def_unit ""
+  set placed_die ""
+  while {[gets $placed_def line] >= 0} {
+    regexp {^UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;} $line -> def_unit
+    if {[regexp {^DIEAREA\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*;} $line -> x0 y0 x1 y1]} {
+      set placed_die [list $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+  close $placed_def
+  if {$def_unit eq "" || $placed_die eq ""} {
+    puts "check_floorplan: FAIL no UNITS and DIEAREA read in $build_dir/placed.def"
+    exit 1
+  }
+  set placed_um [lmap value $placed_die {expr {$value / double($def_unit)}}]
+  set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}]
+  if {[tcl::mathfunc::max {*}[lmap a $placed_um b $die_um {expr {abs($a - $b)}}]] > 0.001} {
+    fail "outline: the $stage die $die_um differs from the placed one $placed_um"
+  } else {
+    pass "outline: the $stage die is the placed one"
+  }
 }
 
 # Routing layers: settings and every signal pin
@@ -77,16 +108,34 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
-      fail "routing layers: net [$net getName] has wire on [[$shape getTechLayer] getName]"
-      break
+  incr routed
+  set high ""
+  $paths begin [$net getWire]
+  while {$high eq "" && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $segment]} {
+      set layer [$segment cget -layer]
+      if {![[$segment cget -shape] isVia] && [$layer getRoutingLevel] > [$limit getRoutingLevel]} {
+        set high [$layer getName]
+        break
+      }
     }
   }
+  if {$high ne ""} {
+    fail "routing layers: net [$net getName] has wire on $high"
+  }
+}
+if {$stage ne "placed" && $routed == 0} {
+  fail "routing layers: no signal net of the $stage stage has wires"
+} elseif {$routed > 0} {
+  pass "routing layers: $routed routed signal nets, none above [$limit getName]"
 }
 
 # Edge of each signal pin
@@ -112,7 +161,11 @@ foreach inst [$block getInsts] {
 
 if {$level eq "vis_tile"} {
   set measured [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-  if {abs($measured - $tile_utilization) > $utilization_tolerance} {
+  # The tree and the repair add cells after placement, so a later stage is
+  # held to the placed outline and its utilization is only reported.
+  if {$stage ne "placed"} {
+    pass [format "utilization: %.1f%% of the core at %s, on the outline sized for %.1f%%" $measured $stage $tile_utilization]
+  } elseif {abs($measured - $tile_utilization) > $utilization_tolerance} {
     fail [format "utilization: %.1f%%, not within %.1f points of %.1f%%" $measured $utilization_tolerance $tile_utilization]
   } else {
     pass [format "utilization: %.1f%% of the core (target %.1f%%)" $measured $tile_utilization]
@@ -212,7 +265,7 @@ if {$level eq "vis_cluster"} {
   set intruders 0
   set halo [expr {round($tile_halo * $unit)}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
       continue
     }
     set box [$inst getBBox]
@@ -233,10 +286,12 @@ if {$level eq "vis_cluster"} {
 
   # Pins on their edges
   # Follow a port through buffers to the tile behind it, if any
+  # Hold repair strings eight or more buffers on some scan ends, so the walk
+  # goes up to 64 deep.
   proc tile_behind {bterm} {
     set net [$bterm getNet]
     set inward [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
       set next "NULL"
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]

@@ -101,6 +101,9 @@ module reset_state_tb;
     // Hold reset with unknown inputs, and sample between edges
     for (int edge_count = 1; edge_count <= RESET_CYCLES; edge_count++) begin
       @(negedge clk);
+      if (edge_count == 1) begin
+        $display("reset_state: edge 1, control outputs %b", control);
+      end
       if (edge_count >= RESET_ACT_EDGES) begin
         check_control("in reset", edge_count, 1'b1);
       end
