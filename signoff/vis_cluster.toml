@@ -36,3 +36,35 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 [power]                            # the sustained workload's steady window
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd0_data[8]", "cmd0_data[9]", "cmd0_data[10]", "cmd0_data[11]", "cmd0_data[12]", "cmd0_data[13]",
+  "cmd0_data[14]", "cmd0_data[15]", "cmd0_data[16]", "cmd0_data[17]", "cmd0_data[18]", "cmd0_data[19]",
+  "cmd0_data[20]", "cmd0_data[21]", "cmd0_data[22]", "cmd0_data[23]", "cmd0_data[24]", "cmd0_data[25]",
+  "cmd0_data[26]", "cmd0_data[27]", "cmd0_data[28]", "cmd0_data[29]", "cmd0_data[30]", "cmd0_data[31]",
+  "cmd1_data[8]", "cmd1_data[9]", "cmd1_data[10]", "cmd1_data[11]", "cmd1_data[12]", "cmd1_data[13]",
+  "cmd1_data[14]", "cmd1_data[15]", "cmd1_data[16]", "cmd1_data[17]", "cmd1_data[18]", "cmd1_data[19]",
+  "cmd1_data[20]", "cmd1_data[21]", "cmd1_data[22]", "cmd1_data[23]", "cmd1_data[24]", "cmd1_data[25]",
+  "cmd1_data[26]", "cmd1_data[27]", "cmd1_data[28]", "cmd1_data[29]", "cmd1_data[30]", "cmd1_data[31]",
+  "cmd2_data[8]", "cmd2_data[9]", "cmd2_data[10]", "cmd2_data[11]", "cmd2_data[12]", "cmd2_data[13]",
+  "cmd2_data[14]", "cmd2_data[15]", "cmd2_data[16]", "cmd2_data[17]", "cmd2_data[18]", "cmd2_data[19]",
+  "cmd2_data[20]", "cmd2_data[21]", "cmd2_data[22]", "cmd2_data[23]", "cmd2_data[24]", "cmd2_data[25]",
+  "cmd2_data[26]", "cmd2_data[27]", "cmd2_data[28]", "cmd2_data[29]", "cmd2_data[30]", "cmd2_data[31]",
+  "cmd3_data[8]", "cmd3_data[9]", "cmd3_data[10]", "cmd3_data[11]", "cmd3_data[12]", "cmd3_data[13]",
+  "cmd3_data[14]", "cmd3_data[15]", "cmd3_data[16]", "cmd3_data[17]", "cmd3_data[18]", "cmd3_data[19]",
+  "cmd3_data[20]", "cmd3_data[21]", "cmd3_data[22]", "cmd3_data[23]", "cmd3_data[24]", "cmd3_data[25]",
+  "cmd3_data[26]", "cmd3_data[27]", "cmd3_data[28]", "cmd3_data[29]", "cmd3_data[30]", "cmd3_data[31]",
+  "cmd1_data[40]", "cmd1_data[41]", "cmd1_data[42]", "cmd1_data[43]", "cmd1_data[44]", "cmd1_data[45]",
+  "cmd1_data[46]", "cmd1_data[47]", "cmd2_data[40]", "cmd2_data[41]", "cmd2_data[42]", "cmd2_data[43]",
+  "cmd2_data[44]", "cmd2_data[45]", "cmd2_data[46]", "cmd2_data[47]", "cmd3_data[40]", "cmd3_data[41]",
+  "cmd3_data[42]", "cmd3_data[43]", "cmd3_data[44]", "cmd3_data[45]", "cmd3_data[46]", "cmd3_data[47]",
+]
+reason = "scalar bits 31:8 carry configuration data alone, and the configuration registers hold at most 5 bits; harts 1 to 3 take no configuration packet, so their address field is never read"
+
+[[crossing]]                       # the idle scan clock in the functional mode
+scheme = "other"
+from = ["scan_clk"]
+modes = ["func"]
+reason = "scan_clk reaches only the test clock mux, whose select test_mode holds at 0 in the functional mode; no register captures it"
