@@ -54,3 +54,8 @@ load_ff = 8.0
 [power]                            # the sustained workload's steady window
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["slot_data[0]", "slot_data[33]", "slot_data[34]", "slot_data[67]", "slot_data[68]", "slot_data[101]", "slot_data[102]", "slot_data[135]"]
+reason = "each slot's valid and spare bits travel with the slot to every tile; a lane runs on its own lane select, so the tile reads neither"

@@ -15,16 +15,17 @@ set issue_strip_min 5.4
 set wide_net 64
 
 # Power grid
-# Over the read multiplexers each M5 strap pair at 5.4 um takes 8 of the 112
-# M5 tracks in its pitch, and its M2 to M5 via stacks 8 of the 150 M3 tracks,
-# where the multiplexer trees route. A 2.7 um pitch would double both losses.
-# The placed tile at 5.4 um dropped 0.23% of 0.63 V (8 mW, 20% activity, no
-# clock tree) against its 0.8% share, and global routing found no overflow,
-# so the pitch is not tightened.
+# The tile's first whole sign-off dropped 0.86% of 0.63 V on VDD at the
+# workload's power against its 0.8% share, almost all of it on the rail rows
+# of the issue strip along the north edge, whose input registers and clock
+# buffers switch every cycle. Elsewhere the rails dropped under 0.16%. Halving
+# the M5 pitch to 2.7 um halves each rail's run to a via stack. Over the read
+# multiplexers each M5 strap pair then takes 16 of the 112 M5 tracks in 5.4 um,
+# and its via stacks 16 of the 150 M3 tracks.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset 1.5
 set m6_width 0.288
 set m6_pitch 5.4
