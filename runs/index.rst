@@ -82,3 +82,27 @@ an upper bound.
      - 0
      - 38,019 (own logic)
      - 5,672 um2 (own logic)
+   * - first-signoff
+     - 2026-12-23
+     - a7baab7
+     - vis_tile
+     - whole sign-off
+     - +186 ps (sign-off)
+     - 0 ps
+     - +4 ps (FF, sign-off)
+     - 0
+     - 0
+     - 16,444
+     - 3,026 um2
+   * - first-signoff
+     - 2026-12-23
+     - b8ce0e9
+     - vis_cluster
+     - whole sign-off
+     - +93 ps (sign-off)
+     - 0 ps
+     - +6 ps (FF, sign-off)
+     - 0
+     - 0
+     - 38,019 (own logic)
+     - 5,644 um2 (own logic)
