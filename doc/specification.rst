@@ -316,8 +316,12 @@ you size it from the plan's estimate:
      - about 80 x 80 um
 
 The outline is fixed at RTL freeze from the measured cell area of the frozen
-RTL, snapped to the 0.27 um row height and the 0.054 um site, and it does not
-change after that. The tile's signal, clock, reset and scan pins all lie on its
+RTL, snapped to the placement grid (0.432 um by 0.54 um), and it does not
+change after that. At the freeze the tile holds 2,647 um2 of cells after the
+scan flop swap (12,041 cells at synthesis), so 52% gives a core of about
+5,090 um2 and the outline is 71.712 x 71.820 um. It is smaller than the plan's
+estimate because the tile synthesizes to about 0.19 um2 a cell and 12,000
+cells, not 22,000. The tile's signal, clock, reset and scan pins all lie on its
 north edge, which faces the spine in both rows. Inside the tile the lanes are
 placed side by side as columns running north to south, each with its register
 file and read multiplexers, and ``tile_issue`` runs along the north edge
@@ -326,8 +330,9 @@ beside the pins.
 Cluster
 ~~~~~~~
 
-The cluster is about 390 x 180 um, which is close to the 2:1 that the
-requirements ask for.
+The plan put the cluster at about 390 x 180 um. At RTL freeze it is
+347.328 x 177.660 um, 1.96:1, built from the frozen tile outline and the
+columns and spine below.
 
 .. list-table::
    :header-rows: 1
@@ -336,26 +341,28 @@ requirements ask for.
      - size
      - contents
    * - west column
-     - 24 um wide, full height
+     - 21.6 um wide, full height
      - link pins, ``hart_queue``, ``config_regs``, ``scoreboard``,
        ``fusion_arbiter``, ``result_unit``, reset synchronizer
    * - bottom tile row
      - 4 tiles, orientation R0
      - tiles 0 to 3, north edges on the spine
    * - spine
-     - 20 um high, between the rows
+     - 34.0 um high, between the rows
      - ``issue_spine`` banks, return registers, load and store buses, clock
        trunk
    * - top tile row
      - 4 tiles, orientation MX
      - tiles 4 to 7, mirrored so that their pin edges face the spine
    * - east column
-     - 16 um wide, full height
+     - 19.4 um wide, full height
      - ``load_unit``, ``store_unit``, memory port pins
 
-The width is 24 + 4 x 80 + 3 x 10 + 16 = 390 um, with channels of 10 um between
-neighbouring tiles, the most that the requirements allow. The height is
-80 + 20 + 80 = 180 um. The top's horizontal wires run only in the spine and
+The columns are sized from the synthesized area of their units at 50%
+utilization, with the channels of 6.48 um between neighbouring tiles, under the
+10 um that the requirements allow. The width is
+21.6 + 4 x 71.712 + 3 x 6.48 + 19.44 = 347.3 um and the height
+71.82 + 34.02 + 71.82 = 177.66 um. The top's horizontal wires run only in the spine and
 the columns, because the tiles block M1 to M6 and M7 is vertical.
 
 The spine height comes from its horizontal wire count at 4 lanes a tile:
@@ -385,8 +392,12 @@ The spine height comes from its horizontal wire count at 4 lanes a tile:
 The horizontal layers M2, M4 and M6 have pitches of 36, 48 and 64 nm, which
 gives 64.2 tracks for each um of spine height. If 60% of them carry the buses
 and the rest is left to the banks' local wiring, the clock trunk and the power
-straps and vias, the spine needs 776 / (0.6 x 64.2) = 20.1 um, so it is planned
-at 20 um. The count takes every bus at full width along the whole spine. The
+straps and vias, the spine needs 776 / (0.6 x 64.2) = 20.1 um, so it was
+planned at 20 um. In the first placed cluster 839 nets crossed the busiest cut
+of a 20 um spine, and global routing overflowed 11,568 times, since the banks'
+own wiring and the hold buffers take more tracks than the estimate left them.
+The flow now sizes the spine for 920 wires, which gives 34.0 um and no
+overflow. The count takes every bus at full width along the whole spine. The
 lane selects in fact thin out toward the east and the load and return buses
 toward the west, so the largest cut (680 wires, at the east column) lies below
 it.

@@ -106,3 +106,27 @@ an upper bound.
      - 0
      - 38,019 (own logic)
      - 5,644 um2 (own logic)
+   * - second-signoff
+     - 2026-12-23
+     - 3c7fa46
+     - vis_tile
+     - whole sign-off, SIGNOFF PASS
+     - +239 ps (sign-off)
+     - 0 ps
+     - +1 ps (FF, sign-off)
+     - 0
+     - 0
+     - 16,032
+     - 3,006 um2
+   * - second-signoff
+     - 2026-12-23
+     - 3c7fa46
+     - vis_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +63 ps (sign-off)
+     - 0 ps
+     - +6 ps (FF, sign-off)
+     - 0
+     - 0
+     - 37,808 (own logic)
+     - 5,652 um2 (own logic)

@@ -1,4 +1,21 @@
 name,figure,value
+vis_cluster,bench_cycles,742
+vis_cluster,bench_ops_per_cycle,32
+vis_cluster,bench_window_end_ns,622.104
+vis_cluster,bench_window_start_ns,245.784
+vis_cluster,cell_area_um2,5651.62
+vis_cluster,core_area_um2,61706.3
+vis_cluster,die_area_um2,61706.3
+vis_cluster,excepted_endpoints,6
+vis_cluster,exceptions,10
+vis_cluster,hold_slack_ns,0.006396
+vis_cluster,max_delays_ns,11.176
+vis_cluster,period_ns,1.176
+vis_cluster,power_mw,39.8994
+vis_cluster,setup_slack_ns,0.063298
+vis_cluster,synth_cells,21397
+vis_cluster,timed_endpoints,34471
+vis_cluster,wire_length_um,352304
 vis_tile,bench_cycles,742
 vis_tile,bench_ops_per_cycle,32
 vis_tile,bench_window_end_ns,622.104
