@@ -150,5 +150,32 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Hand-off views
+# Collects what chip integration takes: each level's GDS, netlist, SPEF and
+# constraints, the tile's LEF and Liberty at each corner, the bump map, and the
+# workload's power and IR reports of the last sign-off run.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: views finish-cluster-for-handoff
+	@mkdir -p $(HANDOFF)/vis_tile $(HANDOFF)/vis_cluster
+	cp $(BUILD)/vis_tile/final.gds $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib \
+	  $(BUILD)/vis_tile/vis_tile_TT.lib $(BUILD)/vis_tile/vis_tile_FF.lib $(BUILD)/vis_tile/vis_tile.v \
+	  $(BUILD)/vis_tile/final.spef constraints/vis_tile.func.sdc constraints/vis_tile.shift.sdc $(HANDOFF)/vis_tile/
+	cp $(BUILD)/vis_cluster/final.gds $(BUILD)/vis_cluster/final.v $(BUILD)/vis_cluster/final.spef \
+	  constraints/vis_cluster.func.sdc constraints/vis_cluster.shift.sdc flow/bumps/vis_cluster.bumps $(HANDOFF)/vis_cluster/
+	@for level in vis_tile vis_cluster; do \
+	  for part in power ir; do \
+	    test -d $(BUILD)/signoff/$$level/$$part || { echo "handoff: no $$part report of $$level, run make signoff"; exit 1; }; \
+	    cp -r $(BUILD)/signoff/$$level/$$part $(HANDOFF)/$$level/; \
+	  done; \
+	done
+	@echo "handoff: views in $(HANDOFF)"
+
+.PHONY: finish-cluster-for-handoff
+finish-cluster-for-handoff:
+	$(MAKE) finish LEVEL=vis_cluster
+
 -include flow/stages.mk
 -include scripts/checks.mk

@@ -39,7 +39,7 @@ placed_script = flow/place.tcl
 # for a new date.
 define content_key
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum | cut -c1-64 > $@.new
+	@sha256sum $(1) | sed "s| $(BUILD)/| |" | sha256sum | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage: $(notdir $(basename $@)) of $(notdir $(@D)) has new inputs"; fi
 endef
 

@@ -72,9 +72,9 @@ Own checks
    reset_state: PASS every valid and ready known after reset
 
 The cluster skew of 211 ps and the shift-mode hold misses that the first
-run of these checks found were measured on an earlier cluster layout (the
-cluster-clock-gates run's scratch copy, before the idle scan clock's bound and
-the renewed bump map). On this layout the cluster's latest register is at
+run of these checks found were measured on an earlier cluster layout, a scratch
+copy from the cluster-clock-gates runs; the cause of the difference was not
+traced. On this layout the cluster's latest register is at
 570 ps and its earliest within 58.5 ps of it.
 
 Not checked
