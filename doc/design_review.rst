@@ -198,9 +198,12 @@ Second review of the plan
        no hart can be configured until reset. A weight of 0 does the same.
      - serious
      - While hart 0 is disabled, each vector instruction that reaches its head
-       is removed without being executed and returns a completion with
-       ``discarded``. A weight of 0 acts as 1.
-     - bench run ``disable``, with this sequence and with weight 0
+       is discarded and returns a completion with ``discarded``. A discarded
+       ``vle8`` still consumes its load vector and a discarded ``vse8`` still
+       sends its beats with zero strobes, so that memory stays aligned. A
+       weight of 0 acts as 1.
+     - bench run ``disable``, with this sequence and with weight 0, and bench
+       run ``discard``, with every operation discarded
    * - 3
      - Hart 1 is disabled with a load queued and an empty buffer. Memory sends
        beats A1 and A2 for hart 1, then B for hart 2. A1 fills the buffer, A2
@@ -211,7 +214,8 @@ Second review of the plan
      - Each hart has its own skid entries and a credit behind the input
        register, so the input register always drains. Memory may replace a
        beat that was not transferred with a beat for another hart.
-     - bench run ``memory``, beats for a disabled hart ahead of another hart's
+     - bench run ``backpressure``, beats for a disabled hart ahead of another
+       hart's, replaced by the memory model while the hart's ready is 0
    * - 4
      - A ``vle8`` with ``vl`` = 0 gets no beat and its hart hangs. At 4 lanes a
        tile a ``vle8`` with ``vl`` = 8 fits in one of the two beats of a
