@@ -101,6 +101,12 @@ Results
    * - flow's final report, setup at SS, hold at FF
      - not kept
      - +45 ps, +3 ps
+   * - sign-off slack, setup at SS and hold at FF, func
+     - not run
+     - +63 ps, +6.4 ps
+   * - sign-off slack, hold at SS and FF, shift
+     - not run
+     - +21 ps, +6.6 ps
    * - cells, cell area (own logic)
      - not kept
      - 37,808, 5,652 um2
@@ -108,7 +114,13 @@ Results
 The worst func hold at FF (+1.2 ps) lies inside a tile, between two register
 file entries. The worst shift hold at FF (+3.9 ps) is ``scan_in[87]`` into a
 tile's issue register and ``mem_st_ready`` into ``u_store.mem_st_valid``.
-Global route overflow and router violations were 0.
+Global route overflow and router violations were 0. Sign-off printed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  clocks       10 of 10 items passed, 612 s
+   figures: period_ns=1.176 setup_slack_ns=0.063298 hold_slack_ns=0.006396
 
 What was not changed or checked
 -------------------------------
@@ -117,5 +129,6 @@ The hold repair still times the functional constraints alone. A second
 mode cannot be read into the same session, because clearing the timer's state
 leaves ``core_clk`` defined, and the shift constraints read on top of it gave
 a mixed setup of -4.6 ns. Shift hold therefore rests on the skew and has
-3.9 ps at FF. The flat checks ran on this layout only, and DRC, LVS, power
-and IR drop were not run on it.
+3.9 ps at FF. The flat checks and sign-off's slack and clocks checks ran
+on this layout only. Sign-off times the tiles by their Liberty views. DRC,
+LVS, power, IR drop and the other sign-off checks were not run on it.

@@ -130,3 +130,15 @@ an upper bound.
      - 0
      - 37,808 (own logic)
      - 5,652 um2 (own logic)
+   * - cluster-clock-skew
+     - 2026-12-23
+     - b8ce0e9
+     - vis_cluster
+     - final, GDS
+     - +63 ps (sign-off)
+     - 0 ps
+     - +6 ps (FF, sign-off)
+     - 0
+     - 0
+     - 37,808 (own logic)
+     - 5,652 um2 (own logic)
