@@ -83,4 +83,7 @@ Not checked
 The layouts were built stage by stage, not by one ``make signoff`` from a
 clean checkout. Hold at the tile's inputs is 1 ps at FF alone and 1.2 ps flat,
 under the 5 ps margin that the plan keeps for the flat view. DRC covered the
-windows that the sign-off command drew.
+windows that the sign-off command drew. The layout's hold repair times the
+functional constraints alone, so the shift mode's hold margin (+3.9 ps flat at
+FF) rests on the tree's low skew rather than on repair; the
+cluster-clock-skew record tells why a shared session could not serve.
