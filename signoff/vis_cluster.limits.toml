@@ -57,6 +57,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-[[goal]]                           # peak rate: 16 element operations a cycle, sustained
+[[goal]]                           # peak rate: 32 element operations a cycle at four lanes a tile, sustained
 figure = "bench_ops_per_cycle"
-min = 16.0
+min = 32.0
+
+[[goal]]                           # outline fixed at RTL freeze: 347.328 x 177.660 um, from 52% tiles
+figure = "die_area_um2"
+max = 61706.3

@@ -24,3 +24,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]                           # outline fixed at RTL freeze: 71.712 x 71.820 um, 52% utilization
+figure = "die_area_um2"
+max = 5150.4
