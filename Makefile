@@ -23,6 +23,7 @@ help:
 	@echo "make equiv LEVEL=vis_tile|vis_cluster   synthesized netlist against the RTL"
 	@echo "make trial                              cell counts at 1, 2 and 4 lanes a tile"
 	@echo "make clean-synth                        remove synthesis results"
+	@echo "make figures                            pictures of the documents, from the placed and clock tree layouts"
 
 # File lists
 # A level's design description gives its files where it exists, in its
@@ -178,4 +179,5 @@ finish-cluster-for-handoff:
 	$(MAKE) finish LEVEL=vis_cluster
 
 -include flow/stages.mk
+-include flow/figures.mk
 -include scripts/checks.mk
