@@ -327,6 +327,15 @@ placed side by side as columns running north to south, each with its register
 file and read multiplexers, and ``tile_issue`` runs along the north edge
 beside the pins.
 
+.. figure:: figures/vis_tile.png
+   :alt: The placed tile: four lane columns under the issue strip
+
+   The placed tile, north up. A lane's cells, which are its registers found by
+   name and the logic that only they drive, have the lane's colour. The cells
+   of no lane are dark grey: the issue strip along the north edge, and repair
+   buffers between the lanes. Drawn by ``make figures`` from the layouts of the
+   second-signoff run, commit 3c7fa46.
+
 Cluster
 ~~~~~~~
 
@@ -469,6 +478,15 @@ hang off the trunk's two ends. Near taps are delayed to match far ones. The
 top's own registers are balanced against each tile's internal insertion delay,
 which the tile's timing view gives, so that a spine bank and the tile registers
 that it feeds are clocked together.
+
+.. figure:: figures/vis_cluster_clock.png
+   :alt: The clock trunk from the southwest corner along the spine, its taps
+         and the trees below them
+
+   The cluster's clock tree after clock tree synthesis, over the placed cells.
+   Clock cells are drawn as squares larger than the cells, and each clock net
+   as straight lines from its driver to its sinks. Drawn by ``make figures``
+   from the layouts of the second-signoff run, commit 3c7fa46.
 
 .. list-table::
    :header-rows: 1
@@ -930,6 +948,7 @@ not:
 On every landing, CI runs the command's lock, design and bench checks, its
 early checks on each level, and the floorplan check.
 
-The figures in this document are derived from the requirements and the plan's
+The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run
-records and the README's table.
+records and the README's table. The pictures are drawn from the layouts that
+their captions name.
