@@ -168,6 +168,7 @@ for name, style in styles.items():
     for colour in (style["fill"], style["frame"]):
         if colour != "none" and style["count"] > 0 and int(colour[1:], 16) not in palette:
             stop("the palette lost colour %s of style %s" % (colour, name))
+indexed.setText("Software", "flow/figures/draw.py, run by make figures")
 if not indexed.save(out_path, "PNG", 0):
     stop("could not write " + out_path)
 for name, style in styles.items():
