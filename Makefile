@@ -153,12 +153,13 @@ signoff:
 # Hand-off views
 # Collects what chip integration takes: each level's GDS, netlist, SPEF and
 # constraints, the tile's LEF and Liberty at each corner, the bump map, and the
-# workload's power and IR reports of the last sign-off run.
+# workload's power and IR reports of the last sign-off run with a summary of
+# each level.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 
-handoff: views finish-cluster-for-handoff
+handoff: views finish-cluster-for-handoff power-report
 	@mkdir -p $(HANDOFF)/vis_tile $(HANDOFF)/vis_cluster
 	cp $(BUILD)/vis_tile/final.gds $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib \
 	  $(BUILD)/vis_tile/vis_tile_TT.lib $(BUILD)/vis_tile/vis_tile_FF.lib $(BUILD)/vis_tile/vis_tile.v \
@@ -170,6 +171,7 @@ handoff: views finish-cluster-for-handoff
 	    test -d $(BUILD)/signoff/$$level/$$part || { echo "handoff: no $$part report of $$level, run make signoff"; exit 1; }; \
 	    cp -r $(BUILD)/signoff/$$level/$$part $(HANDOFF)/$$level/; \
 	  done; \
+	  test -s $(HANDOFF)/$$level/power_summary.txt || { echo "handoff: no power summary of $$level"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF)"
 
@@ -179,3 +181,4 @@ finish-cluster-for-handoff:
 
 -include flow/stages.mk
 -include scripts/checks.mk
+-include scripts/reports.mk

@@ -1,0 +1,41 @@
+# Workload power and IR reports
+
+# Sign-off runs that the reports read, and the tile's abstract for the cluster
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+TILE_LEF ?= $(BUILD)/vis_tile/vis_tile.lef
+KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+POWER_CASES := tests/cases/power_report
+
+power_report_args = --run $(1)/$(2) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
+  $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/vis_tile)
+
+.PHONY: power-report test-power-report
+
+# Write each level's summary into the hand-off folder
+# The old summary goes first, so a failed run leaves none to be collected.
+power-report:
+	@for level in vis_tile vis_cluster; do \
+	  rm -f $(HANDOFF)/$$level/power_summary.txt; \
+	done
+	python3 scripts/power_report.py $(call power_report_args,$(SIGNOFF_RUNS),vis_tile) \
+	  --out $(HANDOFF)/vis_tile/power_summary.txt
+	python3 scripts/power_report.py $(call power_report_args,$(SIGNOFF_RUNS),vis_cluster) \
+	  --out $(HANDOFF)/vis_cluster/power_summary.txt
+
+# Feed the summary a damaged copy of the tile's run, which it must refuse
+# Each copy is a tree of links to the run with one file replaced.
+define power_case
+	@rm -rf $(TEST_DIR)/power_report/$(1)
+	@mkdir -p $(TEST_DIR)/power_report/$(1)
+	cp -rs $(abspath $(SIGNOFF_RUNS)/vis_tile) $(TEST_DIR)/power_report/$(1)/vis_tile
+	rm $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
+	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/vis_tile/$(2) > $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
+	$(call expect_failure,test-power-report,$(3),\
+	  python3 scripts/power_report.py $(call power_report_args,$(TEST_DIR)/power_report/$(1),vis_tile) \
+	  --out $(TEST_DIR)/power_report/$(1)/power_summary.txt,$(4))
+endef
+
+test-power-report:
+	$(call power_case,truncated_ir_log,ir/VDD.log,the VDD log cut off after its supply line,^power_report: FAIL .*VDD.log: the IR script did not finish)
+	$(call power_case,missing_worst_drop,ir/VSS.log,the VSS log without its worst drop line,^power_report: FAIL .*VSS.log: no line for .Worstcase IR drop)
+	$(call power_case,cut_instance_line,power/instances.tsv,the instance table with its last line cut short,^power_report: FAIL .*instances.tsv:[0-9]+: cannot parse)

@@ -1,0 +1,2 @@
+# Cut the last row after its leakage column
+$ s/\t[^\t]*$//

@@ -1,0 +1,2 @@
+# Drop the worst drop line and keep the rest
+/^Worstcase IR drop/d

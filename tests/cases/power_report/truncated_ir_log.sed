@@ -1,0 +1,2 @@
+# Cut the log off after the supply voltage line
+/^Worstcase voltage/,$d
