@@ -4,12 +4,13 @@
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 TILE_LEF ?= $(BUILD)/vis_tile/vis_tile.lef
 KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+IR_MAP := doc/figures/vis_cluster_ir.png
 POWER_CASES := tests/cases/power_report
 
 power_report_args = --run $(1)/$(2) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
   $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/vis_tile)
 
-.PHONY: power-report test-power-report
+.PHONY: power-report ir-map test-power-report
 
 # Write each level's summary into the hand-off folder
 # The old summary goes first, so a failed run leaves none to be collected.
@@ -21,6 +22,11 @@ power-report:
 	  --out $(HANDOFF)/vis_tile/power_summary.txt
 	python3 scripts/power_report.py $(call power_report_args,$(SIGNOFF_RUNS),vis_cluster) \
 	  --out $(HANDOFF)/vis_cluster/power_summary.txt
+
+# Draw the cluster's IR map for the documents, titled with the run's name
+ir-map:
+	@test -n "$(RUN)" || { echo "ir-map: name the sign-off run, as RUN=NAME"; exit 1; }
+	python3 scripts/ir_map.py --run $(SIGNOFF_RUNS)/vis_cluster --lef $(TILE_LEF) --name $(RUN) --out $(IR_MAP)
 
 # Feed the summary a damaged copy of the tile's run, which it must refuse
 # Each copy is a tree of links to the run with one file replaced.
