@@ -142,3 +142,15 @@ an upper bound.
      - 0
      - 37,808 (own logic)
      - 5,652 um2 (own logic)
+   * - workload-power
+     - 2026-12-23
+     - 3c7fa46
+     - both
+     - power and IR summaries of second-signoff
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - 37,808 (own logic), 8 x 16,032
+     - as second-signoff
