@@ -1,4 +1,4 @@
-# Clock tree and timing repair
+# Timing repair after the clock tree
 
 source [file join [file dirname [info script]] common setup.tcl]
 source $flow_dir/common/checks.tcl
@@ -7,7 +7,7 @@ source $flow_dir/common/regions.tcl
 source $flow_dir/$level/route_settings.tcl
 
 read_corners {SS FF}
-read_checkpoint placed
+read_checkpoint chains
 set block [ord::get_db_block]
 
 read_constraints $::env(SDC_FILE)
@@ -15,96 +15,19 @@ read_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-
-# Size the clock gates, and keep the tree out behind the small ones
-# A gate of up to clock_gate_direct registers drives them itself. Behind a
-# larger one the tree builder builds a tree of its own.
-set gated_nets {}
-set gated_tree_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
-    set net [[$inst findITerm GCLK] getNet]
-    set registers [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$registers <= $clock_gate_direct} {
-      lappend gated_nets [$net getName]
-    } else {
-      lappend gated_tree_nets [$net getName]
-    }
-  }
-}
-if {[llength $gated_nets] > 0} {
-  set_cts_config -skip_nets $gated_nets
-}
-puts "cts: [llength $gated_nets] clock gates drive their registers without a tree, [llength $gated_tree_nets] through one"
-
-# Buffer each clock port that meets logic, as sign-off asks of every port
-# Register and clock gate pins are left to the tree, which starts with a buffer.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set name [get_full_name $source]
-    set net [[$block findBTerm $name] getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        incr logic
-      }
-    }
-    if {$logic > 0} {
-      set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
-        -location [list [microns [$pin xMin]] [microns [$pin yMin]]] -buffer_name clock_port_$name -net_name clock_port_$name
-      puts "cts: buffered clock port $name ahead of $logic cell pins"
-    }
-  }
-}
-
-# Build the tree from LVT buffers, with skew bounded
-# Without the bound the tree builder trades skew for slack, which the
-# insertion and skew budgets of the two levels do not allow.
-if {$level eq "vis_cluster"} {
-  source $flow_dir/vis_cluster/cts_trunk.tcl
-} else {
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit \
-    -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size
-}
-report_cts -out_file $build_dir/cts.rpt
-
-# Give a tree to every clock net left with none
-# The tree builder leaves a clock of ten registers or fewer on its port net,
-# which sign-off does not accept as a built tree.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [[$block findBTerm [get_full_name $source]] getNet]
-    set direct 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-        incr direct
-      }
-    }
-    if {$direct > 0 && $direct <= 10} {
-      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
-        -buffer_name clock_root_[get_full_name $clock] -net_name clock_root_[get_full_name $clock]
-      puts "cts: buffered [get_full_name $clock], which had $direct sinks on its port net"
-    }
-  }
-}
-
-# Read the constraints again, now with port budgets from the tree
-# The SDC picks the register nearest the mean clock arrival when it is read,
-# so the wires are estimated first.
 estimate_parasitics -placement
 read_constraints_after_tree $::env(SDC_FILE)
-report_clock_latency -corner SS > $build_dir/cts_latency_SS.rpt
-report_clock_latency -corner FF > $build_dir/cts_latency_FF.rpt
-report_clock_skew -corner SS > $build_dir/cts_skew_SS.rpt
-report_clock_skew -corner FF > $build_dir/cts_skew_FF.rpt
-report_corners cts_tree
+report_corners cts_chains
 
 # Repair slew and load, then setup at SS and hold at both corners
+# The kit's hold cells are freed for hold repair alone. Hold repair pads only
+# the ends that miss the margin. Otherwise it also pads every end that meets
+# it narrowly, which put 4,000 buffers into the cluster after extraction.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 puts "cts: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement
 check_macros_and_cells

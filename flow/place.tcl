@@ -17,23 +17,7 @@ read_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# Find the chains that this level stitches, those whose ports reach no tile
-set chain_ports {}
-foreach port [lsort -dictionary [get_ports scan_in*]] {
-  set name [get_full_name $port]
-  set net [[$block findBTerm $name] getNet]
-  set to_block 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set to_block 1
-    }
-  }
-  if {!$to_block} {
-    regexp {\[([0-9]+)\]} $name -> index
-    lappend chain_ports $index
-  }
-}
-set chain_ports [lsort -integer $chain_ports]
+set chain_ports [own_chain_ports]
 
 # Place once to find where the flops are
 global_placement -timing_driven -density $place_density

@@ -7,7 +7,7 @@ source $flow_dir/common/regions.tcl
 source $flow_dir/$level/route_settings.tcl
 
 read_corners {SS FF}
-read_checkpoint cts
+read_checkpoint hold
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -31,7 +31,9 @@ if {$route_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 puts "route: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
@@ -53,16 +55,19 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $botto
 
 # Time the extracted routes and repair what they miss, then route the repair
 # Extraction reads hold a few ps apart from the global routes' estimates, and
-# sign-off extracts too.
+# sign-off extracts too, so hold is held to its margin here as well.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 read_constraints_after_tree $::env(SDC_FILE)
 report_corners detailed_route
-if {[corner_slack max SS] < 0 || [corner_slack min SS] < 0 || [corner_slack min FF] < 0} {
+set hold_floor [expr {$hold_margin / 1000.0}]
+if {[corner_slack max SS] < 0 || [corner_slack min SS] < $hold_floor || [corner_slack min FF] < $hold_floor} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
   puts "route: [adopt_into_regions] new cells joined the region they stand in"
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_routed.rpt

@@ -18,7 +18,7 @@ TILE_VIEWS := $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib
 BUMP_MAP := flow/bumps/vis_cluster.bumps
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  SDC_FILE=constraints/$(1).func.sdc
+  SDC_FILE=constraints/$(1).func.sdc SHIFT_SDC_FILE=constraints/$(1).shift.sdc
 
 # Inputs of each stage, by level
 floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
@@ -100,10 +100,11 @@ test-check-floorplan: $(BUILD)/vis_tile/placed.odb
 	fi
 
 # Physical stages after placement
-# cts builds the clock tree and repairs timing at SS and FF, route routes
-# globally and in detail, and final fills the rows and writes the hand-off
-# database, netlist and parasitics.
-ROUTE_STAGES := cts route final
+# tree builds the clock tree, chains orders the scan chains by clock arrival
+# at FF, cts repairs timing at SS and FF, hold repairs hold in the shift mode,
+# route routes globally and in detail, and final fills the rows and writes the
+# hand-off database, netlist and parasitics.
+ROUTE_STAGES := tree chains cts hold route final
 LAYOUT_TILE_VIEWS := $(TILE_VIEWS) $(BUILD)/vis_tile/vis_tile_FF.lib
 KLAYOUT ?= klayout
 
@@ -117,11 +118,17 @@ final-picture: $(BUILD)/$(LEVEL)/final.png
 
 layout_inputs = flow/$(1)/settings.tcl flow/$(1)/route_settings.tcl $(FLOW_COMMON) constraints/$(1).func.sdc \
   $(if $(filter vis_cluster,$(1)),$(LAYOUT_TILE_VIEWS))
-cts_inputs = $(BUILD)/$(1)/placed.odb flow/cts.tcl $(call layout_inputs,$(1)) \
+tree_inputs = $(BUILD)/$(1)/placed.odb flow/tree.tcl $(call layout_inputs,$(1)) \
   $(if $(filter vis_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl)
-route_inputs = $(BUILD)/$(1)/cts.odb flow/route.tcl $(call layout_inputs,$(1))
+chains_inputs = $(BUILD)/$(1)/tree.odb flow/chains.tcl $(call layout_inputs,$(1))
+cts_inputs = $(BUILD)/$(1)/chains.odb flow/cts.tcl $(call layout_inputs,$(1))
+hold_inputs = $(BUILD)/$(1)/cts.odb flow/hold.tcl $(call layout_inputs,$(1)) constraints/$(1).shift.sdc
+route_inputs = $(BUILD)/$(1)/hold.odb flow/route.tcl $(call layout_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/route.odb flow/finish.tcl $(call layout_inputs,$(1))
+tree_script = flow/tree.tcl
+chains_script = flow/chains.tcl
 cts_script = flow/cts.tcl
+hold_script = flow/hold.tcl
 route_script = flow/route.tcl
 final_script = flow/finish.tcl
 
@@ -133,7 +140,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@echo "stage: $(2) of $(1)"
 	$(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(cts|cts_tree|global_route|global_route_repaired|detailed_route|detailed_route_repaired|route|finish|final|checks):' \
+	@grep -E '^(cts|cts_tree|cts_chains|chains|hold|shift_cts|shift_hold|global_route|global_route_repaired|detailed_route|detailed_route_repaired|route|finish|final|checks):' \
 	  $(BUILD)/$(1)/$(2).log || true
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(level),$(stage)))))

@@ -11,6 +11,10 @@ from netlist import NetlistError, pin_name, read_liberty_cells, read_netlist, re
 # of a chain inverts the shifted bit.
 SCAN_FLOP = re.compile(r"^SDFHx[0-9]+_ASAP7_75t_(R|L|SL)$")
 
+# A lock-up latch between two flops passes its D to Q while the launching
+# clock is low, so it adds no bit and does not invert.
+LOCKUP = re.compile(r"^DLLx[0-9]+_ASAP7_75t_(R|L|SL)$")
+
 
 class ChainError(Exception):
     pass
@@ -30,7 +34,7 @@ class Level:
             self.aliases.setdefault(source, []).append(target)
 
     def next_stops(self, net):
-        """Follow a net through repeaters to the chain elements that it feeds,
+        """Follow a net through repeaters and lock-up latches to the chain elements that it feeds,
         as (kind, instance, pin, inverted)."""
         stops = []
         pending = [(net, False)]
@@ -49,6 +53,11 @@ class Level:
                 if SCAN_FLOP.match(master):
                     if pin == "SI":
                         stops.append(("flop", instance, pin, inverted))
+                elif LOCKUP.match(master):
+                    if pin == "D":
+                        output = self.module.instances[instance].get("Q")
+                        if output is not None:
+                            pending.append((output, inverted))
                 elif master in self.blocks:
                     if not isinstance(pin, str) and pin[0] == "scan_in":
                         stops.append(("block", instance, pin, inverted))

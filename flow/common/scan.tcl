@@ -223,3 +223,241 @@ proc anchored_chains {flops chain_ports strip sync_first_stage} {
   }
   return $orders
 }
+
+proc is_lockup {inst} {
+  return [string match DLL* [[$inst getMaster] getName]]
+}
+
+# Chain elements that a net feeds through buffers, as SI or latch D terminals
+proc chain_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $inst]} {
+        if {$pin eq "SI"} {
+          lappend found $iterm
+        }
+      } elseif {[is_lockup $inst]} {
+        lappend found $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Flops of one chain in shift order, from its input port
+proc chain_flops {scan_in} {
+  set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+  set flops {}
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] == 0} {
+      return $flops
+    }
+    if {[llength $loads] > 1} {
+      fail "$scan_in: [llength $loads] chain elements follow net [$net getName]"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[is_lockup $inst]} {
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $flops] > 100000} {
+      fail "$scan_in does not end"
+    }
+  }
+}
+
+# Latest arrival in ps of a propagated clock edge at an instance's clock pin
+proc clock_pin_arrival {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "*(clock prop)*" [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    fail "no clock edge reaches [$inst getName]/CLK"
+  }
+  return $latest
+}
+
+# Order a chain's flops for hold, with its two ends kept
+# Flops that share a clock net stay together as one unit. The units are taken
+# in windows of about window flops along the stitched order, and inside each
+# window they run from the latest clock to the earliest, so that most hops
+# launch no earlier than they capture.
+proc clock_order {flops window} {
+  set units {}
+  set arrivals {}
+  foreach inst [lrange $flops 1 end-1] {
+    dict lappend units [[[$inst findITerm CLK] getNet] getName] $inst
+    dict set arrivals $inst [clock_pin_arrival $inst]
+  }
+
+  # Cut the units into windows along the chain
+  set windows {}
+  set current {}
+  set count 0
+  dict for {key members} $units {
+    set total 0.0
+    foreach inst $members {
+      set total [expr {$total + [dict get $arrivals $inst]}]
+    }
+    lappend current [list [expr {$total / [llength $members]}] $members]
+    incr count [llength $members]
+    if {$count >= $window} {
+      lappend windows $current
+      set current {}
+      set count 0
+    }
+  }
+  if {[llength $current] > 0} {
+    lappend windows $current
+  }
+
+  # Sort each window from late to early clock
+  set order [list [lindex $flops 0]]
+  foreach units_of_window $windows {
+    foreach unit [lsort -real -decreasing -index 0 $units_of_window] {
+      set keyed [lmap inst [lindex $unit 1] {list [dict get $arrivals $inst] $inst}]
+      foreach item [lsort -real -decreasing -index 0 $keyed] {
+        lappend order [lindex $item 1]
+      }
+    }
+  }
+  lappend order [lindex $flops end]
+  return $order
+}
+
+# Stitch a chain again in the given order
+# The first flop keeps its input and the last its output.
+proc restitch_chain {order} {
+  set previous ""
+  foreach inst $order {
+    if {$previous ne ""} {
+      set target [$inst findITerm SI]
+      $target disconnect
+      $target connect [[$previous findITerm QN] getNet]
+    }
+    set previous $inst
+  }
+}
+
+# Put a lock-up latch on each hop whose hold slack is under min_slack ps
+# The latch takes the launching flop's clock and opens while it is low, so
+# that the new bit reaches the next flop half a cycle after its edge.
+proc add_lockups {name order lockup_cell min_slack} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $lockup_cell]
+  set hops {}
+  set previous ""
+  foreach inst $order {
+    if {$previous ne ""} {
+      set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+      if {$slack eq "" || $slack < $min_slack} {
+        lappend hops [list $previous $inst]
+      }
+    }
+    set previous $inst
+  }
+  set count 0
+  foreach hop $hops {
+    lassign $hop previous inst
+    set target [$inst findITerm SI]
+    set source [$target getNet]
+    $target disconnect
+    set latch [odb::dbInst_create $block $master "scan_lockup_${name}_$count"]
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+    # Name the net apart from the latch, since Verilog gives both one namespace
+    set net [odb::dbNet_create $block "scan_hop_${name}_$count"]
+    [$latch findITerm Q] connect $net
+    $target connect $net
+    lassign [$previous getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# Remove buffers that drive nothing, such as those left on old chain hops
+proc remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0
+          || [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0)} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      foreach net [list $output $input] {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Indexes of the chains that this level stitches, those whose ports reach no
+# block through buffers
+proc own_chain_ports {} {
+  set block [ord::get_db_block]
+  set chain_ports {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set to_block 0
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set to_block 1
+        } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {!$to_block} {
+      lappend chain_ports $index
+    }
+  }
+  return [lsort -integer $chain_ports]
+}

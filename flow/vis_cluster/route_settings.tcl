@@ -32,17 +32,38 @@ set clock_cluster_size 20
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_gate_direct 8
 
+# Scan order after the tree
+# Each chain is ordered again in windows of about chain_window flops, from
+# late clock to early. A hop that still misses hold by the placement's
+# estimate at FF gets a lock-up latch. Hops between two register file
+# entries cross two clock gates whose early and late delays differ by about
+# 20 ps, and about 3,000 of the tile's hold buffers sat on them when the
+# chains followed location alone.
+set chain_window 48
+set lockup_slack 10
+set lockup_cell DLLx1_ASAP7_75t_R
+
 # Timing repair
+# The kit's hold cells are barred with the weak cells during placement, and
+# freed for hold repair, where one stands in for several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The functional constraints give scan_clk an input delay, so the timer checks
 # it as data that gates clk in the test clock mux. No buffer on a data path
 # mends that check, and the repair spent 8,800 hold buffers chasing it, so
 # the repair leaves scan_clk alone. The final report still times it.
 set repair_false_from {scan_clk}
+
+# The shift constraints give clk an input delay in turn, for the same mux.
+set shift_repair_false_from {clk}
 set setup_margin 10
 
-# A hold margin just under 0 ps stops the repair from padding ends that
-# already meet hold. At 0 ps it put 3,300 buffers on 32 failing ends.
-set hold_margin -1
+# The command links' input registers hang on the trunk's return branch and the
+# port budgets count from a register on the spine branch, so at FF their hold
+# carries the early and late derates of about 300 ps of unshared clock path.
+# Those ends take the kit's hold cells, three or four a bit. The margin is
+# 8 ps, 3 ps over the specification's flat 5 ps, since sign-off's
+# extraction read scan hops 1 to 2 ps worse than the flow's.
+set hold_margin 8
 set hold_buffer_percent 40
 
 # Routing

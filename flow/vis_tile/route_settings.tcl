@@ -18,11 +18,27 @@ set clock_cluster_size 20
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_gate_direct 8
 
+# Scan order after the tree
+# Each chain is ordered again in windows of about chain_window flops, from
+# late clock to early. A hop that still misses hold by the placement's
+# estimate at FF gets a lock-up latch. Hops between two register file
+# entries cross two clock gates whose early and late delays differ by about
+# 20 ps, and about 3,000 of the tile's hold buffers sat on them when the
+# chains followed location alone.
+set chain_window 48
+set lockup_slack 10
+set lockup_cell DLLx1_ASAP7_75t_R
+
 # Timing repair
-# The tile keeps 5 ps of hold margin at its input registers, because flat
-# timing reads hold inside a block a few ps worse than the block alone.
+# The kit's hold cells are barred with the weak cells during placement, and
+# freed for hold repair, where one stands in for several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The specification keeps 5 ps of flat hold at FF. The tile repairs to 10 ps,
+# because flat timing reads hold inside a block a few ps worse than the block
+# alone, and sign-off's extraction a little worse than the flow's.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 
 # Scan hops from one register file entry to the next run from one clock gate
 # to another, 20 to 40 ps apart, and about 3,000 of them need a hold buffer.
