@@ -298,7 +298,8 @@ if {$level eq "vis_cluster"} {
         if {[[$inst getMaster] isBlock]} {
           return $inst
         }
-        set buffer [string match BUF* [[$inst getMaster] getName]]
+        # Follow buffers, the hold cells among them
+        set buffer [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
         if {$buffer && $inward && [$iterm isInputSignal]} {
           set next [[$inst findITerm Y] getNet]
         } elseif {$buffer && !$inward && [$iterm isOutputSignal]} {

@@ -68,3 +68,8 @@ scheme = "other"
 from = ["scan_clk"]
 modes = ["func"]
 reason = "scan_clk reaches only the test clock mux, whose select test_mode holds at 0 in the functional mode; no register captures it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches that the layout flow puts on scan hops into a later clock, so that a shifted bit reaches the next flop half a cycle after its edge; each opens while its launching flop's clock is low"

@@ -59,3 +59,8 @@ to_ns = "window_end_ns"
 what = "unread_input"
 names = ["slot_data[0]", "slot_data[33]", "slot_data[34]", "slot_data[67]", "slot_data[68]", "slot_data[101]", "slot_data[102]", "slot_data[135]"]
 reason = "each slot's valid and spare bits travel with the slot to every tile; a lane runs on its own lane select, so the tile reads neither"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches that the layout flow puts on scan hops into a later clock, so that a shifted bit reaches the next flop half a cycle after its edge; each opens while its launching flop's clock is low"
