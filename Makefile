@@ -137,16 +137,19 @@ ci-floorplan:
 # Whole sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on the tile and then
 # on the cluster, and the project's own checks. Every step runs; the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. SIGNOFF_FLAGS passes options to the
+# sign-off command, such as --release or --record.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 
 signoff:
 	@status=0; \
 	$(MAKE) finish LEVEL=vis_tile || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/vis_tile.toml || status=1; \
+	signoff run signoff/vis_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) finish LEVEL=vis_cluster || status=1; \
-	signoff run signoff/vis_cluster.toml || status=1; \
+	signoff run signoff/vis_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"

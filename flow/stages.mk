@@ -49,8 +49,8 @@ $(BUILD)/$(1)/$(2).key: $(call $(2)_inputs,$(1)) FORCE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@echo "stage: $(2) of $(1)"
-	$(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	start=$$$$(date +%s); $(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }; echo "stage: $(2) of $(1) took $$$$(($$$$(date +%s) - start)) s"
 	@grep -E '^(floorplan|power|scan|place|checks):' $(BUILD)/$(1)/$(2).log || true
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
@@ -138,8 +138,8 @@ $(BUILD)/$(1)/$(2).key: $(call $(2)_inputs,$(1)) FORCE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@echo "stage: $(2) of $(1)"
-	$(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	start=$$$$(date +%s); $(call stage_env,$(1)) $(PNR) $(PNR_FLAGS) $(call $(2)_script,$(1)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }; echo "stage: $(2) of $(1) took $$$$(($$$$(date +%s) - start)) s"
 	@grep -E '^(cts|cts_tree|cts_chains|chains|hold|shift_cts|shift_hold|global_route|global_route_repaired|detailed_route|detailed_route_repaired|route|finish|final|checks):' \
 	  $(BUILD)/$(1)/$(2).log || true
 endef
