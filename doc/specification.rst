@@ -287,8 +287,12 @@ stand in the trial synthesis run record.
 
 The peak rate follows ``L``. At 4 lanes a tile the sustained workload runs four
 harts of 8 elements each on the reset base lanes (0, 8, 16 and 24), which gives
-32 element operations a cycle. The sign-off goal of at least 16 stays as the
-floor that the requirements set for 2 lanes a tile.
+32 element operations a cycle, which is the sign-off goal at 4 lanes a tile.
+
+Four lanes a tile is the largest value allowed, and no logic is added to reach
+the estimate of 190,000 cells. The planned size of the cluster is therefore the
+count of its final layout, which the README's table gives with the run that
+made it.
 
 Floorplan
 ---------
@@ -660,8 +664,11 @@ the uncommon clock branches against it.
 
 Spine to tile paths share the trunk up to their tap, but the tile's own tree
 (about 250 ps) is uncommon on the capture side, which makes these paths
-hold-critical by up to about 90 ps. Hold buffers go in the spine, and the tile
-keeps 5 ps of hold margin at its input registers.
+hold-critical by up to about 90 ps. Hold buffers go in the spine. The
+specification keeps 5 ps of flat hold at FF in both modes. The tile repairs
+hold to 10 ps and the top to 8 ps, because flat timing reads hold inside a
+block a few ps worse than the block alone, and sign-off's extraction reads a
+little worse than the layout flow's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -852,6 +859,16 @@ south edges. The top's own chains stay in the top and end on the west edge.
 clock gates' test enables and the clock mux through buffers only, and
 ``scan_en`` gets its own buffer tree. No chain ends on a synchronizer's first
 stage, because sign-off's crossing check fails a chain that does.
+
+Chains are stitched by location at placement and ordered again once the
+clock tree stands. Flops that share a clock net stay together, and along each
+chain, in windows of about 48 flops, they run from the latest clock arrival at
+FF to the earliest. A hop whose hold slack is still under 10 ps at FF gets a
+lock-up latch (``DLLx1``) clocked by the launching flop's clock. It opens
+while that clock is low, so the shifted bit reaches the next flop half a cycle
+after the edge. Most such hops go between two register file entries, whose
+clock gates add about 20 ps between their early and late delays at FF, which
+no ordering removes. A latch adds no bit to a chain and does not invert.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and pulse ``scan_clk``
 once for each flop of the longest chain.
