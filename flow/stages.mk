@@ -2,6 +2,10 @@
 
 OPENROAD ?= openroad
 STAGES := floorplan power scan placed
+VIEW_CORNERS := SS TT FF
+MODES := func shift
+view_files = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 .PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan FORCE
 
@@ -9,8 +13,7 @@ floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 power: $(BUILD)/$(LEVEL)/power.odb
 scan: $(BUILD)/$(LEVEL)/scan.odb
 place: $(BUILD)/$(LEVEL)/placed.odb
-views: $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib $(BUILD)/vis_tile/vis_tile_FF.lib \
-  $(BUILD)/vis_tile/vis_tile_TT.lib $(BUILD)/vis_tile/vis_tile.v $(BUILD)/vis_tile/vis_tile.sdc $(BUILD)/vis_tile/final.gds
+views: $(call view_files,$(LEVEL)) $(BUILD)/$(LEVEL)/final.gds
 picture: $(BUILD)/$(LEVEL)/placed.png
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
@@ -55,19 +58,33 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Tile abstract and timing views from the routed tile, one corner a session
-$(BUILD)/vis_tile/views.key: $(BUILD)/vis_tile/final.odb flow/vis_tile/views.tcl constraints/vis_tile.func.sdc $(FLOW_COMMON) FORCE
-	$(call content_key,$(filter-out FORCE,$^))
+# Abstract and timing views of each level, one corner a session
+# The cluster's views are written with the tiles' views of the same corner,
+# and each mode's constraints as timed on the routed layout.
+views_inputs = $(BUILD)/$(1)/final.odb flow/views.tcl flow/$(1)/settings.tcl flow/$(1)/view_settings.tcl $(FLOW_COMMON) \
+  $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
+  $(if $(filter vis_cluster,$(1)),$(BUILD)/vis_tile/vis_tile.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/vis_tile/vis_tile_$(corner).lib))
 
-$(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile.v $(BUILD)/vis_tile/vis_tile.sdc &: $(BUILD)/vis_tile/views.key
-	@echo "stage: abstract of vis_tile"
-	$(call stage_env,vis_tile) VIEW=abstract $(PNR) $(PNR_FLAGS) flow/vis_tile/views.tcl > $(BUILD)/vis_tile/abstract.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/vis_tile/abstract.log; exit 1; }
+define view_rules
+$(BUILD)/$(1)/views.key: $(call views_inputs,$(1)) FORCE
+	$$(call content_key,$(call views_inputs,$(1)))
 
-$(BUILD)/vis_tile/vis_tile_%.lib: $(BUILD)/vis_tile/views.key
-	@echo "stage: $* timing view of vis_tile"
-	$(call stage_env,vis_tile) VIEW=$* $(PNR) $(PNR_FLAGS) flow/vis_tile/views.tcl > $(BUILD)/vis_tile/view_$*.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/vis_tile/view_$*.log; exit 1; }
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v &: $(BUILD)/$(1)/views.key
+	@echo "stage: abstract of $(1)"
+	$(call stage_env,$(1)) VIEW=abstract $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/abstract.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/abstract.log; exit 1; }
+
+$(BUILD)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/views.key
+	@echo "stage: $$* constraints of $(1)"
+	$(call stage_env,$(1)) VIEW=$$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/constraints_$$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/constraints_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
+	@echo "stage: $$* timing view of $(1)"
+	$(call stage_env,$(1)) VIEW=$$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/view_$$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/view_$$*.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # Picture of a placed level
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
@@ -111,7 +128,7 @@ KLAYOUT ?= klayout
 
 cts: $(BUILD)/$(LEVEL)/cts.odb
 route: $(BUILD)/$(LEVEL)/route.odb
-finish: $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.gds $(if $(filter vis_cluster,$(LEVEL)),views)
+finish: $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.gds $(if $(filter vis_cluster,$(LEVEL)),$(call view_files,vis_tile))
 gds: $(BUILD)/$(LEVEL)/final.gds
 final-picture: $(BUILD)/$(LEVEL)/final.png
 

@@ -1,0 +1,105 @@
+# Abstract and timing views of a level
+
+source [file join [file dirname [info script]] common setup.tcl]
+source $flow_dir/common/checks.tcl
+source $flow_dir/$level/view_settings.tcl
+
+set view $::env(VIEW)
+set constraints_dir [file join [file dirname $flow_dir] constraints]
+set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
+read_kit $corner
+if {$level eq "vis_cluster"} {
+  read_tile_views $corner
+}
+read_checkpoint final
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# Netlist without fill and taps, and the abstract
+if {$view eq "abstract"} {
+  set physical {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $build_dir/$level.v
+  puts "views: wrote $build_dir/$level.v"
+
+  # Block each layer that the level routes on, over the whole die
+  foreach layer $abstract_layers {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+
+  # Open the pin layer in a band along the pin edge
+  # The upper level's wires come straight down onto the pins there, which an
+  # obstruction over the whole die would cover.
+  if {[info exists abstract_pin_band]} {
+    set file [open $build_dir/$level.lef]
+    set lines [split [read $file] \n]
+    close $file
+    set obstruction_top [format %.3f [expr {[microns [$die yMax]] - $abstract_pin_band}]]
+    set layer ""
+    set opened 0
+    set file [open $build_dir/$level.lef w]
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set layer OBS
+      }
+      if {$layer ne ""} {
+        regexp {^\s*LAYER (\S+) ;} $line -> layer
+      }
+      if {$layer eq $pin_layer && [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)\S+( ;.*)$} $line -> head tail]} {
+        set line "$head$obstruction_top$tail"
+        incr opened
+      }
+      if {[regexp {^\s*END\s*$} $line]} {
+        set layer ""
+      }
+      puts $file $line
+    }
+    close $file
+    if {$opened != 1} {
+      fail "found $opened $pin_layer obstructions in the abstract, not one"
+    }
+  }
+  puts "views: wrote $build_dir/$level.lef"
+  exit 0
+}
+
+# Time the routed level with its extracted wires and its built tree
+read_spef $build_dir/final.spef
+
+# Write a mode's constraints as timed on the routed layout
+# Every port budget then names the register that the helper took as the mean
+# clock arrival, so the file stands without the helper.
+if {$view in {func shift}} {
+  set ::clock_tree_built 1
+  read_constraints $constraints_dir/$level.$view.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $build_dir/$level.$view.sdc
+  puts "views: wrote $build_dir/$level.$view.sdc"
+  exit 0
+}
+
+# Drop the driving cells, whose delay would enter every arc of the view
+set source [open $constraints_dir/$level.func.sdc]
+set constraints [open $build_dir/views_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+
+# Write the timing view of the functional mode at this corner alone
+# Its setup and hold arcs carry the constraints' derates and its delay arcs do
+# not, so the upper level must derate the cell as it derates its own cells.
+set ::clock_tree_built 1
+read_constraints $build_dir/views_$corner.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+puts "views: wrote $build_dir/${level}_$corner.lib from the routed $level"
