@@ -19,7 +19,8 @@ KIT_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
 REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2[12]*.lib*))
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state
-OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state
+OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
+  test-view-timing
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -106,6 +107,23 @@ $(SIM_DIR)/scan_chains.svh $(SIM_DIR)/scan_chains.txt &: $(FINAL_NETLISTS) scrip
 	python3 scripts/scan_chains.py --cluster $(FINAL_CLUSTER)/final.v --tile $(FINAL_TILE)/final.v \
 	  --liberty $(REPEATER_LIBERTY) --table $(SIM_DIR)/scan_chains.txt --include $(SIM_DIR)/scan_chains.svh
 
+# Cluster timing views against the flat cluster, at each corner
+VIEW_CHECK_DIR := $(OWN_DIR)/views
+view_env = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(2) REPORT_DIR=$(3) FLAT_TABLE=$(VIEW_CHECK_DIR)/flat_ports_$(1).txt
+view_run = timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/view_timing.tcl
+VIEW_SCRIPTS := scripts/view_timing.tcl scripts/port_timing.tcl scripts/view_ports.sdc
+
+.PHONY: check-views
+
+check-views: $(addprefix view-timing-,$(VIEW_CORNERS))
+
+$(VIEW_CHECK_DIR)/flat_ports_%.txt: $(FLAT_INPUTS) scripts/flat_ports.tcl $(VIEW_SCRIPTS)
+	$(call run_check,$(call flat_env,func,$*) REPORT_DIR=$(VIEW_CHECK_DIR) CHECK_SDC=scripts/view_ports.sdc \
+	  $(call flat_run,scripts/flat_ports.tcl),$(VIEW_CHECK_DIR)/flat_ports_$*.log,view_timing,^view_timing: wrote)
+
+view-timing-%: $(VIEW_CHECK_DIR)/flat_ports_%.txt $(FINAL_CLUSTER)/vis_cluster.lef $(FINAL_CLUSTER)/vis_cluster_%.lib $(VIEW_SCRIPTS)
+	$(call run_check,$(call view_env,$*,$(FINAL_CLUSTER),$(VIEW_CHECK_DIR)) $(view_run),$(VIEW_CHECK_DIR)/view_timing_$*.log,view_timing,^view_timing: PASS)
+
 # Netlist simulations: a shift through every chain, and a reset from X
 netlist_sim = THREADS=$(THREADS) SIM=$(SIM) timeout $(CHECK_TIMEOUT) $(NETLIST_SIM) $(1) $(2) $(SIM_DIR) \
   tb/$(1).sv $(SIM_DIR)/cells.v $(3) $(4)
@@ -155,3 +173,10 @@ test-reset-state: $(SIM_DIR)/cells.v tb/reset_state_tb.sv
 	sed -f tests/cases/reset_state/result_valid_unknown.sed $(FINAL_CLUSTER)/final.v > $(TEST_DIR)/reset_state/final.v
 	$(call expect_failure,test-reset-state,the register behind rsp0_valid with an unknown input,\
 	  $(call netlist_sim,reset_state_tb,$(TEST_DIR)/reset_state/run,$(FINAL_TILE)/final.v,$(TEST_DIR)/reset_state/final.v),^reset_state: FAIL)
+
+test-view-timing: $(VIEW_CHECK_DIR)/flat_ports_SS.txt $(FINAL_CLUSTER)/vis_cluster.lef $(FINAL_CLUSTER)/vis_cluster_FF.lib $(VIEW_SCRIPTS)
+	@mkdir -p $(TEST_DIR)/views
+	ln -sf $(abspath $(FINAL_CLUSTER)/vis_cluster.lef) $(TEST_DIR)/views/vis_cluster.lef
+	ln -sf $(abspath $(FINAL_CLUSTER)/vis_cluster_FF.lib) $(TEST_DIR)/views/vis_cluster_SS.lib
+	$(call expect_failure,test-view-timing,the FF timing view in place of the SS one,\
+	  $(call view_env,SS,$(TEST_DIR)/views,$(TEST_DIR)/views) $(view_run),^view_timing: FAIL SS: .* arcs over the limits)
