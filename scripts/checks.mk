@@ -20,7 +20,7 @@ REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state
 OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
-  test-view-timing
+  test-view-timing test-scan-chains
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -107,6 +107,14 @@ $(SIM_DIR)/scan_chains.svh $(SIM_DIR)/scan_chains.txt &: $(FINAL_NETLISTS) scrip
 	python3 scripts/scan_chains.py --cluster $(FINAL_CLUSTER)/final.v --tile $(FINAL_TILE)/final.v \
 	  --liberty $(REPEATER_LIBERTY) --table $(SIM_DIR)/scan_chains.txt --include $(SIM_DIR)/scan_chains.svh
 
+# Scan descriptions of both levels for the hand-off
+SCAN_DIR := $(BUILD)/scan
+
+$(SCAN_DIR)/vis_tile.scan $(SCAN_DIR)/vis_cluster.scan &: $(FINAL_NETLISTS) scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --cluster $(FINAL_CLUSTER)/final.v --tile $(FINAL_TILE)/final.v \
+	  --liberty $(REPEATER_LIBERTY) --describe-tile $(SCAN_DIR)/vis_tile.scan --describe-cluster $(SCAN_DIR)/vis_cluster.scan
+
 # Cluster timing views against the flat cluster, at each corner
 VIEW_CHECK_DIR := $(OWN_DIR)/views
 view_env = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(2) REPORT_DIR=$(3) FLAT_TABLE=$(VIEW_CHECK_DIR)/flat_ports_$(1).txt
@@ -180,3 +188,26 @@ test-view-timing: $(VIEW_CHECK_DIR)/flat_ports_SS.txt $(FINAL_CLUSTER)/vis_clust
 	ln -sf $(abspath $(FINAL_CLUSTER)/vis_cluster_FF.lib) $(TEST_DIR)/views/vis_cluster_SS.lib
 	$(call expect_failure,test-view-timing,the FF timing view in place of the SS one,\
 	  $(call view_env,SS,$(TEST_DIR)/views,$(TEST_DIR)/views) $(view_run),^view_timing: FAIL SS: .* arcs over the limits)
+
+# Trace a tile chain through a lock-up latch and an inverter, then refuse a cut chain
+# The chain through the latch must keep its flop count and flip its polarity.
+SCAN_CASES := tests/cases/scan_chains
+scan_trace = python3 scripts/scan_chains.py --cluster $(FINAL_CLUSTER)/final.v --tile $(1) --liberty $(REPEATER_LIBERTY)
+
+test-scan-chains: $(FINAL_NETLISTS) $(SCAN_DIR)/vis_tile.scan scripts/scan_chains.py $(SCAN_CASES)/lockup_latch.sed $(SCAN_CASES)/chain_cut.sed
+	@mkdir -p $(TEST_DIR)/scan_chains
+	sed -f $(SCAN_CASES)/lockup_latch.sed $(FINAL_TILE)/final.v > $(TEST_DIR)/scan_chains/latch.v
+	@echo "test-scan-chains: a lock-up latch and an inverter ahead of the tile's first scan flop"
+	$(call scan_trace,$(TEST_DIR)/scan_chains/latch.v) --describe-tile $(TEST_DIR)/scan_chains/latch.scan \
+	  > $(TEST_DIR)/scan_chains/latch.log 2>&1 || { cat $(TEST_DIR)/scan_chains/latch.log; echo "test-scan-chains: FAIL, the latch stopped the trace"; exit 1; }
+	@latched=$$(awk '/^chain /{header = $$0} /^- latch lockup_test DLLx1_ASAP7_75t_R /{print header}' $(TEST_DIR)/scan_chains/latch.scan); \
+	original=$$(grep "^$$(echo "$$latched" | cut -d' ' -f1-2) " $(SCAN_DIR)/vis_tile.scan); \
+	echo "test-scan-chains: $$original"; echo "test-scan-chains: $$latched"; \
+	if [ -z "$$latched" ] || [ "$$(echo "$$latched" | cut -d' ' -f5)" != "$$(echo "$$original" | cut -d' ' -f5)" ] \
+	  || [ "$$(echo "$$latched" | cut -d' ' -f10)" = "$$(echo "$$original" | cut -d' ' -f10)" ]; then \
+	  echo "test-scan-chains: FAIL, the chain through the latch is wrong"; exit 1; \
+	fi; \
+	echo "test-scan-chains: PASS, the latch is listed and the inverter flips the chain"
+	sed -f $(SCAN_CASES)/chain_cut.sed $(FINAL_TILE)/final.v > $(TEST_DIR)/scan_chains/cut.v
+	$(call expect_failure,test-scan-chains,the first scan flop of the tile with its SI tied low,\
+	  $(call scan_trace,$(TEST_DIR)/scan_chains/cut.v) --table $(TEST_DIR)/scan_chains/cut.txt,^scan_chains: FAIL)
