@@ -150,32 +150,48 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# Hand-off views
-# Collects what chip integration takes: each level's GDS, netlist, SPEF and
-# constraints, the tile's LEF and Liberty at each corner, the bump map, and the
-# workload's power and IR reports of the last sign-off run.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-
-handoff: views finish-cluster-for-handoff
-	@mkdir -p $(HANDOFF)/vis_tile $(HANDOFF)/vis_cluster
-	cp $(BUILD)/vis_tile/final.gds $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib \
-	  $(BUILD)/vis_tile/vis_tile_TT.lib $(BUILD)/vis_tile/vis_tile_FF.lib $(BUILD)/vis_tile/vis_tile.v \
-	  $(BUILD)/vis_tile/final.spef constraints/vis_tile.func.sdc constraints/vis_tile.shift.sdc $(HANDOFF)/vis_tile/
-	cp $(BUILD)/vis_cluster/final.gds $(BUILD)/vis_cluster/final.v $(BUILD)/vis_cluster/final.spef \
-	  constraints/vis_cluster.func.sdc constraints/vis_cluster.shift.sdc flow/bumps/vis_cluster.bumps $(HANDOFF)/vis_cluster/
-	@for level in vis_tile vis_cluster; do \
-	  for part in power ir; do \
-	    test -d $(BUILD)/signoff/$$level/$$part || { echo "handoff: no $$part report of $$level, run make signoff"; exit 1; }; \
-	    cp -r $(BUILD)/signoff/$$level/$$part $(HANDOFF)/$$level/; \
-	  done; \
-	done
-	@echo "handoff: views in $(HANDOFF)"
-
-.PHONY: finish-cluster-for-handoff
-finish-cluster-for-handoff:
-	$(MAKE) finish LEVEL=vis_cluster
-
 -include flow/stages.mk
 -include scripts/checks.mk
+
+# Hand-off views
+# Collects into build/handoff/LEVEL what chip integration takes from each
+# level: the GDS (the cluster's with the tiles merged in), the abstract, the
+# timing views at SS, TT and FF, the netlist with scan, the parasitics, each
+# mode's constraints as timed on the layout, the scan description, the bump
+# map, and the workload's power and IR reports. make does not rebuild those
+# reports, so the last sign-off run must have left them.
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef $(call view_files,$(1)) $(SCAN_DIR)/$(1).scan \
+  $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
+handoff_names = $(1).gds $(1).spef $(notdir $(call view_files,$(1))) $(1).scan \
+  $(if $(filter vis_cluster,$(1)),$(notdir $(BUMP_MAP))) power/power.log ir/VDD.voltage.csv ir/VSS.voltage.csv
+
+define handoff_copy
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(call view_files,$(1)) $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP)) $(HANDOFF)/$(1)/
+	cp -r $(BUILD)/signoff/$(1)/power $(BUILD)/signoff/$(1)/ir $(HANDOFF)/$(1)/
+
+endef
+
+.PHONY: handoff handoff-reports
+
+handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),$(call handoff_copy,$(level)))
+	@for file in $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_names,$(level)))); do \
+	  test -s $$file || { echo "handoff: FAIL $$file is missing or empty"; exit 1; }; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
+
+# Stop before any view is built when the sign-off reports are missing
+handoff-reports:
+	@for level in $(LEVELS); do \
+	  for part in power ir; do \
+	    if [ -z "$$(ls -A $(BUILD)/signoff/$$level/$$part 2>/dev/null)" ]; then \
+	      echo "handoff: FAIL no $$part report of $$level in $(BUILD)/signoff/$$level/$$part, run make signoff"; exit 1; \
+	    fi; \
+	  done; \
+	done
