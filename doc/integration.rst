@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``vis_cluster`` is a hard block of about 390 x 180 um in ASAP7, clocked at 850
-MHz. It holds eight instances of the hardened lane tile ``vis_tile`` and no
+``vis_cluster`` is a hard block of 347.328 x 177.660 um in ASAP7, clocked at
+850 MHz. It holds eight instances of the hardened lane tile ``vis_tile`` and no
 memory macros. The accelerator places it 32 times. You connect it to four
 adjacent RV32 cores on its west edge and to shared memory on its east edge, and
 you feed its supply from the bumps directly above it. What it does at its ports
@@ -12,43 +12,64 @@ Gilgit-VIS specification.
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout.
+``make handoff`` builds every view below from a clean checkout and collects
+them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
+file under its level's name, with a ``SHA256SUMS`` file over both. It stops
+if any piece is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
+     - file
      - content
    * - GDS
-     - tile, cluster
-     - the cluster's layout with the tiles merged in
+     - ``LEVEL.gds``
+     - the layout, the cluster's with the tiles merged in
    * - LEF
-     - tile, cluster
+     - ``LEVEL.lef``
      - outline, pins and routing obstructions (M1 to M6 for the tile, M1 to
-       M7 for the cluster), power pins (M6 for the tile, M9 for the cluster)
+       M9 for the cluster), power pins (M6 for the tile, M9 for the cluster)
    * - Liberty
-     - tile, cluster
-     - one file for each corner: SS (0.63 V, 100 C), FF and TT
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the functional mode at SS (0.63 V, 100 C), TT and FF
    * - netlist
-     - tile, cluster
-     - the final Verilog netlist, with scan
+     - ``LEVEL.v``
+     - the final Verilog netlist with scan, without fill and tap cells
    * - SPEF
-     - tile, cluster
-     - one file for each corner
+     - ``LEVEL.spef``
+     - one file, extracted with the kit's single set of rules, which you read
+       at every corner
    * - SDC
-     - cluster
-     - one file for each mode, ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode as timed on the routed layout
+   * - scan description
+     - ``LEVEL.scan``
+     - each chain's ports, length and flop order, with the polarity at each
+       flop
    * - bump map
-     - cluster
+     - ``vis_cluster.bumps``
      - VDD and VSS bump positions
    * - power and IR reports
-     - tile, cluster
-     - power of the sustained workload and static drop on each rail, at SS
+     - ``power/``, ``ir/``
+     - power of the sustained workload and static drop on each rail, at SS,
+       from the last sign-off run
 
 The Liberty views are written one corner at a time, so that the fast view
 keeps its own clock-to-output delays, and from constraints without a driving
-cell, so that no arc carries the delay of an assumed clock driver.
+cell, so that no arc carries the delay of an assumed clock driver. The
+cluster's views are written with the tiles' views of the same corner and the
+cluster's routed parasitics.
+
+The setup and hold arcs of a Liberty view include the 5% early and late
+derates of the sign-off, and its clock-to-output arcs do not. You must derate
+the cluster's cell by 0.95 early and 1.05 late, as you derate your own cells,
+or the clock-to-output delays are optimistic by 5%. The figures below are
+timed so.
+
+The SDC files name, in each port budget, the register whose clock arrival
+the budget counts from. They need no other file, so you can time the cluster
+alone with them.
 
 Pins
 ----
@@ -77,10 +98,10 @@ Clock
 The chip's clock distribution delivers ``clk`` to the pin at the southwest
 corner. From that pin to the cluster's registers you must expect an insertion
 delay of up to 600 ps at SS. The cluster's Liberty view gives the figure of the
-built tree. The link budgets below count from the mean clock arrival at the
-cluster's registers, so your tree must deliver ``clk`` to the pin early by that
-latency, to line the cluster's registers up with the cores' and with shared
-memory's.
+built tree (see Port timing). The link budgets below count from the mean clock
+arrival at the cluster's registers, so your tree must deliver ``clk`` to the
+pin early by that latency, to line the cluster's registers up with the cores'
+and with shared memory's.
 
 ``scan_clk`` (100 MHz) enters at the same corner and is asynchronous to
 ``clk``. It may be stopped in the functional mode.
@@ -124,6 +145,71 @@ store's completion on ``rspN_`` tells the core that memory has accepted its
 last beat. The Links and Load and store transfers sections of the interface
 document give the full rules.
 
+Port timing
+-----------
+
+The table gives what the cluster's Liberty views carry, with the clock edge
+at the ``clk`` pin as time zero. The clock insertion is the view's earliest
+and latest clock tree path at a sharp edge on ``clk``. For each port group,
+setup and hold are the worst over its inputs (a negative setup lets data
+arrive after the edge at the pin), and the output delay is the latest and
+earliest clock-to-output over its outputs, into the loads of the functional
+constraints (4 fF on links and scan, 8 fF on the memory port). Every time is
+in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - clock insertion
+     - 440.2 to 536.1
+     - 338.6 to 419.6
+     - 279.6 to 355.2
+   * - ``cmdN_`` inputs, setup / hold
+     - -37.0 / 382.6
+     - -68.9 / 308.8
+     - -83.1 / 262.9
+   * - ``cmdN_ready``, output delay
+     - 641.2 to 826.0
+     - 475.2 to 603.6
+     - 378.1 to 475.9
+   * - ``rspN_ready``, setup / hold
+     - 17.0 / 372.6
+     - -35.7 / 300.1
+     - -57.7 / 257.6
+   * - ``rspN_`` outputs, output delay
+     - 538.5 to 762.8
+     - 403.8 to 561.7
+     - 325.7 to 446.8
+   * - ``mem_ld_`` inputs, setup / hold
+     - -127.7 / 426.5
+     - -114.6 / 327.8
+     - -101.0 / 270.3
+   * - ``mem_ld_ready``, output delay
+     - 716.2 to 877.7
+     - 525.1 to 638.0
+     - 413.7 to 502.2
+   * - ``mem_st_ready``, setup / hold
+     - -153.4 / 428.9
+     - -130.4 / 333.7
+     - -111.6 / 276.9
+   * - ``mem_st_`` outputs, output delay
+     - 579.7 to 871.6
+     - 434.2 to 638.1
+     - 350.2 to 508.2
+
+The figures come from the handoff-views run (``make handoff`` at commit
+99899ab, on the layouts of the second-signoff run at commit 3c7fa46). In
+that run every port arc of the views was within 5.8 ps of flat timing of the
+routed cluster at SS, 4.2 ps at TT and 3.4 ps at FF, and never on the
+optimistic side. The Liberty views time the functional mode alone, with
+``scan_en`` and ``test_mode`` at 0. ``rst_n`` and ``scan_clk`` carry only the
+bounds of the functional constraints, and the unread command bits carry no
+arc.
+
 Reset
 -----
 
@@ -150,8 +236,17 @@ every chain is at least 90% of the longest.
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and pulse ``scan_clk`` at
 up to 100 MHz, once for each flop of the longest chain. For a capture cycle you
 keep ``test_mode`` at 1, set ``scan_en`` to 0 and give one ``scan_clk`` pulse.
-Scan inputs and outputs have 4 ns outside paths in the shift mode. Take the
-chain order and the polarity between flops from the final netlist.
+Scan inputs and outputs have 4 ns outside paths in the shift mode.
+
+The scan description (``LEVEL.scan``) gives, for each chain, its ``scan_in``
+and ``scan_out`` pins, its length, and every flop in shift order, the first
+taking ``scan_in``. The cluster's description lists the tile flops under
+their instance path (``tile_slot[N].u_tile/``). Every flop is an SDFH cell,
+which has a ``QN`` output alone, so each flop inverts the bit that it passes
+on. The description gives the polarity of the bit at each flop's input and at
+``scan_out`` against the bit at ``scan_in``. A lock-up latch, where one is
+placed between two flops, is listed in its place, passes its bit unchanged
+and does not count in the length.
 
 Supply
 ------

@@ -142,3 +142,15 @@ an upper bound.
      - 0
      - 37,808 (own logic)
      - 5,652 um2 (own logic)
+   * - handoff-views
+     - 2026-12-23
+     - 99899ab
+     - vis_cluster
+     - views of the second-signoff layout
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - as second-signoff
+     - 37,808 (own logic)
+     - 5,652 um2 (own logic)
