@@ -50,8 +50,8 @@ $(BUILD)/%/synth.v: $(BUILD)/%/rtl.f constraints/%.func.sdc $(SYNTH_SCRIPT) $(RT
 
 # Equivalence
 equiv: $(BUILD)/$(LEVEL)/synth.v
-	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
-	  $(EQCHECK_HOOK) $(LEVEL) $(BUILD)/$(LEVEL)/rtl.f $< $(BUILD)/$(LEVEL)/hints $(BUILD)/$(LEVEL)/equiv
+	THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
+	  $(EQUIV) $(LEVEL) $(BUILD)/$(LEVEL)/rtl.f $< $(BUILD)/$(LEVEL)/hints $(BUILD)/$(LEVEL)/equiv
 
 # Trial synthesis at each lane count
 TRIAL_LANES := 1 2 4
@@ -121,8 +121,8 @@ ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
 ci-equiv: equiv-placed
 
 equiv-placed: $(BUILD)/vis_tile/placed.odb
-	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
-	  $(EQCHECK_HOOK) vis_tile $(BUILD)/vis_tile/rtl.f $(BUILD)/vis_tile/placed.v \
+	THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) \
+	  $(EQUIV) vis_tile $(BUILD)/vis_tile/rtl.f $(BUILD)/vis_tile/placed.v \
 	  $(BUILD)/vis_tile/hints $(BUILD)/vis_tile/equiv_placed
 
 ci-early: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v

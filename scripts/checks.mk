@@ -2,7 +2,6 @@
 
 STA ?= sta
 OPENROAD ?= openroad
-NETLIST_SIM ?= tools/netlist_sim.sh
 CHECK_TIMEOUT ?= 1800
 
 # Final layouts of both levels, and where the checks write
@@ -133,7 +132,7 @@ view-timing-%: $(VIEW_CHECK_DIR)/flat_ports_%.txt $(FINAL_CLUSTER)/vis_cluster.l
 	$(call run_check,$(call view_env,$*,$(FINAL_CLUSTER),$(VIEW_CHECK_DIR)) $(view_run),$(VIEW_CHECK_DIR)/view_timing_$*.log,view_timing,^view_timing: PASS)
 
 # Netlist simulations: a shift through every chain, and a reset from X
-netlist_sim = THREADS=$(THREADS) SIM=$(SIM) timeout $(CHECK_TIMEOUT) $(NETLIST_SIM) $(1) $(2) $(SIM_DIR) \
+netlist_sim = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(NETLIST_SIM) $(1) $(2) $(SIM_DIR) \
   tb/$(1).sv $(SIM_DIR)/cells.v $(3) $(4)
 
 check-scan-shift: $(SIM_DIR)/cells.v $(SIM_DIR)/scan_chains.svh tb/scan_shift_tb.sv

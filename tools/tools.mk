@@ -13,7 +13,8 @@ PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 # Simulation
 SIM := poppy
 SIM_FLAGS := --threads $(THREADS)
+NETLIST_SIM := env SIM=$(SIM) tools/netlist_sim.sh
 
 # Equivalence
 EQCHECK := eqcheck
-EQCHECK_HOOK := tools/equiv.sh
+EQUIV := env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/equiv.sh
