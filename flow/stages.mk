@@ -155,6 +155,9 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(level),$(stage)))))
 
+# The final stage writes its DEF, netlist and parasitics with its database
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
 # GDS from the final DEF, with the kit's cells kept as instances
 # The cluster takes each tile from the tile's own GDS.
 $(BUILD)/vis_tile/final.gds: $(BUILD)/vis_tile/final.odb flow/gds.py
