@@ -58,6 +58,9 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
+# The placement stage writes its DEF, netlist and chain report with its database
+$(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/chains.rpt: $(BUILD)/%/placed.odb ;
+
 # Abstract and timing views of each level, one corner a session
 # The cluster's views are written with the tiles' views of the same corner,
 # and each mode's constraints as timed on the routed layout.
