@@ -49,6 +49,7 @@
       "+test=random +seed=2",
       "+test=lanes",
       "+test=reset",
+      "+test=restart +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=rebase",
       "+test=disable",
       "+test=discard",

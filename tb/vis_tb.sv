@@ -10,11 +10,13 @@ module vis_tb;
 
   // The internal reset is active from at most 4 edges after rst_n falls, so
   // every ready and valid must be 0 after the fourth edge. An edge samples the
-  // outputs of the cycle before it, so the check starts at the fifth. The
-  // internal reset ends at most 6 cycles after rst_n rises and a registered
-  // ready follows, so every command link must be ready 8 edges after the rise.
+  // outputs of the cycle before it, so the check starts at the fifth. Counted
+  // from the rise of rst_n, every command ready is 1 at exactly the fourth
+  // edge and every load ready at the fifth, and each is 0 before its edge.
   localparam int RESET_ACT_EDGES = 4;
-  localparam int READY_EDGES = 8;
+  localparam int COMMAND_READY_EDGE = 4;
+  localparam int LOAD_READY_EDGE = 5;
+  localparam int MIN_RESET_EDGES = 16;
 
   // A base change completes within 24 cycles of reaching the head of hart
   // 0's queue, and may hold the load readies at 0 for 4 of them
@@ -126,7 +128,6 @@ module vis_tb;
   bit reset_acted;
   int reset_edges;
   int release_edge;
-  bit ready_seen [HARTS];
   int first_ready_edge [HARTS];
   int first_transfer_edge [HARTS];
   int first_load_ready_edge [HARTS];
@@ -232,20 +233,26 @@ module vis_tb;
       fail("mem_ld_ready or mem_st_valid unknown");
   endfunction
 
+  // Check the reset exit, edge by edge after the rise of rst_n
   function automatic void check_release();
-    bit all_ready;
-    all_ready = 1'b1;
+    int since;
+    since = edge_count - release_edge;
     for (int h = 0; h < HARTS; h++) begin
-      if (cmd_ready_pin[h] === 1'b1 && !ready_seen[h]) begin
-        ready_seen[h] = 1'b1;
+      if (since < COMMAND_READY_EDGE && cmd_ready_pin[h] !== 1'b0)
+        fail($sformatf("cmd%0d_ready is %b at edge %0d after rst_n rose, before the reset exit", h,
+                       cmd_ready_pin[h], since));
+      if (since == COMMAND_READY_EDGE && cmd_ready_pin[h] !== 1'b1)
+        fail($sformatf("cmd%0d_ready is %b at edge %0d after rst_n rose", h, cmd_ready_pin[h], since));
+      if (since < LOAD_READY_EDGE && ld_ready_pin[h] !== 1'b0)
+        fail($sformatf("mem_ld_ready[%0d] is %b at edge %0d after rst_n rose, before the reset exit", h,
+                       ld_ready_pin[h], since));
+      if (since == LOAD_READY_EDGE && ld_ready_pin[h] !== 1'b1)
+        fail($sformatf("mem_ld_ready[%0d] is %b at edge %0d after rst_n rose", h, ld_ready_pin[h], since));
+      if (cmd_ready_pin[h] === 1'b1 && first_ready_edge[h] == NEVER)
         first_ready_edge[h] = edge_count;
-      end
       if (ld_ready_pin[h] === 1'b1 && first_load_ready_edge[h] == NEVER)
         first_load_ready_edge[h] = edge_count;
-      all_ready &= ready_seen[h];
     end
-    if (edge_count - release_edge == READY_EDGES && !all_ready)
-      fail($sformatf("command links not ready %0d edges after reset", READY_EDGES));
   endfunction
 
   // Command links
@@ -443,7 +450,6 @@ module vis_tb;
         in_reset = 1'b0;
         release_edge = edge_count - 1;
         for (int h = 0; h < HARTS; h++) begin
-          ready_seen[h] = 1'b0;
           first_ready_edge[h] = NEVER;
           first_transfer_edge[h] = NEVER;
           first_load_ready_edge[h] = NEVER;
@@ -552,10 +558,23 @@ module vis_tb;
     end
   endfunction
 
+  function automatic real random_offset();
+    return period_ns * (0.1 + 0.8 * real'(stim.source.below(1000)) / 1000.0);
+  endfunction
+
+  // Release rst_n after more edges, at a point of the cycle
+  task automatic release_reset(int more_edges, real offset);
+    repeat (more_edges) @(posedge clk);
+    #(offset);
+    rst_n = 1'b1;
+    note($sformatf("reset held %0d cycles", reset_edges));
+    tick(1);
+  endtask
+
   // Assert rst_n for a number of edges, from a random point of the cycle
   task automatic reset_cluster(int low_edges, bit first_access);
     real offset;
-    offset = period_ns * (0.1 + 0.8 * real'(stim.source.below(1000)) / 1000.0);
+    offset = random_offset();
     @(posedge clk);
     #(offset);
     rst_n = 1'b0;
@@ -565,11 +584,7 @@ module vis_tb;
     @(negedge clk);
     if (first_access)
       queue_first_access();
-    repeat (low_edges - 1) @(posedge clk);
-    #(offset);
-    rst_n = 1'b1;
-    note($sformatf("reset held %0d cycles", low_edges));
-    tick(1);
+    release_reset(low_edges - 1, offset);
   endtask
 
   // Check that the first packets went in the first cycle of each ready
@@ -849,6 +864,60 @@ module vis_tb;
     wait_idle(500, "reset between beats");
   endtask
 
+  // Resets at the minimum length from a random start: at power-on from random
+  // register contents, alone, and at random points of traffic, each with a
+  // packet waiting on every link for the first cycle of its ready
+  task automatic test_restart();
+    bit random_start;
+
+    // Registers without a reset show the start state at the data outputs
+    random_start = 1'b0;
+    for (int h = 0; h < HARTS; h++)
+      random_start |= !$isunknown(rsp_data_pin[h]) && rsp_data_pin[h] != '0;
+    random_start |= !$isunknown(st_data_pin) && st_data_pin != '0;
+    if (!random_start)
+      fail({"testbench: every unreset data output is 0 or unknown at the first edge, ",
+            "so the run did not start from random register contents"});
+    note("data outputs show random register contents before the reset");
+
+    // Power-on reset
+    queue_first_access();
+    release_reset(MIN_RESET_EDGES - 1, random_offset());
+    wait_idle(500, "first access after power-on");
+    check_first_access();
+
+    // Reset alone
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "registers before the idle reset");
+    reset_cluster(MIN_RESET_EDGES, 1'b1);
+    wait_idle(500, "first access after the idle reset");
+    check_first_access();
+
+    // Reset in mid-traffic, at random cycles
+    for (int round = 0; round < 4; round++) begin
+      random_links();
+      for (int h = 0; h < HARTS; h++) begin
+        stim.init_registers(h);
+        stim.random_program(h, 40);
+      end
+      tick(stim.source.between(20, 240));
+      reset_cluster(MIN_RESET_EDGES, 1'b1);
+      wait_idle(500, $sformatf("first access after mid-traffic reset %0d", round));
+      check_first_access();
+    end
+
+    // Judge every register after the last reset
+    random_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 30);
+      stim.store_all(h);
+    end
+    wait_idle(3000, "program after the resets");
+  endtask
+
   // Write a base on an empty hart 0 queue, and time it against a weight
   // write on the same empty queue. That write's completion is offered 2
   // edges after its head cycle starts at the earliest, so each write reaches
@@ -1052,6 +1121,37 @@ module vis_tb;
     stim.store(3, 9, LANES, 1'b1);
     wait_idle(1000, "timed base of hart 3");
 
+    // Harts 2 and 3 go on issuing quarter-length vadds on their own lanes, one
+    // a cycle, while hart 1 drains its vmacc and moves a whole buffered vector
+    // to a new base
+    for (int h = 0; h < HARTS; h++)
+      stim.config_write(CFG_BASE + h, h * QUARTER);
+    wait_responses(500, "bases of the busy change");
+    for (int h = 1; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "registers of the busy change");
+    taken = ld_taken[1];
+    stim.preload(1);
+    wait_loads_taken(1, taken + BEATS, 200);
+    board.completion_edges.delete();
+    board.completion_harts.delete();
+    board.log_completions = 1'b1;
+    for (int i = 0; i < 16; i++)
+      stim.random_vop(1, OP_VMACC, 8 + i % 8, 16, 8, QUARTER, 1'b1);
+    for (int i = 0; i < 72; i++) begin
+      for (int h = 2; h < HARTS; h++)
+        stim.vop(h, OP_VADD, 8 + i % 8, 16, 17, QUARTER, 1'b1);
+    end
+    tick(12);
+    stim.config_write(CFG_BASE + 1, 2);
+    wait_idle(1000, "base change beside busy harts");
+    board.log_completions = 1'b0;
+    for (int h = 2; h < HARTS; h++)
+      check_every_cycle(h, answered_sent_edge(0), board.offered_edge[0], "base change of hart 1");
+    stim.load(1, 7, LANES, 1'b1);
+    stim.store(1, 7, LANES, 1'b1);
+    wait_idle(1000, "buffered vector after the busy change");
+
     // Put element 0 of each hart in every lane. Neither vmv.x.s, whose vd
     // field names a live register, nor vse8 may write a register there.
     for (int step = 0; step < QUARTER; step++) begin
@@ -1223,6 +1323,180 @@ module vis_tb;
     end
   endtask
 
+  // Transfer edge of a hart's last answered packet
+  function automatic int answered_sent_edge(int hart);
+    return board.offered_edge[hart] - board.last_latency[hart];
+  endfunction
+
+  // Time a full-length vadd of a hart against an ENABLE write of the value it
+  // holds, both transferred at one edge onto empty queues, so that both reach
+  // the head in the same cycle. The offset between their completions maps
+  // later completions to issue cycles counted from a write's head cycle.
+  task automatic head_reference(int hart, output int offset);
+    if (!all_answered())
+      fail("testbench: head reference timed behind other packets");
+    stim.config_write(CFG_ENABLE, 32'(model.enable));
+    stim.vop(hart, OP_VADD, 8, 16, 17, LANES, 1'b1);
+    wait_idle(200, $sformatf("head reference of hart %0d", hart));
+    if (answered_sent_edge(hart) != answered_sent_edge(0))
+      fail($sformatf("testbench: reference vadd of hart %0d transferred at edge %0d, the write at edge %0d", hart,
+                     answered_sent_edge(hart), answered_sent_edge(0)));
+    offset = board.offered_edge[hart] - board.offered_edge[0];
+    note($sformatf("vadd of hart %0d answered %0d edges after a write that reached the head with it", hart,
+                   offset));
+  endtask
+
+  // Check that a hart's logged completions fall on consecutive edges, from
+  // before one edge to after another
+  function automatic void check_every_cycle(int hart, int before_edge, int after_edge, string what);
+    int first;
+    int last;
+    first = NEVER;
+    last = -1;
+    for (int i = 0; i < board.completion_edges.size(); i++) begin
+      if (board.completion_harts[i] != hart)
+        continue;
+      if (last >= 0 && board.completion_edges[i] != last + 1)
+        fail($sformatf("hart %0d issued nothing in the %0d cycles before edge %0d (%s)", hart,
+                       board.completion_edges[i] - last - 1, board.completion_edges[i], what));
+      if (first == NEVER)
+        first = board.completion_edges[i];
+      last = board.completion_edges[i];
+    end
+    if (first >= before_edge || last <= after_edge)
+      fail($sformatf("testbench: hart %0d completed from edge %0d to %0d, not around edges %0d to %0d (%s)", hart,
+                     first, last, before_edge, after_edge, what));
+    note($sformatf("hart %0d completed one instruction a cycle from edge %0d to %0d (%s)", hart, first, last,
+                   what));
+  endfunction
+
+  // A WEIGHT or ENABLE write takes effect in the cycle after the one in which
+  // it reaches the head of hart 0's queue
+  task automatic timed_enable_and_weight();
+    int reference [HARTS];
+    int answered_before;
+    int disabled_sent;
+    int issue [$];
+    int hart_of [$];
+    int moved;
+    int cutoff;
+    int last [HARTS];
+    int run_hart [$];
+    int run_start [$];
+    int run_length [$];
+    bit seen_head;
+    bit seen_after;
+    int pass;
+    string pattern;
+    head_reference(1, reference[1]);
+    head_reference(2, reference[2]);
+
+    // Disable hart 1 with one vadd transferred beside the write and one an edge later
+    answered_before = board.responded[1];
+    stim.config_write(CFG_ENABLE, 32'hD);
+    stim.vop(1, OP_VADD, 9, 16, 17, LANES, 1'b1);
+    stim.vop(1, OP_VADD, 10, 16, 17, LANES, 1'b1);
+    wait_hart(0, 200, "disabling write");
+    tick(40);
+    if (board.responded[1] != answered_before + 1)
+      fail($sformatf({"hart 1 answered %0d of two vadds after a write disabled it; the one transferred with ",
+                      "the write must issue and the later one must wait"}, board.responded[1] - answered_before));
+    disabled_sent = board.outstanding[1][0].edge_sent;
+    if (answered_sent_edge(1) != answered_sent_edge(0) || disabled_sent != answered_sent_edge(0) + 1)
+      fail($sformatf("testbench: disabling write transferred at edge %0d, vadds of hart 1 at edges %0d and %0d",
+                     answered_sent_edge(0), answered_sent_edge(1), disabled_sent));
+    if (board.offered_edge[1] - board.offered_edge[0] != reference[1])
+      fail($sformatf("vadd of hart 1 beside the disabling write answered %0d edges after it, expected %0d",
+                     board.offered_edge[1] - board.offered_edge[0], reference[1]));
+
+    // Enable hart 1 again, with its vadd waiting at the head
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(200, "enabling write");
+    if (board.offered_edge[1] - board.offered_edge[0] != reference[1] + 1)
+      fail($sformatf("waiting vadd of hart 1 answered %0d edges after the enabling write, expected %0d",
+                     board.offered_edge[1] - board.offered_edge[0], reference[1] + 1));
+    note("ENABLE writes took effect in the cycle after their head cycle");
+
+    // Harts 1 and 2 alone take turns on all lanes at weight 1. A weight of 3
+    // for hart 1 lands with a turn of hart 1 in its head cycle in one pass
+    // and in the cycle after it in another.
+    stim.config_write(CFG_ENABLE, 32'h6);
+    wait_idle(200, "harts 1 and 2 enabled");
+    seen_head = 1'b0;
+    seen_after = 1'b0;
+    pass = 0;
+    while (!(seen_head && seen_after)) begin
+      if (pass == 4)
+        fail("testbench: no pass put a turn of hart 1 at the weight write's head cycle and one after it");
+      board.completion_edges.delete();
+      board.completion_harts.delete();
+      board.log_completions = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        for (int h = 1; h < 3; h++)
+          stim.vop(h, OP_VADD, 8 + i % 8, 16, 17, LANES, 1'b1);
+      end
+      tick(12 + pass);
+      stim.config_write(CFG_WEIGHT + 1, 3);
+      wait_idle(500, $sformatf("weight write pass %0d", pass));
+      board.log_completions = 1'b0;
+
+      // Issue cycles, counted from the write's head cycle, in order
+      issue.delete();
+      hart_of.delete();
+      for (int i = 0; i < board.completion_edges.size(); i++) begin
+        int cycle;
+        cycle = board.completion_edges[i] - board.offered_edge[0] - reference[board.completion_harts[i]];
+        moved = 0;
+        while (moved < issue.size() && issue[issue.size() - 1 - moved] > cycle)
+          moved++;
+        issue.insert(issue.size() - moved, cycle);
+        hart_of.insert(hart_of.size() - moved, board.completion_harts[i]);
+        last[board.completion_harts[i]] = cycle;
+      end
+      cutoff = (last[1] < last[2]) ? last[1] : last[2];
+      if (issue[0] > -2 || cutoff < 4)
+        fail($sformatf("testbench: turns from cycle %0d to %0d do not surround the weight write", issue[0], cutoff));
+
+      // Group into turns and judge each whole one
+      run_hart.delete();
+      run_start.delete();
+      run_length.delete();
+      for (int i = 0; i < issue.size() && issue[i] <= cutoff; i++) begin
+        if (i > 0 && issue[i] == issue[i - 1])
+          fail($sformatf("turns: harts 1 and 2 issued full-length vectors together in cycle %0d of the weight write",
+                         issue[i]));
+        if (run_hart.size() > 0 && hart_of[i] == run_hart[run_hart.size() - 1]) begin
+          run_length[run_length.size() - 1]++;
+        end else begin
+          run_hart.push_back(hart_of[i]);
+          run_start.push_back(issue[i]);
+          run_length.push_back(1);
+        end
+      end
+      for (int r = 1; r < run_hart.size() - 1; r++) begin
+        int turn;
+        turn = (run_hart[r] == 1 && run_start[r] >= 1) ? 3 : 1;
+        if (run_length[r] != turn)
+          fail($sformatf("turns: hart %0d was first for %0d cycles from cycle %0d of the weight write, not %0d",
+                         run_hart[r], run_length[r], run_start[r], turn));
+        if (run_hart[r] == 1 && run_start[r] == 0)
+          seen_head = 1'b1;
+        if (run_hart[r] == 1 && run_start[r] == 1)
+          seen_after = 1'b1;
+      end
+      pattern = "";
+      for (int r = 0; r < run_hart.size(); r++)
+        pattern = {pattern, $sformatf(" %0dx%0d@%0d", run_hart[r], run_length[r], run_start[r])};
+      note($sformatf("weight write pass %0d, turns as hart x cycles @ first cycle:%s", pass, pattern));
+      stim.config_write(CFG_WEIGHT + 1, 1);
+      wait_idle(200, "weight 1 again");
+      pass++;
+    end
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(200, "every hart enabled");
+    note("WEIGHT writes took effect in the cycle after their head cycle");
+  endtask
+
   // Enables and weights
   task automatic test_disable();
     logic [4:0] op;
@@ -1236,6 +1510,7 @@ module vis_tb;
     for (int h = 0; h < HARTS; h++)
       stim.init_registers(h);
     wait_idle(1000, "disable setup");
+    timed_enable_and_weight();
 
     // Turns where the next enabled hart lies one, two or three places on, onto every hart
     weights = '{4'd2, 4'd1, 4'd3, 4'd0};
@@ -1424,6 +1699,8 @@ module vis_tb;
   task automatic test_backpressure();
     int sent_before;
     int taken_before;
+    int answered_before;
+    int stall_start;
     steady_links();
     for (int h = 0; h < HARTS; h++)
       stim.init_registers(h);
@@ -1464,6 +1741,38 @@ module vis_tb;
       wait_hart(h, 2000, "beside a stalled hart 0 result link");
     rsp_ready_pct[0] = 100;
     wait_idle(1000, "configuration behind a stalled result link");
+
+    // Only the stalled hart stops. With hart 2's result link held not ready
+    // and its queue full, harts 1 and 3 issue quarter-length vadds on their
+    // own lanes one a cycle.
+    rsp_ready_pct[2] = 0;
+    sent_before = board.sent_count[2];
+    answered_before = board.responded[2];
+    for (int i = 0; i < 40; i++)
+      stim.vop(2, OP_VADD, 8 + i % 8, 16, 17, QUARTER, 1'b1);
+    tick(80);
+    taken_before = board.sent_count[2] - sent_before;
+    if (stim.programs[2].size() == 0)
+      fail("hart 2 took every packet with its result link stalled; its command link never stopped");
+    board.completion_edges.delete();
+    board.completion_harts.delete();
+    board.log_completions = 1'b1;
+    stall_start = edge_count;
+    for (int i = 0; i < 48; i++) begin
+      stim.vop(1, OP_VADD, 8 + i % 8, 16, 17, QUARTER, 1'b1);
+      stim.vop(3, OP_VADD, 8 + i % 8, 16, 17, QUARTER, 1'b1);
+    end
+    wait_hart(1, 500, "hart 1 beside a full stalled hart");
+    wait_hart(3, 500, "hart 3 beside a full stalled hart");
+    board.log_completions = 1'b0;
+    check_every_cycle(1, NEVER, stall_start + 40, "hart 2 stalled");
+    check_every_cycle(3, NEVER, stall_start + 40, "hart 2 stalled");
+    if (board.sent_count[2] - sent_before != taken_before || board.responded[2] != answered_before)
+      fail($sformatf("stalled hart 2 took %0d packets and returned %0d responses after it had stopped",
+                     board.sent_count[2] - sent_before - taken_before, board.responded[2] - answered_before));
+    note($sformatf("hart 2 took %0d vadds with its result link stalled", taken_before));
+    rsp_ready_pct[2] = 100;
+    wait_idle(1000, "stalled hart 2 released");
 
     // Full load buffer of a disabled hart 1
     stim.config_write(CFG_ENABLE, 32'hD);
@@ -1559,15 +1868,63 @@ module vis_tb;
     wait_idle(3000, "mixed memory traffic");
   endtask
 
+  // Check that shared-path operations issued in the cycles 0 to 3 after
+  // their common head cycle, one in each
+  function automatic void check_one_a_cycle(int slot [HARTS], string what);
+    logic [HARTS-1:0] used;
+    used = '0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (slot[h] < 0 || slot[h] >= HARTS || used[slot[h]])
+        fail($sformatf("%s issued in cycles %0d %0d %0d %0d after their head cycle, not one in each of 0 to 3", what,
+                       slot[0], slot[1], slot[2], slot[3]));
+      used[slot[h]] = 1'b1;
+    end
+    note($sformatf("%s issued in cycles %0d %0d %0d %0d", what, slot[0], slot[1], slot[2], slot[3]));
+  endfunction
+
   // Response order on hart 0's link
   task automatic test_order();
     int answered_before;
     int vd;
     int length;
+    int move_latency [HARTS];
+    int store_latency;
+    int slot [HARTS];
     steady_links();
     for (int h = 0; h < HARTS; h++)
       stim.init_registers(h);
     wait_idle(1000, "order setup");
+
+    // Time a vmv.x.s of each hart and a vse8 of hart 0, each alone
+    for (int h = 0; h < HARTS; h++) begin
+      stim.scalar_move(h, 3);
+      wait_idle(200, $sformatf("vmv.x.s of hart %0d alone", h));
+      move_latency[h] = board.last_latency[h];
+    end
+    stim.store(0, 4, LANES, 1'b1);
+    wait_idle(200, "vse8 alone");
+    store_latency = board.store_start_edge[0] - answered_sent_edge(0);
+
+    // One vse8 or vmv.x.s issues a cycle, from four heads of one cycle
+    for (int round = 0; round < 2; round++) begin
+      for (int h = 0; h < HARTS; h++) begin
+        if (round == 1 && h == 0)
+          stim.store(0, 5, LANES, 1'b1);
+        else
+          stim.scalar_move(h, 5 + h);
+      end
+      wait_idle(200, "four shared-path operations at once");
+      for (int h = 0; h < HARTS; h++) begin
+        if (answered_sent_edge(h) != answered_sent_edge(0))
+          fail($sformatf("testbench: shared-path operations transferred at edges %0d and %0d", answered_sent_edge(0),
+                         answered_sent_edge(h)));
+        if (round == 1 && h == 0)
+          slot[h] = board.store_start_edge[0] - answered_sent_edge(0) - store_latency;
+        else
+          slot[h] = board.last_latency[h] - move_latency[h];
+      end
+      check_one_a_cycle(slot, (round == 0) ? "four vmv.x.s" : "a vse8 and three vmv.x.s");
+    end
 
     // Configuration reads behind an older load that waits for its data
     ld_allow[0] = 0;
@@ -1631,7 +1988,6 @@ module vis_tb;
     ld_watch = '0;
     for (int h = 0; h < HARTS; h++) begin
       ld_taken[h] = 0;
-      ready_seen[h] = 1'b0;
       first_ready_edge[h] = NEVER;
       first_transfer_edge[h] = NEVER;
       first_load_ready_edge[h] = NEVER;
@@ -1644,15 +2000,18 @@ module vis_tb;
     flush();
     steady_links();
 
-    // Power-on reset
+    // Power-on reset, which the restart test releases itself
     tick(1);
     note($sformatf("seed %0d, period %0.3f ns, %0d lanes", seed, period_ns, LANES));
-    tick(19);
-    rst_n = 1'b1;
-    tick(READY_EDGES + 2);
+    if (test_name != "restart") begin
+      tick(19);
+      rst_n = 1'b1;
+      tick(LOAD_READY_EDGE + 5);
+    end
 
     case (test_name)
       "workload": test_workload();
+      "restart": test_restart();
       "random": test_random();
       "lanes": test_lanes();
       "reset": test_reset();

@@ -539,6 +539,11 @@ package vis_tb_pkg;
     // Latency of the last response of each hart, from its packet's transfer
     int last_latency [HARTS];
 
+    // Edges of each hart's last transfer, last response offered and last store's first beat
+    int sent_edge [HARTS];
+    int offered_edge [HARTS];
+    int store_start_edge [HARTS];
+
     // Completions of vector instructions, logged for the arbitration checks
     bit log_completions;
     int completion_edges [$];
@@ -631,6 +636,7 @@ package vis_tb_pkg;
       entry.packet = packet;
       entry.index = sent_count[hart];
       entry.edge_sent = edge_count;
+      sent_edge[hart] = edge_count;
       outstanding[hart].push_back(entry);
       sent_count[hart]++;
       if (hart != 0 || packet[79:78] != KIND_CFG_WRITE)
@@ -690,6 +696,8 @@ package vis_tb_pkg;
         fail("mem_st: hart or strobes unknown");
       if (store_run_beats != 0 && int'(hart) != store_run_hart)
         fail($sformatf("mem_st: beat of hart %0d inside a store of hart %0d", hart, store_run_hart));
+      if (store_run_beats == 0)
+        store_start_edge[hart] = edge_count;
       store_run_hart = hart;
       store_run_beats = (store_run_beats + 1) % BEATS;
       beat.data = data;
@@ -785,6 +793,7 @@ package vis_tb_pkg;
       judged_responses++;
       last_response_edge[hart] = edge_count;
       last_latency[hart] = first_valid - entry.edge_sent;
+      offered_edge[hart] = first_valid;
     endfunction
 
     function string summary();
