@@ -128,9 +128,10 @@ Reset
 -----
 
 ``rst_n`` is active low and asynchronous. You must hold it low for at least
-16 cycles of ``clk``, with ``clk`` running, and the cluster leaves reset at
-most 6 cycles after ``rst_n`` rises. Every ready and valid output is 0 while
-the cluster is in reset.
+16 cycles of ``clk``, with ``clk`` running. Every ready and valid output is 0
+while the cluster is in reset. The edges at which the command links and the
+load port open after ``rst_n`` rises are given in the Reset section of the
+interface document.
 
 Shared memory must drop every load beat of a load that was requested before the
 reset, and every store beat that was offered and not accepted, before

@@ -390,9 +390,14 @@ of hart 0.
 Weight and enable
 ~~~~~~~~~~~~~~~~~
 
-A write of ``WEIGHT`` or ``ENABLE`` takes effect at once. Instructions already
-issued complete. A disabled hart 1, 2 or 3 issues nothing; its queue fills and
-its ``cmdN_ready`` falls until it is enabled again.
+A write of ``WEIGHT`` or ``ENABLE`` takes effect in the cycle after the one in
+which it reaches the head of hart 0's queue. Instructions already issued
+complete. Every hart's queue takes the same number of cycles from a transfer
+to its head, so where hart 0's queue and the queue of hart ``h`` are empty, an
+instruction of hart ``h`` transferred at the same edge as the write is
+arbitrated with the old value, and one transferred an edge later with the new
+value. A disabled hart 1, 2 or 3 issues nothing; its queue fills and its
+``cmdN_ready`` falls until it is enabled again.
 
 While hart 0 is disabled, each vector instruction (kind 0 with an operation
 below 24) that reaches the head of its queue is discarded, so that a later
@@ -436,15 +441,34 @@ Reset
 cluster's internal reset is synchronous. ``rst_n`` must stay low for at least
 16 cycles of ``clk``, with ``clk`` running, which covers the two-stage
 synchronizer, the reset distribution to the tiles (four register stages) and
-the eight-cycle issue pipeline. The internal reset ends at most 6 cycles after
-``rst_n`` rises.
+the eight-cycle issue pipeline.
 
 The internal reset is active from at most 4 edges after ``rst_n`` falls. While
 the internal reset is active, and from the cycle in which it is first active,
 every ready output is 0 and every valid output is 0, so that no port
-accepts or offers a transfer while the logic behind it is in reset. The first
-transfer can take place in the first cycle in which a ready output is 1 after
-reset.
+accepts or offers a transfer while the logic behind it is in reset.
+
+The reset exit is counted in rising edges of ``clk``, edge 1 being the first
+edge at which ``rst_n`` is high. The command links open at edge 4 and the load
+port one edge later, because the east column leaves reset one edge after the
+west column. Each ready is 0 at every edge before the one in the table and 1
+at that edge, so the first transfer can take place exactly there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready
+     - 0 at edges
+     - 1 at edge
+   * - every ``cmdN_ready``
+     - 1 to 3
+     - 4
+   * - every bit of ``mem_ld_ready``
+     - 1 to 4
+     - 5
+
+Because ``rst_n`` is asynchronous, a rise within the setup window of an edge
+can be taken one edge later, which moves both rows by one edge.
 
 A reset clears every queue, buffer, scoreboard, credit and pending response,
 and returns the configuration registers to their reset values. Vector register
@@ -497,7 +521,8 @@ Where requests meet
    * - a configuration read behind older hart 0 instructions
      - the data returns after every older hart 0 response
    * - a configuration write with instructions of hart ``h`` in flight
-     - ``WEIGHT`` and ``ENABLE``: at once; ``BASE``: after hart ``h``'s issued
+     - ``WEIGHT`` and ``ENABLE``: from the cycle after the write reaches the
+       head of hart 0's queue; ``BASE``: after hart ``h``'s issued
        instructions have completed
    * - a store's completion and later hart responses
      - the completion waits until ``mem_st_`` has taken the last beat, and later

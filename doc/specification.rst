@@ -866,7 +866,8 @@ then stay active while the issue pipeline empties, so that nothing granted
 before the west column entered reset reaches a stage after that stage has left
 reset. The sum is 14 cycles, and the Reset section of Interface of vis_cluster
 sets the minimum at 16 cycles with ``clk`` running, which leaves 2 cycles of
-margin. The internal reset ends 6 cycles after ``rst_n`` rises at the latest.
+margin. The same section gives the edges at which the ports open after
+``rst_n`` rises.
 
 The internal reset is the register behind the synchronizer in the west
 column. It is active from the third edge after ``rst_n`` falls, or from the
@@ -889,9 +890,10 @@ Verification and sign-off
 The self-checking testbench is written from the interface document, by an
 engineer other than the RTL's author. It drives the cluster at its ports and
 tests the tiles where they stand, so each tile's power comes from the
-cluster's workload. It has eleven runs: ``workload``, ``random`` with two
-seeds, ``lanes``, ``reset``, ``rebase``, ``disable``, ``discard``,
-``backpressure``, ``memory`` and ``order``. The ``workload`` run has all four harts issue multiply-accumulates
+cluster's workload. It has twelve runs: ``workload``, ``random`` with two
+seeds, ``lanes``, ``reset``, ``restart``, ``rebase``, ``disable``, ``discard``,
+``backpressure``, ``memory`` and ``order``. The ``restart`` run starts from
+random register contents and resets at the minimum length. The ``workload`` run has all four harts issue multiply-accumulates
 on random data across all lanes every cycle, prints ``FIGURE ops_per_cycle``
 from its steady window, and gives the activity for power.
 
