@@ -876,8 +876,8 @@ module vis_tb;
       random_start |= !$isunknown(rsp_data_pin[h]) && rsp_data_pin[h] != '0;
     random_start |= !$isunknown(st_data_pin) && st_data_pin != '0;
     if (!random_start)
-      fail({"testbench: every unreset data output is 0 or unknown at the first edge, ",
-            "so the run did not start from random register contents"});
+      fail($sformatf("testbench: every unreset data output is 0 or unknown at the first edge, %s",
+                     "so the run did not start from random register contents"));
     note("data outputs show random register contents before the reset");
 
     // Power-on reset
@@ -1399,8 +1399,8 @@ module vis_tb;
     wait_hart(0, 200, "disabling write");
     tick(40);
     if (board.responded[1] != answered_before + 1)
-      fail($sformatf({"hart 1 answered %0d of two vadds after a write disabled it; the one transferred with ",
-                      "the write must issue and the later one must wait"}, board.responded[1] - answered_before));
+      fail($sformatf("hart 1 answered %0d of two vadds after a write disabled it, where exactly the one %s",
+                     board.responded[1] - answered_before, "transferred with the write must issue"));
     disabled_sent = board.outstanding[1][0].edge_sent;
     if (answered_sent_edge(1) != answered_sent_edge(0) || disabled_sent != answered_sent_edge(0) + 1)
       fail($sformatf("testbench: disabling write transferred at edge %0d, vadds of hart 1 at edges %0d and %0d",
