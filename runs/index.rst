@@ -142,3 +142,27 @@ an upper bound.
      - 0
      - 37,808 (own logic)
      - 5,652 um2 (own logic)
+   * - bench-resets
+     - 2026-12-23
+     - d95bcb8
+     - vis_tile
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - not built
+   * - bench-resets
+     - 2026-12-23
+     - d95bcb8
+     - vis_cluster
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - not built
