@@ -190,3 +190,27 @@ an upper bound.
      - not routed
      - not built
      - not built
+   * - closure
+     - 2026-12-23
+     - b560017
+     - vis_tile
+     - whole sign-off, all but record
+     - +113 ps (sign-off)
+     - 0 ps
+     - +9.7 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,170
+     - 2,933 um2
+   * - closure
+     - 2026-12-23
+     - b560017
+     - vis_cluster
+     - whole sign-off, all but record and levels
+     - +84 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,355 (own logic)
+     - 5,114 um2 (own logic)
