@@ -5,16 +5,18 @@ The plan of the cluster was reviewed before any design work by reviewers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported the faults that they could show.
 A second review of the plan found five more cases. The plan was fixed after
-each, and the interface document and this specification hold the result. Each
-row gives the failing case, its severity, the fix that the design takes or the
-reason for none, and the test or run that covers it.
+each, and Interface of vis_cluster and the Gilgit-VIS specification hold the
+result. Each row gives the failing case, its severity, the fix that the design
+takes or the reason for none, and the test or run that covers it. A bench run
+is named by its ``+test`` value, a check of the project by its make target,
+and a run record by its name in the runs table.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 30 8 30 28
 
    * -
      - failing case
@@ -33,15 +35,20 @@ Review of the plan
        until its issued instructions drain, then applies. Hart ``h``'s
        registers are unspecified after the change.
      - bench run ``rebase``, with instructions queued on the hart and traffic
-       on the others
+       on the others. It also checks that harts 2 and 3 complete one ``vadd``
+       every cycle through a base change of hart 1 (bench-resets record).
    * - 2
      - A packet that disables hart 0 or sets its weight to 0 leaves later
        configuration packets in hart 0's queue unserved until reset.
      - serious
      - A configuration packet at hart 0's head is served whatever hart 0's
        enable and weight are. Weight and enable writes take effect at once.
-     - bench run ``disable``: disable hart 0, enable it again by packet, read
-       back
+     - bench run ``discard``: hart 0 disabled by packet, enabled again by
+       packet and read back. Bench run ``disable``: ``ENABLE`` and ``WEIGHT``
+       writes take effect in the cycle after their head cycle (bench-resets
+       record), and a weight of 0 acts as 1 on harts 1 and 3. A weight of 0
+       on hart 0 itself is not covered, because no run sets it in a fixed
+       step.
    * - 3
      - With every port registered, ``scan_en`` sat in a chain flop, so the
        first shifted 0 dropped scan enable, and ``test_mode`` = 0 stopped at a
@@ -50,8 +57,9 @@ Review of the plan
      - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
        registered. The mux select, scan enables and clock gate test enables
        come from the ports through buffers only.
-     - scan shift simulation through every chain, sign-off's crossing and
-       constraint checks in both modes
+     - ``check-scan-shift`` through every chain, and sign-off's
+       ``crossings`` and ``constrained`` checks. All passed on the layouts of
+       the closure record, whose chains run through lock-up latches.
    * - 4
      - With ``rspN_ready`` and ``mem_st_ready`` registered, an output register
        cannot tell whether its beat was taken, so a link moves one beat every
@@ -60,31 +68,37 @@ Review of the plan
      - Input links have a two-entry skid register and a registered ready.
        Output registers advance on the incoming ready directly, within the
        671 ps and 551 ps port budgets.
-     - bench run ``backpressure`` (random ready on every link, no beat lost or
-       repeated), bench run ``workload`` at full rate
+     - bench runs ``random`` (random ready on every link, every response and
+       store beat judged), bench run ``workload`` at full rate (figure
+       ``ops_per_cycle``), and bench runs ``backpressure`` and ``rebase``, in
+       which two result links each carry one completion a cycle (bench-resets
+       record). One beat a cycle on ``mem_st_`` is not covered.
    * - 5
      - Hart 1's result link is held not ready, its load buffer stays full, and
        its next beat waits on the shared ``mem_ld_`` port ahead of hart 0's
        data.
      - serious
      - ``mem_ld_ready[3:0]``, one ready for each hart.
-     - bench run ``backpressure``, one result link held not ready while the
-       other harts load
+     - bench run ``backpressure``, hart 2's result link held not ready while
+       every hart loads. With hart 2 stalled and its queue full, harts 1 and 3
+       complete one ``vadd`` every cycle (bench-resets record).
    * - 6
      - ``vmacc.vv vd, vs1, vs2, v0.t`` reads ``vd``, ``vs1``, ``vs2`` and the
        ``v0`` bit from a three-read array.
      - serious
      - Each lane taps bit 0 of every hart's ``v0`` entry and selects it by hart
        outside the read multiplexers.
-     - bench runs ``random`` (masked multiply-accumulates), bench run
-       ``workload``
+     - bench runs ``random`` and ``memory`` (masked multiply-accumulates,
+       judged against the model). The rate with a mask read is not covered,
+       because the ``workload`` run issues unmasked ``vmacc`` alone.
    * - 7
      - ``vse8.v v4, (a0), v0.t`` with alternating mask bits sets all 16
        strobes of the lane set.
      - serious
      - Each lane returns a byte-valid bit with its store byte, and
        ``store_unit`` rotates the strobes with the bytes.
-     - bench run ``memory``, which checks ``mem_st_strb``
+     - bench run ``memory``, masked stores with compare results as the mask.
+       Every run checks ``mem_st_strb`` against the model.
    * - 8
      - A grant that reads a load flag at the east end and returns takes about
        1,140 ps against about 1,086 ps, and a stale flag lets one load buffer
@@ -93,27 +107,34 @@ Review of the plan
      - A load-available bit for each hart in the west column, set by a
        registered arrival notice and cleared at grant.
      - bench run ``memory`` (back-to-back loads of one hart, data one beat at
-       a time), setup of the grant loop in the routed cluster's sign-off
+       a time), and sign-off's ``slack`` check on the routed cluster. The top's
+       worst setup slack is +84 ps in the closure record, on the load port and
+       not the grant loop.
    * - 9
      - A response slot is reserved at grant and freed about 10 edges later, so
        4 slots a hart cap the rate at 6.4 element operations a cycle.
      - serious
      - ``result_unit`` holds at least 10 entries for each hart (the specification
        sets 12).
-     - bench run ``workload``, figure ``ops_per_cycle``
+     - bench run ``workload``, figure ``ops_per_cycle`` against sign-off's
+       goal of 32 (32 in the second-signoff record)
    * - 10
      - With RVT clock cells the clock path from the southwest pin to a far flop
        is about 624 ps, over the 600 ps limit.
      - serious
      - LVT clock buffers, gates and flops. At most 250 ps inside the tile and
        350 ps at the top.
-     - clock script on the routed cluster
+     - ``check-clock-tree`` on the routed cluster, 570.5 ps in the closure
+       record against 600 ps. It prints the delay inside each tile and does
+       not judge the 250 ps and 350 ps shares.
    * - 11
      - A tile at its 80 ps skew limit leaves 20 ps of the cluster's 100 ps for
        the whole trunk.
      - serious
      - Tile skew is planned at 50 ps, which leaves 50 ps for the top's taps.
-     - clock script, within a tile and across the cluster
+     - ``check-clock-tree``, within each tile (80 ps) and across the cluster
+       (100 ps). The closure record gives 41.4 ps and 67.2 ps. The planned
+       50 ps of a tile is not judged.
    * - 12
      - The hand count gives about 10,500 cells for a 2-lane tile and 20,600
        for 4, so the sizing rule selects 4. Eight chains a tile would then hold
@@ -122,34 +143,40 @@ Review of the plan
      - Chains per tile are ``ceil(flops / 350)``, 14 at 4 lanes. The RTL, the
        memory interface (two beats a vector) and the spine are built for 4
        from the start, and the rate goal follows ``L``.
-     - trial synthesis run record, every bench run at ``LANES_PER_TILE`` = 4,
-       floorplan check (chains)
+     - trial-synthesis record, every bench run at ``LANES_PER_TILE`` = 4,
+       and ``check-floorplan-final`` (chain length and balance), which passed
+       in the closure record
    * - 13
      - Sign-off holds port registers within 59 ps of the top's mean clock
        arrival, and the west and east port registers hang off opposite ends of
        the trunk.
      - minor
      - Port registers are clocked within 40 ps of the top's mean at SS and FF.
-     - sign-off's clock check
+     - sign-off's ``clocks`` check, passed in the closure record
    * - 14
      - The tile's own tree is uncommon clock path on the capture side of spine
        to tile paths, which are hold-critical by up to about 90 ps.
      - minor
-     - Hold buffers in the spine, 5 ps of hold margin kept in the tile, tile
-       views written without the driving cell.
-     - flat timing script at FF
+     - Hold buffers in the spine, and tile views written without the driving
+       cell. Flat hold is kept at 5 ps at FF in both modes, and the tile and
+       the top repair hold to 10 ps and 8 ps.
+     - ``check-flat-timing`` at FF in both modes. The closure record gives
+       +8.4 ps in the functional mode and +10.7 ps in the shift mode.
    * - 15
      - One rotation for each hart in each direction costs about 15,000 cells.
      - minor
      - Rotate once at the port, keep the load buffers in lane order, and select
        4:1 in each lane.
-     - trial synthesis run record, top's count
+     - trial-synthesis record, top's count. The count is not split by unit,
+       so the rotators' share is not shown.
    * - 16
      - A configuration read could overtake older hart 0 completions, and a
        store's completion could come before ``mem_st_`` accepts its beat.
      - minor
-     - Both orders are specified in the interface document.
-     - bench run ``order``
+     - Both orders are specified in Interface of vis_cluster, sections
+       Configuration and Stores.
+     - bench run ``order``, configuration reads behind a load that waits for
+       its data and responses behind a store whose port is held not ready
    * - 17
      - The specification's cell ceilings (44,000 a tile, 28,000 for the top)
        are twice the estimates.
@@ -158,21 +185,23 @@ Review of the plan
        settings alone move the count by half. The size is held by the count
        against 22,000 cells a tile and 190,000 in all, which sets the sizing
        parameter.
-     - trial synthesis run record
+     - trial-synthesis and rtl-freeze records, and sign-off's ``size``
+       check
    * - 18
      - Compares write 0 or 1 into each element in place of a packed mask.
      - kept
      - Packing needs a cross-lane path and a second write slot in every lane.
-       The interface document states the departure and its effect on
-       ``vle8``, ``vse8`` and ``vmv.x.s`` of a mask register.
-     - bench runs ``random``, with compare results used as masks
+       Interface of vis_cluster, section Operations, states the departure and
+       its effect on ``vle8``, ``vse8`` and ``vmv.x.s`` of a mask register.
+     - bench runs ``random`` and ``memory``, with compare results used as
+       masks
 
 Second review of the plan
 -------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 30 8 30 28
 
    * -
      - failing case
@@ -189,8 +218,9 @@ Second review of the plan
      - While hart ``h``'s grants are stopped, ``mem_ld_ready`` is held low,
        the buffered vector passes through the port rotator again for the new
        base, and the head's lane mask is formed again before grants resume.
-     - bench run ``rebase``, with load data waiting and with a load at the
-       head
+     - bench run ``rebase``, with a whole and a half vector waiting in the
+       buffer and with a ``vle8`` at the head of a disabled hart. It checks
+       that the load readies of idle harts are 0 for at most 4 cycles.
    * - 2
      - Core 0 sends an ``ENABLE`` write that clears hart 0, a ``vadd``, and an
        ``ENABLE`` write that sets hart 0 again. The ``vadd`` becomes the head
@@ -202,8 +232,10 @@ Second review of the plan
        ``vle8`` still consumes its load vector and a discarded ``vse8`` still
        sends its beats with zero strobes, so that memory stays aligned. A
        weight of 0 acts as 1.
-     - bench run ``disable``, with this sequence and with weight 0, and bench
-       run ``discard``, with every operation discarded
+     - bench run ``discard``, with this sequence, with every operation
+       discarded, and with a discarded ``vle8`` and ``vse8`` held by their
+       ports. Bench run ``disable``, with a weight of 0 on harts 1 and 3. A
+       weight of 0 on hart 0 itself is not covered.
    * - 3
      - Hart 1 is disabled with a load queued and an empty buffer. Memory sends
        beats A1 and A2 for hart 1, then B for hart 2. A1 fills the buffer, A2
@@ -224,8 +256,10 @@ Second review of the plan
      - serious
      - Every load and store moves exactly ``NB`` beats whatever its ``vl`` and
        mask, with strobes at 0 where no element is active.
-     - bench run ``memory``, with ``vl`` = 0, ``vl`` = 8 and fully masked
-       transfers
+     - bench run ``memory``, with ``vl`` = 0, lengths above ``L``, fully
+       masked loads and stores, and random lengths. The ``workload`` run loads
+       with ``vl`` = 8. Every run checks ``NB`` beats for each ``vle8`` and
+       ``vse8``.
    * - 5
      - Hart 1 has a load outstanding when ``rst_n`` alone is asserted and
        released. Memory, which was not reset, then delivers the old beat, which
