@@ -3,32 +3,32 @@ vis_cluster,bench_cycles,742
 vis_cluster,bench_ops_per_cycle,32
 vis_cluster,bench_window_end_ns,622.104
 vis_cluster,bench_window_start_ns,245.784
-vis_cluster,cell_area_um2,5651.62
+vis_cluster,cell_area_um2,5113.99
 vis_cluster,core_area_um2,61706.3
 vis_cluster,die_area_um2,61706.3
 vis_cluster,excepted_endpoints,6
 vis_cluster,exceptions,10
-vis_cluster,hold_slack_ns,0.006396
+vis_cluster,hold_slack_ns,0.007122
 vis_cluster,max_delays_ns,11.176
 vis_cluster,period_ns,1.176
-vis_cluster,power_mw,39.8994
-vis_cluster,setup_slack_ns,0.063298
+vis_cluster,power_mw,40.0095
+vis_cluster,setup_slack_ns,0.083678
 vis_cluster,synth_cells,21397
-vis_cluster,timed_endpoints,34471
-vis_cluster,wire_length_um,352304
+vis_cluster,timed_endpoints,35697
+vis_cluster,wire_length_um,363396
 vis_tile,bench_cycles,742
 vis_tile,bench_ops_per_cycle,32
 vis_tile,bench_window_end_ns,622.104
 vis_tile,bench_window_start_ns,245.784
-vis_tile,cell_area_um2,3006.02
+vis_tile,cell_area_um2,2933.44
 vis_tile,core_area_um2,5150.36
 vis_tile,die_area_um2,5150.36
 vis_tile,excepted_endpoints,0
 vis_tile,exceptions,2
-vis_tile,hold_slack_ns,0.001002
+vis_tile,hold_slack_ns,0.009732
 vis_tile,period_ns,1.176
-vis_tile,power_mw,3.91017
-vis_tile,setup_slack_ns,0.239345
+vis_tile,power_mw,3.94335
+vis_tile,setup_slack_ns,0.113117
 vis_tile,synth_cells,12041
-vis_tile,timed_endpoints,19672
-vis_tile,wire_length_um,97729.2
+vis_tile,timed_endpoints,21146
+vis_tile,wire_length_um,110019
