@@ -338,7 +338,7 @@ beside the pins.
    name and the logic that only they drive, have the lane's colour. The cells
    of no lane are dark grey: the issue strip along the north edge, and repair
    buffers between the lanes. Drawn by ``make figures`` from the layouts of the
-   second-signoff run, commit 3c7fa46.
+   release-1.0 run, commit 950abc4.
 
 Cluster
 ~~~~~~~
@@ -490,7 +490,8 @@ that it feeds are clocked together.
    The cluster's clock tree after clock tree synthesis, over the placed cells.
    Clock cells are drawn as squares larger than the cells, and each clock net
    as straight lines from its driver to its sinks. Drawn by ``make figures``
-   from the layouts of the second-signoff run, commit 3c7fa46.
+   from the layouts of the release-1.0 run, commit 950abc4, after the clock
+   tree's timing repair (the cts stage).
 
 .. list-table::
    :header-rows: 1
