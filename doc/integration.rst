@@ -165,50 +165,49 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 440.2 to 536.1
-     - 338.6 to 419.6
-     - 279.6 to 355.2
+     - 427.6 to 536.5
+     - 326.6 to 418.4
+     - 268.9 to 353.4
    * - ``cmdN_`` inputs, setup / hold
-     - -37.0 / 382.6
-     - -68.9 / 308.8
-     - -83.1 / 262.9
+     - -22.7 / 374.1
+     - -59.3 / 295.8
+     - -76.4 / 249.0
    * - ``cmdN_ready``, output delay
-     - 641.2 to 826.0
-     - 475.2 to 603.6
-     - 378.1 to 475.9
+     - 602.7 to 800.7
+     - 446.1 to 584.9
+     - 355.3 to 461.2
    * - ``rspN_ready``, setup / hold
-     - 17.0 / 372.6
-     - -35.7 / 300.1
-     - -57.7 / 257.6
+     - 8.7 / 353.4
+     - -42.9 / 289.1
+     - -64.5 / 248.9
    * - ``rspN_`` outputs, output delay
-     - 538.5 to 762.8
-     - 403.8 to 561.7
-     - 325.7 to 446.8
+     - 538.3 to 756.2
+     - 403.2 to 556.7
+     - 324.5 to 442.9
    * - ``mem_ld_`` inputs, setup / hold
-     - -127.7 / 426.5
-     - -114.6 / 327.8
-     - -101.0 / 270.3
+     - -82.0 / 409.6
+     - -88.5 / 317.8
+     - -85.2 / 265.5
    * - ``mem_ld_ready``, output delay
-     - 716.2 to 877.7
-     - 525.1 to 638.0
-     - 413.7 to 502.2
+     - 700.7 to 846.0
+     - 514.8 to 614.8
+     - 406.8 to 482.4
    * - ``mem_st_ready``, setup / hold
-     - -153.4 / 428.9
-     - -130.4 / 333.7
-     - -111.6 / 276.9
+     - -121.5 / 408.8
+     - -111.2 / 319.5
+     - -100.2 / 266.3
    * - ``mem_st_`` outputs, output delay
-     - 579.7 to 871.6
-     - 434.2 to 638.1
-     - 350.2 to 508.2
+     - 570.1 to 892.6
+     - 426.0 to 644.1
+     - 343.4 to 505.2
 
-The figures come from the handoff-views run (``make handoff`` at commit
-99899ab, on the layouts of the second-signoff run at commit 3c7fa46). In
-that run every port arc of the views was within 5.8 ps of flat timing of the
-routed cluster at SS, 4.2 ps at TT and 3.4 ps at FF, and never on the
-optimistic side. The Liberty views time the functional mode alone, with
-``scan_en`` and ``test_mode`` at 0. ``rst_n`` and ``scan_clk`` carry only the
-bounds of the functional constraints, and the unread command bits carry no
-arc.
+The figures come from the release-1.0 run (``make handoff`` in a fresh clone of
+commit 950abc4, on that clone's own layouts). In that run every port arc of the
+views was within 5.9 ps of flat timing of the routed cluster at SS, 4.4 ps at
+TT and 3.5 ps at FF, and never on the optimistic side. The Liberty views time
+the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
+and ``scan_clk`` carry only the bounds of the functional constraints, and the
+unread command bits carry no arc.
 
 Reset
 -----

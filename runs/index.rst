@@ -214,3 +214,27 @@ an upper bound.
      - 0
      - 30,355 (own logic)
      - 5,114 um2 (own logic)
+   * - release-1.0
+     - 2026-12-23
+     - 950abc4
+     - vis_tile
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +113 ps (sign-off)
+     - 0 ps
+     - +9.7 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,170
+     - 2,933 um2
+   * - release-1.0
+     - 2026-12-23
+     - 950abc4
+     - vis_cluster
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +84 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,355 (own logic)
+     - 5,114 um2 (own logic)
