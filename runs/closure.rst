@@ -203,8 +203,12 @@ the way. It follows hold cells too, and then passed.
 Worst paths
 -----------
 
-From the sign-off runs above. Times are in ps; "clock" gives the launch and
-capture clock arrivals at the registers, the capture one late and derated.
+From the sign-off runs above. The release-1.0 run rebuilt the same layouts
+from a fresh clone, and its reports list the same paths with the same slacks.
+Times are in ps; "clock" gives the launch and capture clock arrivals at the
+registers, the capture one late and derated. In the shift mode the hold
+paths of each level are those of the functional mode, with the same slacks,
+since the tree below the test clock mux is the same.
 
 .. list-table:: Tile, functional mode, setup at SS
    :header-rows: 1
@@ -265,8 +269,40 @@ step would be LVT on the carry cells, which the setup repair has not needed.
      - +10.3
      - scan hop between two gates
 
-Each of these sits at the repair's 10 ps margin. The shift mode's setup
-paths start at lock-up latches and have 4.8 ns to spare.
+Each of these sits at the repair's 10 ps margin. The next step, if hold had
+to grow, would be the latch threshold of the chain stage, which would put a
+latch on these hops too.
+
+.. list-table:: Tile, shift mode, setup at SS
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack
+     - what dominates
+   * - ``scan_lockup_9_7``
+     - ``gen_lane[2].regfile.gen_entry[88].stored[5]``
+     - +4,806
+     - a lock-up latch (113 ps) into the next flop's ``SI``
+   * - ``scan_lockup_4_33``
+     - ``gen_lane[1].regfile.gen_entry[124].stored[1]``
+     - +4,810
+     - the same
+   * - ``scan_lockup_2_0``
+     - ``gen_lane[0].regfile.gen_entry[75].stored[3]``
+     - +4,811
+     - the same
+   * - ``scan_lockup_10_12``
+     - ``gen_lane[2].regfile.gen_entry[87].stored[1]``
+     - +4,811
+     - the same
+   * - ``scan_lockup_8_7``
+     - ``gen_lane[2].regfile.gen_entry[73].stored[2]``
+     - +4,811
+     - the same
+
+A latch opens at the falling edge of the 10 ns scan clock, so its hop has
+half a period. Nothing limits shift at 100 MHz.
 
 .. list-table:: Top, functional mode, setup at SS
    :header-rows: 1
@@ -302,6 +338,38 @@ the four ready registers. The next step would be a register on the decode,
 or a port budget that places the hold cell's delay outside. The report also
 lists ``rst_n`` into the synchronizer (+106 ps) and ``scan_clk`` into the
 test clock mux (+127 ps), which are maximum-delay bounds.
+
+.. list-table:: Top, shift mode, setup at SS
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack
+     - what dominates
+   * - ``scan_lockup_132_21``
+     - ``u_store.in_data[223]``
+     - +4,729
+     - a lock-up latch (73 ps) and a 46 ps buffer on the hop
+   * - ``scan_lockup_131_11``
+     - ``u_store.store_entry[2].data[90]``
+     - +4,737
+     - the same
+   * - ``scan_lockup_134_6``
+     - ``u_store.store_entry[0].data[102]``
+     - +4,744
+     - a lock-up latch (89 ps)
+   * - ``scan_lockup_115_2``
+     - ``u_result.hart_buffer[2].delay_index[1][3]``
+     - +4,745
+     - a lock-up latch (86 ps)
+   * - ``scan_lockup_131_22``
+     - ``u_store.store_entry[1].data[162]``
+     - +4,745
+     - a lock-up latch (86 ps)
+
+The report lists ``rst_n`` into the synchronizer first (+5,396 ps), a
+maximum-delay bound. As in the tile, a latch's hop has half the scan clock's
+period, and nothing limits shift.
 
 .. list-table:: Top, functional and shift modes, hold at FF (the same paths)
    :header-rows: 1
