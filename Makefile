@@ -158,6 +158,7 @@ signoff:
 -include flow/figures.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
+-include eco/saturate/rules.mk
 
 # Hand-off views
 # Collects into build/handoff/LEVEL what chip integration takes from each
