@@ -5,9 +5,9 @@ name = "vis_cluster-saturate"
 design = "designs/vis_cluster-saturate.json"
 
 [files]
-synth = "build/vis_cluster-saturate/synth.v"
-def = "build/vis_cluster-saturate/final.def"
-gds = "build/vis_cluster-saturate/final.gds"
+synth = "build/saturate/vis_cluster/synth.v"
+def = "build/saturate/vis_cluster/final.def"
+gds = "build/saturate/vis_cluster/final.gds"
 
 [frozen]
 start = "build/vis_cluster/final.def"
@@ -24,9 +24,9 @@ sdc = ["constraints/vis_cluster.shift.sdc"]
 
 [[macro]]
 name = "vis_tile"
-lef = "build/vis_tile-saturate/vis_tile.lef"
-gds = "build/vis_tile-saturate/final.gds"
-lib = { slow = "build/vis_tile-saturate/vis_tile_SS.lib", fast = "build/vis_tile-saturate/vis_tile_FF.lib", typical = "build/vis_tile-saturate/vis_tile_TT.lib" }
+lef = "build/saturate/vis_tile/vis_tile.lef"
+gds = "build/saturate/vis_tile/final.gds"
+lib = { slow = "build/saturate/vis_tile/vis_tile_SS.lib", fast = "build/saturate/vis_tile/vis_tile_FF.lib", typical = "build/saturate/vis_tile/vis_tile_TT.lib" }
 report = "build/signoff/vis_tile-saturate/report.json"
 
 [[crossing]]                       # the reset pin is asynchronous to core_clk

@@ -5,9 +5,9 @@ name = "vis_tile-saturate"
 design = "designs/vis_tile-saturate.json"
 
 [files]
-synth = "build/vis_tile-saturate/synth.v"
-def = "build/vis_tile-saturate/final.def"
-gds = "build/vis_tile-saturate/final.gds"
+synth = "build/saturate/vis_tile/synth.v"
+def = "build/saturate/vis_tile/final.def"
+gds = "build/saturate/vis_tile/final.gds"
 
 [frozen]
 start = "build/vis_tile/final.def"
