@@ -1,6 +1,6 @@
 # vis_cluster-saturate: release 1.1 of the cluster, the saturating operations as a
 # functional ECO on the routed release 1.0 database, with the tile of release 1.1
-include = ["signoff/vis_cluster.limits.toml", "flow/bumps/vis_cluster_sources.toml"]
+include = ["signoff/vis_cluster.limits.toml", "flow/bumps/vis_cluster_sources.toml", "signoff/vis_cluster-saturate.swept.toml"]
 name = "vis_cluster-saturate"
 design = "designs/vis_cluster-saturate.json"
 
@@ -12,7 +12,7 @@ gds = "build/saturate/vis_cluster/final.gds"
 [frozen]
 start = "build/vis_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "an ECO adds cells and wires around the release 1.0 layout, and moves none of its cells"
+reason = "the ECO adds cells and wires around the release 1.0 layout and moves none of its cells; the excepted cells, listed apart, are the gates of the replaced pre-decode cones that the patch leaves without loads and sweeps"
 
 [[mode]]
 name = "func"

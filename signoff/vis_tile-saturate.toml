@@ -1,6 +1,6 @@
 # vis_tile-saturate: release 1.1 of the tile, the saturating operations as a
 # functional ECO on the routed release 1.0 database
-include = "signoff/vis_tile.limits.toml"
+include = ["signoff/vis_tile.limits.toml", "signoff/vis_tile-saturate.swept.toml"]
 name = "vis_tile-saturate"
 design = "designs/vis_tile-saturate.json"
 
@@ -12,7 +12,20 @@ gds = "build/saturate/vis_tile/final.gds"
 [frozen]
 start = "build/vis_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "an ECO adds cells and wires around the release 1.0 layout, and moves none of its cells"
+reason = "the ECO adds cells and wires around the release 1.0 layout and moves none of its cells; the excepted cells, listed apart, are the gates of the replaced cones that the patch leaves without loads and sweeps"
+
+# The ECO's own targets, the ceilings 10% over its first trial (1,403 cells and 3,439 nets)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1550
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3800
 
 [[mode]]
 name = "func"

@@ -137,3 +137,29 @@ check-saturate-abstract: $(SATURATE)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis
 	  diff $(BUILD)/vis_tile/vis_tile.lef $(SATURATE)/vis_tile/vis_tile.lef | head -n 20; \
 	  echo "check-saturate-abstract: FAIL the tile's abstract differs from release 1.0's"; exit 1; \
 	fi
+
+# Cells that each ECO sweeps, as the sign-off configuration's exceptions to
+# the frozen placement
+# The committed lists must equal the ECO's own; write them anew after a change
+# of the patch with make saturate-swept.
+.PHONY: saturate-swept check-saturate-swept
+
+define swept_toml
+	{ echo "# Cells of $(1) that the release 1.1 ECO sweeps, written by make saturate-swept from"; \
+	  echo "# the ECO's list; not edited by hand"; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  sed 's/.*/  "&",/' $(SATURATE)/$(1)/swept.txt; \
+	  echo "]"; }
+endef
+
+saturate-swept: $(foreach level,$(SATURATE_LEVELS),$(SATURATE)/$(level)/swept.txt)
+	$(foreach level,$(SATURATE_LEVELS),$(call swept_toml,$(level)) > signoff/$(level)-saturate.swept.toml;)
+
+check-saturate-swept: $(foreach level,$(SATURATE_LEVELS),$(SATURATE)/$(level)/swept.txt)
+	@for level in $(SATURATE_LEVELS); do \
+	  if ! $(call swept_toml,$$level) | cmp -s - signoff/$$level-saturate.swept.toml; then \
+	    echo "check-saturate-swept: FAIL the swept cells of $$level differ from signoff/$$level-saturate.swept.toml"; exit 1; \
+	  fi; \
+	done; \
+	echo "check-saturate-swept: PASS the committed lists equal the ECOs' own"
