@@ -99,11 +99,14 @@ clean-synth:
 	done
 
 # Continuous integration
-# The README's test command. Bench checks run at both levels, the tile is
-# laid out through placement and proved equal to the RTL, the early sign-off
-# holds each level's constraints, and the floorplan check holds the placed
-# tile to its targets.
+# The README's test command. Bench checks run at both levels of both
+# releases, the tile is laid out through placement and proved equal to the
+# RTL, both releases are synthesized, the early sign-off holds each level's
+# constraints, and the floorplan check holds the placed tile to its targets.
+# Release 1.0's RTL and bench no longer change, so its coverage and mutants
+# are left to make signoff when CI_CHECKS_1_0 omits them.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS_1_0 ?= $(CI_CHECKS)
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
@@ -111,13 +114,17 @@ CI := $(BUILD)/ci
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
-ci-bench:
+ci-bench: saturate-sources
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off $(CI_CHECKS) of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level || exit 1; \
+	  echo "ci: sign-off $(CI_CHECKS) of $$level-saturate"; \
+	  signoff run signoff/$$level-saturate.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level-saturate || exit 1; \
+	done
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off $(CI_CHECKS_1_0) of $$level"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS_1_0) --out $(CI)/bench_$$level || exit 1; \
 	done
 
-ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
+ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v $(foreach level,$(LEVELS),$(BUILD)/saturate/$(level)/synth.v)
 
 ci-equiv: equiv-placed
 
@@ -135,10 +142,13 @@ ci-floorplan:
 	$(MAKE) test-check-floorplan
 
 # Whole sign-off
-# Rebuilds both levels to GDS, runs the sign-off command on the tile and then
-# on the cluster, and the project's own checks. Every step runs; the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS passes options to the
-# sign-off command, such as --release or --record.
+# Rebuilds both levels of release 1.0 to GDS and runs the sign-off command on
+# the tile and then on the cluster, whose record checks show that the rebuild
+# did not move. Then applies the ECO of release 1.1 to each level, runs the
+# sign-off command on both ECO layouts, and runs the project's own checks on
+# them. Every step runs; the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --release or
+# --record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -150,6 +160,10 @@ signoff:
 	signoff run signoff/vis_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) finish LEVEL=vis_cluster || status=1; \
 	signoff run signoff/vis_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) saturate-finish LEVEL=vis_tile || status=1; \
+	signoff run signoff/vis_tile-saturate.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) saturate-finish LEVEL=vis_cluster || status=1; \
+	signoff run signoff/vis_cluster-saturate.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -162,25 +176,29 @@ signoff:
 
 # Hand-off views
 # Collects into build/handoff/LEVEL what chip integration takes from each
-# level: the GDS (the cluster's with the tiles merged in), the abstract, the
-# timing views at SS, TT and FF, the netlist with scan, the parasitics, each
-# mode's constraints as timed on the layout, the scan description, the bump
-# map, and the workload's power and IR reports with a summary of each level.
-# make does not rebuild those reports, so the last sign-off run must have left
-# them.
+# level of release 1.1: the GDS (the cluster's with the tiles merged in), the
+# abstract, the timing views at SS, TT and FF, the netlist with scan, the
+# parasitics, each mode's constraints as timed on the layout, the scan
+# description, the bump map, and the workload's power and IR reports with a
+# summary of each level. make does not rebuild those reports, so the last
+# sign-off run must have left them.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef $(call view_files,$(1)) $(SCAN_DIR)/$(1).scan \
-  $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
-handoff_names = $(1).gds $(1).spef $(notdir $(call view_files,$(1))) $(1).scan \
+release_dir = $(if $(filter vis_tile,$(1)),$(FINAL_TILE),$(FINAL_CLUSTER))
+release_views = $(call release_dir,$(1))/$(1).lef $(call release_dir,$(1))/$(1).v \
+  $(foreach mode,$(MODES),$(call release_dir,$(1))/$(1).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(call release_dir,$(1))/$(1)_$(corner).lib)
+handoff_files = $(call release_dir,$(1))/final.gds $(call release_dir,$(1))/final.spef $(call release_views,$(1)) \
+  $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
+handoff_names = $(1).gds $(1).spef $(notdir $(call release_views,$(1))) $(1).scan \
   $(if $(filter vis_cluster,$(1)),$(notdir $(BUMP_MAP))) power/power.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
   power_summary.txt
 
 define handoff_copy
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(call view_files,$(1)) $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP)) $(HANDOFF)/$(1)/
-	cp -r $(BUILD)/signoff/$(1)/power $(BUILD)/signoff/$(1)/ir $(HANDOFF)/$(1)/
+	cp $(call release_dir,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call release_dir,$(1))/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(call release_views,$(1)) $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP)) $(HANDOFF)/$(1)/
+	cp -r $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/power $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/ir $(HANDOFF)/$(1)/
 
 endef
 
@@ -194,14 +212,14 @@ handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level)
 	  test -s $$file || { echo "handoff: FAIL $$file is missing or empty"; exit 1; }; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
+	@echo "handoff: views of $(LEVELS) from $(FINAL_TILE) and $(FINAL_CLUSTER) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
 
 # Stop before any view is built when the sign-off reports are missing
 handoff-reports:
 	@for level in $(LEVELS); do \
 	  for part in power ir; do \
-	    if [ -z "$$(ls -A $(BUILD)/signoff/$$level/$$part 2>/dev/null)" ]; then \
-	      echo "handoff: FAIL no $$part report of $$level in $(BUILD)/signoff/$$level/$$part, run make signoff"; exit 1; \
+	    if [ -z "$$(ls -A $(SIGNOFF_RUNS)/$$level$(RUN_SUFFIX)/$$part 2>/dev/null)" ]; then \
+	      echo "handoff: FAIL no $$part report of $$level in $(SIGNOFF_RUNS)/$$level$(RUN_SUFFIX)/$$part, run make signoff"; exit 1; \
 	    fi; \
 	  done; \
 	done

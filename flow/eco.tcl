@@ -327,17 +327,19 @@ if {$markers > 0} {
 }
 puts "eco: no rule or antenna violation"
 
-# Count the change against the start
+# Count the change against the start, and list the added cells
 set added 0
-set moved 0
+set listing [open $build_dir/added.txt w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
     continue
   }
   if {![dict exists $start_status [$inst getName]]} {
+    puts $listing [$inst getName]
     incr added
   }
 }
+close $listing
 set removed 0
 foreach name [dict keys $start_status] {
   if {[$block findInst $name] eq "NULL"} {

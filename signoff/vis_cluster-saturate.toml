@@ -14,6 +14,19 @@ start = "build/vis_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO adds cells and wires around the release 1.0 layout and moves none of its cells; the excepted cells, listed apart, are the gates of the replaced pre-decode cones that the patch leaves without loads and sweeps"
 
+# The ECO's own targets, the ceilings 10% over its first trial (398 cells and 852 nets)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 440
+
+[[goal]]
+figure = "nets_rerouted"
+max = 940
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vis_cluster.func.sdc"]

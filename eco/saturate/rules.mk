@@ -130,11 +130,13 @@ $(foreach level,$(SATURATE_LEVELS),$(eval $(call saturate_view_rules,$(level))))
 # The tile's abstract must not change, since the cluster's layout stands on it
 .PHONY: check-saturate-abstract
 
-check-saturate-abstract: $(SATURATE)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile.lef
-	@if cmp -s $(SATURATE)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile.lef; then \
+START_LEF ?= $(BUILD)/vis_tile/vis_tile.lef
+
+check-saturate-abstract: $(SATURATE)/vis_tile/vis_tile.lef $(START_LEF)
+	@if cmp -s $(SATURATE)/vis_tile/vis_tile.lef $(START_LEF); then \
 	  echo "check-saturate-abstract: PASS the tile's abstract equals release 1.0's"; \
 	else \
-	  diff $(BUILD)/vis_tile/vis_tile.lef $(SATURATE)/vis_tile/vis_tile.lef | head -n 20; \
+	  diff $(START_LEF) $(SATURATE)/vis_tile/vis_tile.lef | head -n 20; \
 	  echo "check-saturate-abstract: FAIL the tile's abstract differs from release 1.0's"; exit 1; \
 	fi
 
@@ -143,6 +145,7 @@ check-saturate-abstract: $(SATURATE)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis
 # The committed lists must equal the ECO's own; write them anew after a change
 # of the patch with make saturate-swept.
 .PHONY: saturate-swept check-saturate-swept
+SWEPT_DIR ?= signoff
 
 define swept_toml
 	{ echo "# Cells of $(1) that the release 1.1 ECO sweeps, written by make saturate-swept from"; \
@@ -158,8 +161,37 @@ saturate-swept: $(foreach level,$(SATURATE_LEVELS),$(SATURATE)/$(level)/swept.tx
 
 check-saturate-swept: $(foreach level,$(SATURATE_LEVELS),$(SATURATE)/$(level)/swept.txt)
 	@for level in $(SATURATE_LEVELS); do \
-	  if ! $(call swept_toml,$$level) | cmp -s - signoff/$$level-saturate.swept.toml; then \
-	    echo "check-saturate-swept: FAIL the swept cells of $$level differ from signoff/$$level-saturate.swept.toml"; exit 1; \
+	  if ! $(call swept_toml,$$level) | cmp -s - $(SWEPT_DIR)/$$level-saturate.swept.toml; then \
+	    echo "check-saturate-swept: FAIL the swept cells of $$level differ from $(SWEPT_DIR)/$$level-saturate.swept.toml"; exit 1; \
 	  fi; \
 	done; \
 	echo "check-saturate-swept: PASS the committed lists equal the ECOs' own"
+
+# Each ECO level to GDS with its views, and the checks that the ECO keeps
+# The ECO adds no flop, so its chains and outline are the start's, whose
+# placed outline and chain report the floorplan check reads.
+.PHONY: saturate-finish
+
+saturate-finish: $(SATURATE)/$(LEVEL)/final.gds $(call saturate_view_files,$(LEVEL)) \
+    $(SATURATE)/$(LEVEL)/placed.def $(SATURATE)/$(LEVEL)/chains.rpt check-saturate-swept \
+    $(if $(filter vis_tile,$(LEVEL)),check-saturate-abstract)
+
+$(SATURATE)/%/placed.def: $(BUILD)/%/placed.def
+	cp $< $@
+
+$(SATURATE)/%/chains.rpt: $(BUILD)/%/chains.rpt
+	cp $< $@
+
+# Bad inputs, each of which the ECO's checks must refuse
+SATURATE_CASES := tests/cases/saturate
+.PHONY: test-saturate-checks
+
+test-saturate-checks: $(foreach level,$(SATURATE_LEVELS),$(SATURATE)/$(level)/swept.txt) $(SATURATE)/vis_tile/vis_tile.lef
+	@mkdir -p $(TEST_DIR)/saturate
+	sed -f $(SATURATE_CASES)/swept_cell_missing.sed signoff/vis_tile-saturate.swept.toml > $(TEST_DIR)/saturate/vis_tile-saturate.swept.toml
+	cp signoff/vis_cluster-saturate.swept.toml $(TEST_DIR)/saturate/
+	$(call expect_failure,test-saturate-swept,a list of swept tile cells with its first cell left out,\
+	  $(MAKE) --no-print-directory check-saturate-swept SWEPT_DIR=$(TEST_DIR)/saturate,^check-saturate-swept: FAIL the swept cells of vis_tile differ)
+	sed -f $(SATURATE_CASES)/abstract_pin_moved.sed $(BUILD)/vis_tile/vis_tile.lef > $(TEST_DIR)/saturate/vis_tile.lef
+	$(call expect_failure,test-saturate-abstract,a release 1.0 abstract with one pin shape moved,\
+	  $(MAKE) --no-print-directory check-saturate-abstract START_LEF=$(TEST_DIR)/saturate/vis_tile.lef,^check-saturate-abstract: FAIL)
