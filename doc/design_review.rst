@@ -271,3 +271,70 @@ Second review of the plan
        cannot tell an old beat from a new one.
      - bench run ``reset``, with a reset between request and data and between
        the two beats of a vector
+
+Review of release 1.1
+---------------------
+
+The plan of release 1.1, the saturating operations 24 to 27 as a functional
+ECO on the routed layouts of release 1.0, was reviewed before the change was
+made, and these cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The clamp sits on the tile's worst setup path (+113 ps, the first
+       execute stage's add and subtract), and the change had no stage budget.
+     - serious
+     - The budget was written before the patch. Overflow comes from the
+       carries into and out of bit 7 rather than from the sum's top bit, and
+       the new cone is made of new cells that the ECO's repair sizes and moves
+       to faster thresholds. The 126 ps that the path had lost since the
+       second sign-off was traced to the flow's setup repair after the lock-up
+       latches, which the ECO's repair does not meet.
+     - eco-saturate record (budget, trials, the traced cause) and sign-off
+       ``slack`` of ``vis_tile-saturate`` in the release-1.1 run
+   * - 2
+     - A repair that resizes a release 1.0 cell moves it, and the frozen
+       placement fails on any moved start cell.
+     - serious
+     - The ECO locks every start cell and makes every start cell and every
+       untouched start net untouchable before it places and repairs, so only
+       new cells are sized and only new or changed nets are buffered.
+     - sign-off ``frozen`` (placement, clock tree, ports, pins, pin order,
+       outline) and the goal ``cells_moved`` = 0 of both ECO configurations in
+       the release-1.1 run
+   * - 3
+     - Mutants and coverage of both releases at both levels could take CI past
+       20 minutes.
+     - serious
+     - CI runs the bench, coverage and mutants of release 1.1 at both levels;
+       release 1.0's coverage and mutants run where ``CI_CHECKS_1_0`` asks
+       for them and in ``make signoff``.
+     - the CI run time in the release-1.1 record
+   * - 4
+     - The ECO configurations have no rows in ``runs/signoff.csv``, so their
+       ``record`` check fails in the fresh-clone release run.
+     - normal
+     - One ``--record`` run of both ECO configurations on the closed ECO
+       layouts, committed ahead of the release run.
+     - sign-off ``record`` of both ECO configurations in the release-1.1 run
+   * - 5
+     - The bench is at its limit of twelve runs.
+     - normal
+     - The new cases go into the runs ``lanes``, ``random`` and ``discard``.
+     - sign-off ``design`` and ``bench`` of both ECO configurations
+   * - 6
+     - ``vssub`` with ``B`` = ``0x80`` (``0x00 - 0x80`` and ``0x7F - 0x80``,
+       both 127) is what an adder that negates ``B`` to 8 bits gets wrong.
+     - normal
+     - The difference adds the inverted ``B`` and a carry in, and overflow is
+       taken from the carries into and out of bit 7, so ``-B`` is never formed
+       on 8 bits.
+     - bench run ``lanes``, whose range-end cases include both differences
