@@ -141,7 +141,7 @@
      last = 0;
      for (int h = 0; h < harts; h++) begin
        if (board.last_response_edge[h] > last)
-@@ -713,6 +719,128 @@
+@@ -713,6 +719,135 @@
      elapsed = last - start_edge;
    endtask
  
@@ -231,22 +231,29 @@
 +      wait_idle(3000, $sformatf("saturation edges, rotation %0d", rotation));
 +    end
 +
-+    // Dependent chains through vs2, vs1, vd and the mask, issued back to back
-+    for (int h = 0; h < HARTS; h++) begin
-+      stim.vop(h, OP_VSADDU, 20, 16, 17, LANES, 1'b1);
-+      stim.vop(h, OP_VSSUB, 21, 20, 16, LANES, 1'b1);
-+      stim.vop(h, OP_VSADD, 22, 17, 21, LANES, 1'b1);
-+      stim.vop(h, OP_VSSUBU, 20, 22, 20, LANES, 1'b1);
-+      stim.vop(h, OP_VMACC, 20, 21, 22, LANES, 1'b1);
-+      stim.vop(h, OP_VSSUBU, 0, 17, 16, LANES, 1'b1);
-+      stim.vop(h, OP_VSADD, 23, 20, 22, LANES, 1'b0);
-+      stim.xop(h, OP_VSSUB, 21, 23, 8'h80, LANES, 1'b1);
-+      for (int r = 20; r < 24; r++)
-+        stim.store(h, r, LANES, 1'b1);
-+      stim.scalar_move(h, 21);
-+    end
-+    wait_idle(1000, "saturation chains");
++    // Dependent chains through vs2, vs1, vd and the mask. Harts on their own
++    // quarters issue every cycle, so only the scoreboard spaces the chain.
++    for (int h = 0; h < HARTS; h++)
++      saturating_chain(h, QUARTER);
++    wait_idle(1000, "saturation chains side by side");
++    saturating_chain(2, LANES);
++    wait_idle(1000, "saturation chain alone");
 +    saturating_latency();
++  endtask
++
++  task automatic saturating_chain(int hart, int length);
++    stim.vop(hart, OP_VSADDU, 20, 16, 17, length, 1'b1);
++    stim.vop(hart, OP_VSSUB, 21, 20, 16, length, 1'b1);
++    stim.vop(hart, OP_VSADD, 22, 17, 21, length, 1'b1);
++    stim.vop(hart, OP_VSSUBU, 20, 22, 20, length, 1'b1);
++    stim.vop(hart, OP_VMACC, 20, 21, 22, length, 1'b1);
++    stim.vop(hart, OP_VSSUBU, 0, 17, 16, length, 1'b1);
++    stim.vop(hart, OP_VSADD, 23, 20, 22, length, 1'b0);
++    stim.xop(hart, OP_VSSUB, 21, 23, 8'h80, length, 1'b1);
++    stim.vop(hart, OP_VSADDU, 23, 21, 21, length, 1'b1);
++    for (int r = 20; r < 24; r++)
++      stim.store(hart, r, LANES, 1'b1);
++    stim.scalar_move(hart, 21);
 +  endtask
 +
 +  // Each saturating operation alone completes as vadd does
@@ -270,7 +277,7 @@
    task automatic test_lanes();
      logic [4:0] op;
      int length;
-@@ -720,6 +848,7 @@
+@@ -720,6 +855,7 @@
      int alone;
      int side;
      int alternate;
@@ -278,7 +285,7 @@
      count = 48;
      steady_links();
      for (int h = 0; h < 2; h++) begin
-@@ -728,15 +857,20 @@
+@@ -728,15 +864,20 @@
      end
      wait_idle(500, "lanes sources");
  
@@ -302,7 +309,7 @@
  
      // Judge the results of both layouts
      for (int h = 0; h < 2; h++) begin
-@@ -746,11 +880,13 @@
+@@ -746,11 +887,13 @@
      end
      wait_idle(500, "lanes results");
  
@@ -317,7 +324,7 @@
          length = stim.source.between(QUARTER, LANES / 2);
          stim.random_vop(h, op, 1 + i % 31, 0, 32, length, 1'b1);
        end
-@@ -1600,12 +1736,24 @@
+@@ -1600,12 +1743,24 @@
      stim.store(0, 3, LANES, 1'b1);
      stim.scalar_move(0, 3);
      stim.send(0, reserved_packet(36'h5_A5A5_A5A5));
@@ -342,7 +349,7 @@
      // Disable, vadd, enable back to back
      for (int i = 0; i < 3; i++) begin
        stim.config_write(CFG_ENABLE, 32'hE);
-@@ -1619,8 +1767,10 @@
+@@ -1619,8 +1774,10 @@
      // Discard every operation, then judge every register of hart 0. The two
      // discarded vle8 take vectors A and B, so the next vle8 must get C.
      stim.config_write(CFG_ENABLE, 32'hE);
@@ -355,7 +362,7 @@
        stim.random_vop(0, 5'(op), vd, 0, 32, LANES, 1'b1);
        stim.random_xop(0, 5'(op), vd, LANES, 1'b0);
      end
-@@ -1628,7 +1778,7 @@
+@@ -1628,7 +1785,7 @@
      stim.scalar_move(0, 3);
      stim.store(0, 6, LANES, 1'b1);
      stim.store(0, 7, 0, 1'b0);
