@@ -182,8 +182,8 @@
 +
 +  // Every saturating operation on the edge pairs, by vector, by scalar and
 +  // masked. Element i of hart h sits in lane 8h + i on the reset bases, so
-+  // the pair offsets of 16h and 4 per rotation put every pair into each lane
-+  // of tile 0 in one of the eight passes.
++  // offsets of 9h and 4 per rotation bring every pair to each lane once in
++  // the 32 passes.
 +  task automatic saturating_edges();
 +    logic [7:0] scalars [4];
 +    vector_t first;
@@ -198,10 +198,10 @@
 +      stim.init_registers(h);
 +    wait_idle(2000, "saturation sources");
 +
-+    for (int rotation = 0; rotation < 2; rotation++) begin
++    for (int rotation = 0; rotation < 8; rotation++) begin
 +      for (int h = 0; h < HARTS; h++) begin
 +        for (int i = 0; i < LANES; i++) begin
-+          pair = (i + 16 * h + 4 * rotation) % EDGE_PAIRS;
++          pair = (i + 9 * h + 4 * rotation) % EDGE_PAIRS;
 +          first[8*i +: 8] = SATURATION_PAIRS[pair][15:8];
 +          second[8*i +: 8] = SATURATION_PAIRS[pair][7:0];
 +        end
