@@ -141,7 +141,7 @@
      last = 0;
      for (int h = 0; h < harts; h++) begin
        if (board.last_response_edge[h] > last)
-@@ -713,6 +719,135 @@
+@@ -713,6 +719,134 @@
      elapsed = last - start_edge;
    endtask
  
@@ -192,7 +192,6 @@
 +    logic [4:0] op;
 +    int vd;
 +    int pair;
-+    check_saturation_model();
 +    scalars = '{8'h01, 8'h7F, 8'h80, 8'hFF};
 +    for (int h = 0; h < HARTS; h++)
 +      stim.init_registers(h);
@@ -277,14 +276,16 @@
    task automatic test_lanes();
      logic [4:0] op;
      int length;
-@@ -720,6 +855,7 @@
+@@ -720,7 +854,9 @@
      int alone;
      int side;
      int alternate;
 +    int saturating_side;
      count = 48;
++    check_saturation_model();
      steady_links();
      for (int h = 0; h < 2; h++) begin
+       stim.load(h, 16, LANES, 1'b1);
 @@ -728,15 +864,20 @@
      end
      wait_idle(500, "lanes sources");
