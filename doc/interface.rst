@@ -2,9 +2,9 @@ Interface of vis_cluster
 ========================
 
 This document gives what is seen at the ports of ``vis_cluster`` and in its
-configuration registers, fully enough to build a model of the cluster or to
-verify it. Sizes are given for the parameter ``LANES_PER_TILE`` (``LPT``), with
-the derived values
+configuration registers in release 1.1, fully enough to build a model of the
+cluster or to verify it. Sizes are given for the parameter ``LANES_PER_TILE``
+(``LPT``), with the derived values
 
 * ``L = 8 * LPT`` lanes, and a vector of ``L`` elements of 8 bits,
 * ``VLEN = 8 * L`` bits (256 at ``LPT`` = 4),
@@ -166,8 +166,10 @@ Operations
 A vector is ``L`` elements of 8 bits. Element ``i`` is active when ``i`` is below
 the vector length and, with ``vm`` = 0, bit 0 of element ``i`` of ``v0`` is 1.
 Operand ``A`` is element ``i`` of ``vs2``. Operand ``B`` is element ``i`` of
-``vs1``, or ``scalar[7:0]`` where ``vx`` is 1. Arithmetic wraps modulo 256.
-An element that is not active keeps its old value (undisturbed).
+``vs1``, or ``scalar[7:0]`` where ``vx`` is 1. Arithmetic wraps modulo 256,
+except in operations 24 to 27, which saturate: the exact sum or difference is
+replaced by the nearest end of the range where it falls outside it. An element
+that is not active keeps its old value (undisturbed).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +274,23 @@ An element that is not active keeps its old value (undisturbed).
      - ``vse8``
      - none; sends ``vd`` to memory
      - vd
-   * - 24 to 31
+   * - 24
+     - ``vsaddu``
+     - ``A + B``, saturated to 0..255
+     - vs2, vs1
+   * - 25
+     - ``vsadd``
+     - ``A + B``, signed, saturated to -128..127
+     - vs2, vs1
+   * - 26
+     - ``vssubu``
+     - ``A - B``, saturated to 0..255
+     - vs2, vs1
+   * - 27
+     - ``vssub``
+     - ``A - B``, signed, saturated to -128..127
+     - vs2, vs1
+   * - 28 to 31
      - reserved
      - none; returns a completion with ``error``
      - none
@@ -285,6 +303,14 @@ reads another lane. A mask operand is bit 0 of each element of ``v0``, so a mask
 produced by a compare is used as it is. A mask loaded from memory by ``vle8``
 needs one byte per element, and ``vse8`` of a mask register stores one byte per
 element.
+
+The saturating operations 24 to 27 write ``vd`` with the latency, lane set and
+completion of ``vadd``, and take part in fusion, the scoreboard and the
+response slots as it does. They do not report saturation: the cluster has no ``vxsat`` flag, and a
+completion does not say whether an element was clamped. This departs from the
+RISC-V vector specification (section "Vector Single-Width Saturating Add and
+Subtract"). Release 1.0 of the cluster returns a completion with ``error`` for
+operations 24 to 27.
 
 Each hart has its own 32 vector registers. Harts never see each other's
 registers, so the result of a hart's program is the same however its
@@ -400,7 +426,7 @@ value. A disabled hart 1, 2 or 3 issues nothing; its queue fills and its
 ``cmdN_ready`` falls until it is enabled again.
 
 While hart 0 is disabled, each vector instruction (kind 0 with an operation
-below 24) that reaches the head of its queue is discarded, so that a later
+below 28) that reaches the head of its queue is discarded, so that a later
 configuration packet can always reach the head. A discarded instruction
 changes no register and returns a completion with ``discarded`` (``vmv.x.s``
 too). So that memory stays aligned, a discarded ``vle8`` still waits for its

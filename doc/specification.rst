@@ -9,7 +9,9 @@ of 8 bits. It is built in ASAP7 at 850 MHz as two levels: the lane tile
 ``vis_cluster``, which holds the issue logic, the memory interface and the
 tiles. What the cluster does at its ports and in its configuration registers
 is given in the document Interface of vis_cluster. This document gives how the
-cluster is built, and derives its sizes and margins.
+cluster is built, and derives its sizes and margins. It describes release 1.1,
+which adds the saturating add and subtract (operations 24 to 27) to the lanes
+as a functional ECO on the release 1.0 layout.
 
 Units and pipeline
 ------------------
@@ -96,7 +98,8 @@ one register stage.
      - operand registers, after the 128-entry read multiplexers
      - tile
    * - 4
-     - first execute stage (product, logic, shift, compare), and load data at
+     - first execute stage (product, logic, shift, compare, saturating sum
+       and difference), and load data at
        the tile input, which leaves the load unit's output register at the
        east end and passes the spine at edge 3
      - tile
@@ -147,7 +150,7 @@ answered at once with ``discarded``, except that ``vle8`` and ``vse8`` are
 granted with an empty lane set, so that ``vle8`` still consumes its load vector
 and ``vse8`` still sends its beats with every strobe at 0. Such a grant waits
 for the load vector or a store credit as any other, and its completion carries
-``discarded`` when the instruction completes. A reserved operation (24 to 31)
+``discarded`` when the instruction completes. A reserved operation (28 to 31)
 is not a vector instruction, so it is answered with ``error`` whether hart 0 is
 enabled or not.
 
@@ -967,6 +970,34 @@ not:
 
 On every landing, CI runs the command's lock, design and bench checks, its
 early checks on each level, and the floorplan check.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is built as a functional ECO, so the release 1.0 RTL, model and
+testbench stay as they are and make still rebuilds the release 1.0 database.
+The changes to the RTL, the reference model and the testbench are patches in
+``eco/saturate/``. ``make saturate-sources`` copies ``rtl/``, ``model/`` and
+``tb/`` into ``build/saturate/`` and applies every patch there in name order,
+and it stops at a patch that does not apply exactly. Each level has its own
+sign-off configuration for the release (``signoff/vis_tile-saturate.toml`` and
+``signoff/vis_cluster-saturate.toml``), with the limits of release 1.0 and the
+release 1.0 layout as its frozen start. You sign off the tile first, as for
+release 1.0:
+
+.. code-block:: sh
+
+   make saturate-sources
+   signoff run signoff/vis_tile-saturate.toml
+   signoff run signoff/vis_cluster-saturate.toml
+
+The patched testbench keeps the twelve runs. Run ``lanes`` takes every
+saturating operation through operand pairs at and across the ends of its
+range, by vector, by scalar and under a mask, so that each pair reaches every
+lane of tile 0. It also checks dependent chains, the latency against
+``vadd`` and side-by-side issue. The four operations are part of the random
+mix of every run that draws one. Run ``discard`` discards them while hart 0
+is disabled and checks that operation 28 still returns ``error``.
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run
