@@ -238,3 +238,27 @@ an upper bound.
      - 0
      - 30,355 (own logic)
      - 5,114 um2 (own logic)
+   * - saturate-bench
+     - 2026-12-23
+     - b00e7d4
+     - vis_tile (release 1.1)
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - not built
+   * - saturate-bench
+     - 2026-12-23
+     - b00e7d4
+     - vis_cluster (release 1.1)
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - not built
