@@ -103,10 +103,11 @@ clean-synth:
 # releases, the tile is laid out through placement and proved equal to the
 # RTL, both releases are synthesized, the early sign-off holds each level's
 # constraints, and the floorplan check holds the placed tile to its targets.
-# Release 1.0's RTL and bench no longer change, so its coverage and mutants
-# are left to make signoff when CI_CHECKS_1_0 omits them.
+# Release 1.0's RTL and bench no longer change, and the coverage and mutants
+# of both releases would take CI past 20 minutes, so release 1.0's are left
+# to make signoff.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CHECKS_1_0 ?= $(CI_CHECKS)
+CI_CHECKS_1_0 ?= lock,design,bench
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
