@@ -306,8 +306,9 @@ element.
 
 The saturating operations 24 to 27 write ``vd`` with the latency, lane set and
 completion of ``vadd``, and take part in fusion, the scoreboard and the
-response slots as it does. They do not report saturation: the cluster has no ``vxsat`` flag, and a
-completion does not say whether an element was clamped. This departs from the
+response slots as it does. They do not report saturation: the cluster has no
+``vxsat`` flag, and a completion does not say whether an element was clamped.
+This departs from the
 RISC-V vector specification (section "Vector Single-Width Saturating Add and
 Subtract"). Release 1.0 of the cluster returns a completion with ``error`` for
 operations 24 to 27.

@@ -982,14 +982,13 @@ The changes to the RTL, the reference model and the testbench are patches in
 and it stops at a patch that does not apply exactly. Each level has its own
 sign-off configuration for the release (``signoff/vis_tile-saturate.toml`` and
 ``signoff/vis_cluster-saturate.toml``), with the limits of release 1.0 and the
-release 1.0 layout as its frozen start. You sign off the tile first, as for
-release 1.0:
-
-.. code-block:: sh
-
-   make saturate-sources
-   signoff run signoff/vis_tile-saturate.toml
-   signoff run signoff/vis_cluster-saturate.toml
+release 1.0 layout as its frozen start. ``make signoff`` rebuilds and signs off
+release 1.0, applies the ECO of each level (``flow/eco.tcl``, the tile first)
+and signs off both ECO layouts. The ECO takes the fan-in cones of the changed
+registers from a synthesis of the patched RTL into the routed database, with
+the release 1.0 cells locked, and repairs and routes the new cells alone. The
+ECO record in ``runs/`` gives the registers, the timing budget and the
+figures.
 
 The patched testbench keeps the twelve runs. Run ``lanes`` takes every
 saturating operation through operand pairs at and across the ends of its
