@@ -15,7 +15,8 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing.
+if any piece is missing. The views are those of release 1.1, the ECO layouts,
+whose outline, pins, abstract and clock tree are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -165,46 +166,48 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 427.6 to 536.5
-     - 326.6 to 418.4
-     - 268.9 to 353.4
+     - 429.6 to 537.9
+     - 327.6 to 419.4
+     - 269.6 to 354.2
    * - ``cmdN_`` inputs, setup / hold
-     - -22.7 / 374.1
-     - -59.3 / 295.8
-     - -76.4 / 249.0
+     - -19.6 / 374.3
+     - -57.2 / 295.9
+     - -75.0 / 249.1
    * - ``cmdN_ready``, output delay
-     - 602.7 to 800.7
-     - 446.1 to 584.9
-     - 355.3 to 461.2
+     - 602.9 to 801.4
+     - 446.2 to 585.4
+     - 355.4 to 461.5
    * - ``rspN_ready``, setup / hold
-     - 8.7 / 353.4
-     - -42.9 / 289.1
-     - -64.5 / 248.9
+     - 8.7 / 353.1
+     - -42.9 / 288.9
+     - -64.5 / 248.8
    * - ``rspN_`` outputs, output delay
-     - 538.3 to 756.2
-     - 403.2 to 556.7
-     - 324.5 to 442.9
+     - 538.5 to 756.5
+     - 403.4 to 557.0
+     - 324.7 to 443.1
    * - ``mem_ld_`` inputs, setup / hold
      - -82.0 / 409.6
-     - -88.5 / 317.8
+     - -88.6 / 317.8
      - -85.2 / 265.5
    * - ``mem_ld_ready``, output delay
      - 700.7 to 846.0
      - 514.8 to 614.8
-     - 406.8 to 482.4
+     - 406.8 to 482.5
    * - ``mem_st_ready``, setup / hold
-     - -121.5 / 408.8
+     - -121.6 / 408.9
      - -111.2 / 319.5
      - -100.2 / 266.3
    * - ``mem_st_`` outputs, output delay
      - 570.1 to 892.6
-     - 426.0 to 644.1
-     - 343.4 to 505.2
+     - 426.0 to 644.2
+     - 343.4 to 505.3
 
-The figures come from the release-1.0 run (``make handoff`` in a fresh clone of
-commit 950abc4, on that clone's own layouts). In that run every port arc of the
-views was within 5.9 ps of flat timing of the routed cluster at SS, 4.4 ps at
-TT and 3.5 ps at FF, and never on the optimistic side. The Liberty views time
+The figures come from the release-1.1 run (``make handoff`` in a fresh clone of
+commit 346c704, on that clone's own ECO layouts). In that run every port arc
+of the views was within 5.9 ps of flat timing of the routed cluster at SS,
+4.4 ps at TT and 3.4 ps at FF, and never on the optimistic side. Release
+1.0's figures, in the release-1.0 record, differ from these by at most
+3.1 ps. The Liberty views time
 the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
 and ``scan_clk`` carry only the bounds of the functional constraints, and the
 unread command bits carry no arc.
@@ -261,6 +264,9 @@ each tile and 1.6% at the top.
 Status
 ------
 
-The cluster is not yet signed off. The README's table of targets against
-measured results gives the figures of the latest run, and each open item is
-listed with its figure among the sign-off's pending items.
+Release 1.1 is signed off at both levels, as the README states with the
+commit and the run, and nothing is open among the sign-off's pending items.
+Release 1.0 returns a completion with ``error`` for operations 24 to 27, and
+release 1.1 runs them as saturating add and subtract. No other behaviour at
+the ports differs between the two, and their port timing differs by at most
+3.1 ps (see Port timing).

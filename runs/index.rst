@@ -262,3 +262,51 @@ an upper bound.
      - not routed
      - not built
      - not built
+   * - eco-saturate
+     - 2026-12-23
+     - 0043bbf
+     - vis_tile (release 1.1)
+     - ECO and whole sign-off with ``--record``, SIGNOFF PASS
+     - +103 ps (sign-off)
+     - 0 ps
+     - +9.7 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,777 (1,403 added, 796 swept)
+     - 2,987 um2
+   * - eco-saturate
+     - 2026-12-23
+     - 0043bbf
+     - vis_cluster (release 1.1)
+     - ECO and whole sign-off with ``--record``, SIGNOFF PASS
+     - +84 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,627 (own logic; 398 added, 126 swept)
+     - 5,134 um2 (own logic)
+   * - release-1.1
+     - 2026-12-23
+     - 346c704
+     - vis_tile (release 1.1)
+     - release sign-off of both releases from a fresh clone, SIGNOFF PASS
+     - +103 ps (sign-off)
+     - 0 ps
+     - +9.7 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,777
+     - 2,987 um2
+   * - release-1.1
+     - 2026-12-23
+     - 346c704
+     - vis_cluster (release 1.1)
+     - release sign-off of both releases from a fresh clone, SIGNOFF PASS
+     - +84 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,627 (own logic)
+     - 5,134 um2 (own logic)

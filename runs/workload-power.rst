@@ -208,11 +208,11 @@ and not over a tile. At the tiles' supply terminals the top's analysis gives
 .. figure:: ../doc/figures/vis_cluster_ir.png
    :alt: Static IR drop of the cluster's own cells on VDD and VSS
 
-   Static IR drop of the cluster at the workload's power, release-1.0 run
-   (commit 950abc4), drawn by ``make ir-map RUN=release-1.0`` from the ir
-   check's voltage files. The figures in the text above are the
-   second-signoff run's, and the release record gives that run's. Each 2.16 um square shows its worst cell terminal, in
-   mV on one scale for both rails. The tiles are grey, with the drop at their
+   Static IR drop of the cluster at the workload's power, release-1.1 run
+   (commit 346c704, the ECO layouts), drawn by ``make ir-map RUN=release-1.1``
+   from the ir check's voltage files. The figures in the text above are the
+   second-signoff run's, and the release records give theirs. Each 2.16 um
+   square shows its worst cell terminal, in mV on one scale for both rails. The tiles are grey, with the drop at their
    supply terminal. A black square rings each rail's worst point.
 
 The report summary was seen to fail on bad input. ``make test-power-report``
