@@ -99,15 +99,11 @@ clean-synth:
 	done
 
 # Continuous integration
-# The README's test command. Bench checks run at both levels of both
-# releases, the tile is laid out through placement and proved equal to the
-# RTL, both releases are synthesized, the early sign-off holds each level's
-# constraints, and the floorplan check holds the placed tile to its targets.
-# Release 1.0's RTL and bench no longer change, and the coverage and mutants
-# of both releases would take CI past 20 minutes, so release 1.0's are left
-# to make signoff.
+# The README's test command. Bench, coverage and mutant checks run at both
+# levels, the tile is laid out through placement and proved equal to the RTL,
+# the cluster is synthesized, the early sign-off holds each level's
+# constraints and the floorplan check holds the placed tile to its targets.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CHECKS_1_0 ?= lock,design,bench
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
@@ -115,17 +111,13 @@ CI := $(BUILD)/ci
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
-ci-bench: saturate-sources
+ci-bench:
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off $(CI_CHECKS) of $$level-saturate"; \
-	  signoff run signoff/$$level-saturate.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level-saturate || exit 1; \
-	done
-	@for level in $(LEVELS); do \
-	  echo "ci: sign-off $(CI_CHECKS_1_0) of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS_1_0) --out $(CI)/bench_$$level || exit 1; \
+	  echo "ci: sign-off $(CI_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level || exit 1; \
 	done
 
-ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v $(foreach level,$(LEVELS),$(BUILD)/saturate/$(level)/synth.v)
+ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
 
 ci-equiv: equiv-placed
 
@@ -143,11 +135,10 @@ ci-floorplan:
 	$(MAKE) test-check-floorplan
 
 # Whole sign-off
-# Rebuilds both levels of release 1.0 to GDS and runs the sign-off command on
-# the tile and then on the cluster, whose record checks show that the rebuild
-# did not move. Then applies the ECO of release 1.1 to each level, runs the
-# sign-off command on both ECO layouts, and runs the project's own checks on
-# them. Every step runs; the target fails at the end if any of them failed.
+# Builds both levels to GDS, runs the sign-off command on the tile and then on
+# the cluster, whose record checks show that the rebuild did not move, and
+# runs the project's own checks on both layouts. Every step runs; the target
+# fails at the end if any of them failed.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --release or
 # --record.
 SIGNOFF_FLAGS ?=
@@ -161,10 +152,6 @@ signoff:
 	signoff run signoff/vis_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) finish LEVEL=vis_cluster || status=1; \
 	signoff run signoff/vis_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) saturate-finish LEVEL=vis_tile || status=1; \
-	signoff run signoff/vis_tile-saturate.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) saturate-finish LEVEL=vis_cluster || status=1; \
-	signoff run signoff/vis_cluster-saturate.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -173,11 +160,10 @@ signoff:
 -include flow/figures.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
--include eco/saturate/rules.mk
 
 # Hand-off views
 # Collects into build/handoff/LEVEL what chip integration takes from each
-# level of release 1.1: the GDS (the cluster's with the tiles merged in), the
+# level: the GDS (the cluster's with the tiles merged in), the
 # abstract, the timing views at SS, TT and FF, the netlist with scan, the
 # parasitics, each mode's constraints as timed on the layout, the scan
 # description, the bump map, and the workload's power and IR reports with a

@@ -971,26 +971,17 @@ not:
 On every landing, CI runs the command's lock, design and bench checks, its
 early checks on each level, and the floorplan check.
 
-Release 1.1
-~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.1 is built as a functional ECO, so the release 1.0 RTL, model and
-testbench stay as they are and make still rebuilds the release 1.0 database.
-The changes to the RTL, the reference model and the testbench are patches in
-``eco/saturate/``. ``make saturate-sources`` copies ``rtl/``, ``model/`` and
-``tb/`` into ``build/saturate/`` and applies every patch there in name order,
-and it stops at a patch that does not apply exactly. Each level has its own
-sign-off configuration for the release (``signoff/vis_tile-saturate.toml`` and
-``signoff/vis_cluster-saturate.toml``), with the limits of release 1.0 and the
-release 1.0 layout as its frozen start. ``make signoff`` rebuilds and signs off
-release 1.0, applies the ECO of each level (``flow/eco.tcl``, the tile first)
-and signs off both ECO layouts. The ECO takes the fan-in cones of the changed
-registers from a synthesis of the patched RTL into the routed database, with
-the release 1.0 cells locked, and repairs and routes the new cells alone. The
-ECO record in ``runs/`` gives the registers, the timing budget and the
-figures.
+Release 1.0 is the design as frozen. Release 1.1 added the saturating add and
+subtract (operations 24 to 27) as a functional ECO on release 1.0's routed
+layouts. Release 2.0 carries release 1.1's function in ``rtl/``, ``model/``
+and ``tb/`` and lays it out anew. Its testbench and model are release 1.1's
+and are locked for the release: a fault found in them is listed in
+``signoff/pending`` with its failing case, not mended.
 
-The patched testbench keeps the twelve runs. Run ``lanes`` takes every
+The testbench keeps the twelve runs. Run ``lanes`` takes every
 saturating operation through operand pairs at and across the ends of its
 range, by vector, by scalar and under a mask, so that each pair reaches every
 lane of tile 0. It also checks dependent chains, the latency against

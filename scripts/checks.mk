@@ -5,10 +5,8 @@ OPENROAD ?= openroad
 CHECK_TIMEOUT ?= 1800
 
 # Final layouts of both levels, and where the checks write
-# The checks take release 1.1, the ECO layouts; FINAL_TILE=$(BUILD)/vis_tile
-# and FINAL_CLUSTER=$(BUILD)/vis_cluster take release 1.0.
-FINAL_CLUSTER ?= $(BUILD)/saturate/vis_cluster
-FINAL_TILE ?= $(BUILD)/saturate/vis_tile
+FINAL_CLUSTER ?= $(BUILD)/vis_cluster
+FINAL_TILE ?= $(BUILD)/vis_tile
 OWN_DIR := $(BUILD)/own
 SIM_DIR := $(OWN_DIR)/sim
 TEST_DIR := $(OWN_DIR)/tests
@@ -21,7 +19,7 @@ REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state
 OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
-  test-power-report test-view-timing test-scan-chains test-saturate-checks
+  test-power-report test-view-timing test-scan-chains
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
 

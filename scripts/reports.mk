@@ -1,9 +1,8 @@
 # Workload power and IR reports
 
 # Sign-off runs that the reports read, and the tile's abstract for the cluster
-# The runs are those of release 1.1; RUN_SUFFIX= takes release 1.0's.
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-RUN_SUFFIX ?= -saturate
+RUN_SUFFIX ?=
 TILE_LEF ?= $(FINAL_TILE)/vis_tile.lef
 KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 IR_MAP := doc/figures/vis_cluster_ir.png

@@ -5,6 +5,10 @@ package vis_tb_pkg;
   import vis_pkg::*;
   import vis_model::*;
 
+  // Take the saturating codes from the model by name, because the release
+  // 1.1 package holds the same names and a wildcard import of both is ambiguous
+  import vis_model::OP_VSADDU, vis_model::OP_VSADD, vis_model::OP_VSSUBU, vis_model::OP_VSSUB;
+
   localparam int NEVER = 32'h7fff_ffff;
   localparam int QUARTER = LANES / 4;
 
@@ -134,6 +138,10 @@ package vis_tb_pkg;
     return packet[79:78] == KIND_VECTOR && packet[77:73] == op;
   endfunction
 
+  function automatic bit is_saturating(logic [4:0] op);
+    return op >= OP_VSADDU && op <= OP_VSSUB;
+  endfunction
+
   function automatic string op_name(logic [4:0] op);
     case (op)
       OP_VADD: return "vadd";
@@ -160,6 +168,10 @@ package vis_tb_pkg;
       OP_VMV_X_S: return "vmv.x.s";
       OP_VLE8: return "vle8";
       OP_VSE8: return "vse8";
+      OP_VSADDU: return "vsaddu";
+      OP_VSADD: return "vsadd";
+      OP_VSSUBU: return "vssubu";
+      OP_VSSUB: return "vssub";
       default: return "reserved";
     endcase
   endfunction
@@ -221,8 +233,12 @@ package vis_tb_pkg;
     // Plan the next load vector of a hart, in memory and in the model
     function void plan_load(int hart, int after_packet);
       vector_t vector;
-      load_beat_t beat;
       vector = source.vector();
+      plan_vector(hart, after_packet, vector);
+    endfunction
+
+    function void plan_vector(int hart, int after_packet, vector_t vector);
+      load_beat_t beat;
       model.push_load(hart, vector);
       for (int k = 0; k < BEATS; k++) begin
         beat.data = source.beat();
@@ -339,6 +355,13 @@ package vis_tb_pkg;
       send(hart, memory_packet(OP_VLE8, vd, length, unmasked));
     endfunction
 
+    // Load a chosen vector, sent ahead of its vle8
+    function void load_vector(int hart, int vd, vector_t vector);
+      plan_vector(hart, -1, vector);
+      preloaded[hart]++;
+      load(hart, vd, LANES, 1'b1);
+    endfunction
+
     function void store(int hart, int vd, int length, bit unmasked);
       send(hart, memory_packet(OP_VSE8, vd, length, unmasked));
     endfunction
@@ -440,7 +463,7 @@ package vis_tb_pkg;
       vs1 = source.below(32);
       word = source.word();
       if (pick < 2) begin
-        op = 5'(24 + source.below(8));
+        op = 5'(OP_VSSUB + 1 + source.below(4));
         send(hart, vector_packet(op, word[8], unmasked, vd, vs1, vs2, length, word));
         return;
       end
@@ -497,14 +520,23 @@ package vis_tb_pkg;
         return;
       end
 
-      // Arithmetic, logic, shifts and multiply-accumulate
-      op = 5'(source.below(21));
+      // Arithmetic, logic, shifts, multiply-accumulate and saturation
+      op = arithmetic_op();
       if (vd == 0)
         vd = 1 + vs1 % 31;
       if (word[11] && word[12])
         xop(hart, op, vd, vs2, word[7:0], length, unmasked);
       else
         vop(hart, op, vd, vs2, vs1, length, unmasked);
+    endfunction
+
+    // Arithmetic, logic, shift, multiply-accumulate or saturating operation
+    function logic [4:0] arithmetic_op();
+      int pick;
+      pick = source.below(25);
+      if (pick > OP_VMV_V)
+        return 5'(OP_VSADDU + pick - OP_VMV_V - 1);
+      return 5'(pick);
     endfunction
 
     function void random_program(int hart, int count);
@@ -779,7 +811,8 @@ package vis_tb_pkg;
       end
 
       // Count element operations of arithmetic instructions
-      if (entry.packet[79:78] == KIND_VECTOR && entry.packet[77:73] <= OP_VMV_V && !outcome.discarded) begin
+      if (entry.packet[79:78] == KIND_VECTOR && !outcome.discarded
+          && (entry.packet[77:73] <= OP_VMV_V || is_saturating(entry.packet[77:73]))) begin
         length = entry.packet[55:48];
         element_ops += (length > LANES) ? LANES : length;
         if (entry.packet[77:73] == OP_VMACC)

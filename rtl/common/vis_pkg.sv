@@ -54,6 +54,10 @@ package vis_pkg;
   localparam logic [4:0] OP_VMV_X_S = 5'd21;
   localparam logic [4:0] OP_VLE8 = 5'd22;
   localparam logic [4:0] OP_VSE8 = 5'd23;
+  localparam logic [4:0] OP_VSADDU = 5'd24;
+  localparam logic [4:0] OP_VSADD = 5'd25;
+  localparam logic [4:0] OP_VSSUBU = 5'd26;
+  localparam logic [4:0] OP_VSSUB = 5'd27;
 
   // Grant slot toward the tiles
   localparam int SLOT_W = 34;

@@ -35,6 +35,7 @@ module hart_queue
   logic [4:0]                      op;
   logic [7:0]                      length;
   logic                            lane_operation;
+  logic                            saturating;
   queue_entry_t                    incoming;
   queue_entry_t                    fifo [FIFO_DEPTH];
   queue_entry_t                    fifo_head;
@@ -90,7 +91,8 @@ module hart_queue
   assign kind = link_data[CMD_KIND +: 2];
   assign op = link_data[CMD_OP +: 5];
   assign length = link_data[CMD_VL +: 8];
-  assign lane_operation = (kind == KIND_VECTOR) && (op <= OP_VSE8);
+  assign saturating = (op >= OP_VSADDU) && (op <= OP_VSSUB);
+  assign lane_operation = (kind == KIND_VECTOR) && ((op <= OP_VSE8) || saturating);
 
   always_comb begin
     incoming.vector = lane_operation;
@@ -100,11 +102,11 @@ module hart_queue
     incoming.load = lane_operation && (op == OP_VLE8);
     incoming.store = lane_operation && (op == OP_VSE8);
     incoming.move = lane_operation && (op == OP_VMV_X_S);
-    incoming.reads_vs1 = lane_operation && (op <= OP_VMV_V) && !link_data[CMD_VX];
-    incoming.reads_vs2 = lane_operation && ((op < OP_VMV_V) || (op == OP_VMV_X_S));
+    incoming.reads_vs1 = lane_operation && ((op <= OP_VMV_V) || saturating) && !link_data[CMD_VX];
+    incoming.reads_vs2 = lane_operation && ((op < OP_VMV_V) || (op == OP_VMV_X_S) || saturating);
     incoming.reads_vd = lane_operation && ((op == OP_VMACC) || (op == OP_VNMSAC) || (op == OP_VSE8));
     incoming.reads_v0 = lane_operation && !link_data[CMD_VM] && (op != OP_VMV_X_S);
-    incoming.writes_vd = lane_operation && ((op <= OP_VMV_V) || (op == OP_VLE8));
+    incoming.writes_vd = lane_operation && ((op <= OP_VMV_V) || (op == OP_VLE8) || saturating);
     incoming.op = op;
     incoming.vx = link_data[CMD_VX];
     incoming.vm = link_data[CMD_VM];

@@ -1,86 +1,0 @@
-# vis_tile-saturate: release 1.1 of the tile, the saturating operations as a
-# functional ECO on the routed release 1.0 database
-include = ["signoff/vis_tile.limits.toml", "signoff/vis_tile-saturate.swept.toml"]
-name = "vis_tile-saturate"
-design = "designs/vis_tile-saturate.json"
-
-[files]
-synth = "build/saturate/vis_tile/synth.v"
-def = "build/saturate/vis_tile/final.def"
-gds = "build/saturate/vis_tile/final.gds"
-
-[frozen]
-start = "build/vis_tile/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds cells and wires around the release 1.0 layout and moves none of its cells; the excepted cells, listed apart, are the gates of the replaced cones that the patch leaves without loads and sweeps"
-
-# The ECO's own targets, the ceilings 10% over its first trial (1,403 cells and 3,439 nets)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1550
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3800
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vis_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vis_tile.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in by the layout flow after the floorplan"
-
-[[timing.port]]                    # spine bank to tile input register
-name = ["rst_n", "slot_data*", "lane_sel*", "load_data*"]
-modes = ["func"]
-input_ns = [0.0, 0.39]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
-
-[[timing.port]]                    # tile output register to return bank
-name = ["out_data*", "out_valid*"]
-modes = ["func"]
-output_ns = [0.0, 0.27]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
-
-[[timing.port]]                    # scan ends and the clock, over the tile on M7 to the cluster edge
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
-
-[[timing.port]]                    # every port in scan shift
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
-
-[power]                            # the sustained workload's steady window
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-[[allow]]
-what = "unread_input"
-names = ["slot_data[0]", "slot_data[33]", "slot_data[34]", "slot_data[67]", "slot_data[68]", "slot_data[101]", "slot_data[102]", "slot_data[135]"]
-reason = "each slot's valid and spare bits travel with the slot to every tile; a lane runs on its own lane select, so the tile reads neither"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches that the layout flow puts on scan hops into a later clock, so that a shifted bit reaches the next flop half a cycle after its edge; each opens while its launching flop's clock is low"

@@ -1,2 +1,0 @@
-# Leave out the first swept cell of the list
-0,/^  "/{/^  "/d}
