@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common setup.tcl]
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/regions.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/$level/route_settings.tcl
 
 read_corners {SS FF}
@@ -23,11 +24,23 @@ report_corners cts_chains
 # The kit's hold cells are freed for hold repair alone. Hold repair pads only
 # the ends that miss the margin. Otherwise it also pads every end that meets
 # it narrowly, which put 4,000 buffers into the cluster after extraction.
+# The chains stage leaves its lock-up latches movable among the lanes' cells.
+# The repair's legalization then moved them, their scan hops lost more than
+# the step gained, and every step was taken back (release 1.0 changed no
+# cell). They stay where the chains stage put them until the repair is done.
+set latches [lmap inst [$block getInsts] {expr {[is_lockup $inst] && [$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+foreach inst $latches {
+  $inst setPlacementStatus FIRM
+}
+puts "cts: [llength $latches] lock-up latches held in place through the repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+foreach inst $latches {
+  $inst setPlacementStatus PLACED
+}
 puts "cts: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement
 check_macros_and_cells

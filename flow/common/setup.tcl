@@ -11,6 +11,10 @@ file mkdir $build_dir
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $flow_dir/$level/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  puts "flow: settings from $::env(FLOW_SETTINGS)"
+  source $::env(FLOW_SETTINGS)
+}
 
 # Read the technology and cell views
 proc read_kit {corner} {

@@ -16,12 +16,21 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [scan_area $inst]}]
 }
 
-# Derive a square outline from the utilization target
-set side [expr {sqrt($cell_area / $utilization)}]
-set width [expr {ceil($side / $outline_grid_x) * $outline_grid_x}]
-set height [expr {ceil($side / $outline_grid_y) * $outline_grid_y}]
-puts [format "floorplan: cell area %.1f um2 with scan flops, outline %.3f x %.3f um at %.1f%%" \
-  $cell_area $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+# Take the fixed outline, and stop when the cells no longer fit in it
+set width $die_width
+set height $die_height
+if {abs($width / $outline_grid_x - round($width / $outline_grid_x)) > 1e-6
+    || abs($height / $outline_grid_y - round($height / $outline_grid_y)) > 1e-6} {
+  fail [format "the outline %.3f x %.3f um is not on the %.3f x %.3f um grid" $width $height $outline_grid_x $outline_grid_y]
+}
+set needed [expr {$cell_area / ($width * $height)}]
+if {$needed > $utilization_max} {
+  set side [expr {sqrt($cell_area / $utilization)}]
+  fail [format "cell area %.1f um2 with scan flops needs %.1f%% of the fixed %.3f x %.3f um outline, over the %.0f%% ceiling; a square at %.0f%% would be %.3f um" \
+    $cell_area [expr {100.0 * $needed}] $width $height [expr {100.0 * $utilization_max}] [expr {100.0 * $utilization}] $side]
+}
+puts [format "floorplan: cell area %.1f um2 with scan flops, fixed outline %.3f x %.3f um at %.1f%%" \
+  $cell_area $width $height [expr {100.0 * $needed}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl

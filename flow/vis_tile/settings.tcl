@@ -1,7 +1,14 @@
 # vis_tile flow settings
 
 # Floorplan
+# The outline was fixed at RTL freeze, from the synthesized cell area with
+# scan flops at 52% utilization, and the cluster and its locked die area goal
+# stand on it. The floorplan stage stops, rather than growing it, when the
+# cells need more than the ceiling below.
+set die_width 71.712
+set die_height 71.820
 set utilization 0.52
+set utilization_max 0.56
 set outline_grid_x 0.432
 set outline_grid_y 0.54
 set site asap7sc7p5t
