@@ -159,6 +159,8 @@ signoff:
 -include flow/stages.mk
 -include flow/figures.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
+-include scripts/bumps.mk
 -include scripts/reports.mk
 
 # Hand-off views
@@ -166,7 +168,7 @@ signoff:
 # level: the GDS (the cluster's with the tiles merged in), the
 # abstract, the timing views at SS, TT and FF, the netlist with scan, the
 # parasitics, each mode's constraints as timed on the layout, the scan
-# description, the bump map, and the workload's power and IR reports with a
+# description, the spare cells' list, the bump map, and the workload's power and IR reports with a
 # summary of each level. make does not rebuild those reports, so the last
 # sign-off run must have left them.
 HANDOFF := $(BUILD)/handoff
@@ -175,8 +177,8 @@ release_views = $(call release_dir,$(1))/$(1).lef $(call release_dir,$(1))/$(1).
   $(foreach mode,$(MODES),$(call release_dir,$(1))/$(1).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(call release_dir,$(1))/$(1)_$(corner).lib)
 handoff_files = $(call release_dir,$(1))/final.gds $(call release_dir,$(1))/final.spef $(call release_views,$(1)) \
-  $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
-handoff_names = $(1).gds $(1).spef $(notdir $(call release_views,$(1))) $(1).scan \
+  $(SCAN_DIR)/$(1).scan $(SPARE_LIST_DIR)/$(1).spares $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
+handoff_names = $(1).gds $(1).spef $(notdir $(call release_views,$(1))) $(1).scan $(1).spares \
   $(if $(filter vis_cluster,$(1)),$(notdir $(BUMP_MAP))) power/power.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
   power_summary.txt
 
@@ -184,14 +186,14 @@ define handoff_copy
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(call release_dir,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call release_dir,$(1))/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(call release_views,$(1)) $(SCAN_DIR)/$(1).scan $(if $(filter vis_cluster,$(1)),$(BUMP_MAP)) $(HANDOFF)/$(1)/
+	cp $(call release_views,$(1)) $(SCAN_DIR)/$(1).scan $(SPARE_LIST_DIR)/$(1).spares $(if $(filter vis_cluster,$(1)),$(BUMP_MAP)) $(HANDOFF)/$(1)/
 	cp -r $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/power $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/ir $(HANDOFF)/$(1)/
 
 endef
 
 .PHONY: handoff handoff-reports
 
-handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views
+handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views check-spare-lists
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),$(call handoff_copy,$(level)))
 	$(MAKE) power-report

@@ -324,11 +324,15 @@ you size it from the plan's estimate:
 
 The outline is fixed at RTL freeze from the measured cell area of the frozen
 RTL, snapped to the placement grid (0.432 um by 0.54 um), and it does not
-change after that. At the freeze the tile holds 2,647 um2 of cells after the
+change after that: the tile's settings hold it as fixed numbers, and the
+floorplan stage stops, with the cell area and the utilization that it would
+need, when the cells with scan flops would fill more than 56% of it (the
+placer's density target of 62% less the repair's growth of about a tenth). At the freeze the tile holds 2,647 um2 of cells after the
 scan flop swap (12,041 cells at synthesis), so 52% gives a core of about
 5,090 um2 and the outline is 71.712 x 71.820 um. It is smaller than the plan's
 estimate because the tile synthesizes to about 0.19 um2 a cell and 12,000
-cells, not 22,000. The tile's signal, clock, reset and scan pins all lie on its
+cells, not 22,000. Release 2.0 holds 2,664.2 um2 with scan flops (12,171 cells
+at synthesis, with the saturating operations), 51.7% of the fixed outline. The tile's signal, clock, reset and scan pins all lie on its
 north edge, which faces the spine in both rows. Inside the tile the lanes are
 placed side by side as columns running north to south, each with its register
 file and read multiplexers, and ``tile_issue`` runs along the north edge
@@ -346,9 +350,20 @@ beside the pins.
 Cluster
 ~~~~~~~
 
-The plan put the cluster at about 390 x 180 um. At RTL freeze it is
-347.328 x 177.660 um, 1.96:1, built from the frozen tile outline and the
-columns and spine below.
+The plan put the cluster at about 390 x 180 um. At RTL freeze it was
+347.328 x 177.660 um, with a 21.6 um west column, a 19.44 um east column and
+channels of 6.48 um, each sized from where the floorplan expected its units.
+The placer, which is not fenced, put most of the top's cells in the spine
+beside the tiles that they feed, and left both columns nearly empty (region
+usage in the area-recovery record). Release 2.0 takes the outline down to
+whole pitches of the chip's bump grid.
+
+The chip's bump array is one 40 um grid, so a cluster takes a slot of whole
+pitches: 347.3 um takes nine (360 um), and only a width of at most eight
+pitches saves chip area. The height, 177.66 um in a slot of five pitches,
+cannot lose a pitch, since the two tile rows alone are 143.64 um. The outline
+is therefore 319.680 x 177.660 um, the widest whole number of 0.432 um sites
+within 320 um: 56,794 um2, 8% below release 1.1, 1.8:1.
 
 .. list-table::
    :header-rows: 1
@@ -357,29 +372,41 @@ columns and spine below.
      - size
      - contents
    * - west column
-     - 21.6 um wide, full height
-     - link pins, ``hart_queue``, ``config_regs``, ``scoreboard``,
-       ``fusion_arbiter``, ``result_unit``, reset synchronizer
+     - 15.120 um wide, full height
+     - link and control pins with their port registers and buffers, reset
+       synchronizer, test clock mux, clock root and the trunk north to the spine
    * - bottom tile row
      - 4 tiles, orientation R0
      - tiles 0 to 3, north edges on the spine
    * - spine
-     - 34.0 um high, between the rows
-     - ``issue_spine`` banks, return registers, load and store buses, clock
-       trunk
+     - 34.02 um high, between the rows
+     - ``issue_spine`` banks, ``hart_queue``, ``fusion_arbiter``, return
+       registers, load and store units and buses, clock taps
    * - top tile row
      - 4 tiles, orientation MX
      - tiles 4 to 7, mirrored so that their pin edges face the spine
    * - east column
-     - 19.4 um wide, full height
-     - ``load_unit``, ``store_unit``, memory port pins
+     - 11.232 um wide, full height
+     - memory port pins with their registers and buffers
+   * - channels
+     - 2.160 um between neighbouring tiles
+     - nothing: the two tiles' halos
 
-The columns are sized from the synthesized area of their units at 50%
-utilization, with the channels of 6.48 um between neighbouring tiles, under the
-10 um that the requirements allow. The width is
-21.6 + 4 x 71.712 + 3 x 6.48 + 19.44 = 347.3 um and the height
-71.82 + 34.02 + 71.82 = 177.66 um. The top's horizontal wires run only in the spine and
-the columns, because the tiles block M1 to M6 and M7 is vertical.
+The tiles take 4 x 71.712 = 286.848 um of the width, and the columns and
+channels share the other 32.832 um (60.48 um in release 1.1). Every tile pin
+faces the spine, so no wire crosses a channel outside it, and release 1.1
+placed no cell in its channels, whose rows the halos cut below the 6 um row
+minimum: each channel is the two tiles' halos of 1.08 um. Release 1.1 kept
+689 um2 of cells in its west column and 141 um2 in its east column, which at
+50% need 7.8 um and 1.6 um over the full height. The west column takes
+15.120 um, for those cells, the clock root at the southwest corner and the
+trunk north to the spine; the east column the remaining 11.232 um. The width is
+15.120 + 4 x 71.712 + 3 x 2.160 + 11.232 = 319.680 um and the height
+71.82 + 34.02 + 71.82 = 177.66 um. The cluster's settings hold these numbers,
+and the floorplan stage stops if they do not add up to the outline or if the
+spine falls below what its wires and logic need. The top's horizontal wires
+run only in the spine and the columns, because the tiles block M1 to M6 and M7
+is vertical.
 
 The spine height comes from its horizontal wire count at 4 lanes a tile:
 
@@ -763,6 +790,15 @@ rail lie about 57 um apart on the diagonals, so no point of the cluster is more
 than 40 um from a bump of each rail. The grid is built from the bump map, and
 the drop analysis is fed only from it.
 
+The map keeps the package grid's phase: bump (i, j) stands at
+(13.664 + 40 i, 8.830 + 40 j) um from the cluster's southwest corner, carries
+VDD where i + j is even and VSS where it is odd, and every 16 um pad lies
+within the die. The 319.680 x 177.660 um outline holds eight columns by five
+rows. The map is not centred on the outline, so clusters placed at a 320 um
+pitch share one array, and each bump keeps the rail that it had in release
+1.1. ``flow/bumps/make_bumps.py`` writes the map and the drop analysis's feed
+points, and the own bump check holds the committed files to this rule.
+
 .. list-table::
    :header-rows: 1
 
@@ -876,6 +912,73 @@ no ordering removes. A latch adds no bit to a chain and does not invert.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and pulse ``scan_clk``
 once for each flop of the longest chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later functional fix can be made by
+a change of the metal layers alone. The fixes that this block is likely to
+need are small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - example
+     - spares it takes
+   * - a decode term
+     - an operation code or hart number added to a select or a write enable
+     - NAND2 and NOR2, or the AND-OR
+   * - an inverted enable or polarity
+     - a ready, valid or mask bit of the wrong sense
+     - inverter
+   * - a multiplexer select
+     - a result or operand taken from another source
+     - AND-OR (``AO22``), with an inverter for the select
+   * - a delayed or registered signal
+     - a flag or select one cycle later, or a long wire rebuffered
+     - flop, buffer
+
+A group holds one of each: ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``,
+``AO22x1``, a ``TIELOx1`` that holds every input of the group low, and a scan
+flop (``SDFHx1``), seven cells. Groups stand on a regular grid over each
+level's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - cells
+   * - tile
+     - 4 x 5 over the whole tile: one over each lane's column in four rows,
+       and a row in the issue strip
+     - 20
+     - 140, about 1% of the tile's cells
+   * - top
+     - the spine in two rows of 18, the west column in 6 and the east column
+       in 5, each a row of the grid
+     - 47
+     - 329, about 1% of the top's cells
+
+The placement stage puts the groups in after the first global placement,
+legalizes them with the rest and fixes them there. The gates and the tie cell
+are untouchable, with open outputs. A spare flop is not, since an untouchable
+flop stops the clock tree builder. It takes the free clock of the nearest
+register whose clock no gate drives, so that the tree hangs it on its
+region's leaf, the scan enable of the nearest flop and its own tie cell on
+``D``, and the chains are stitched through it by location with the other
+flops. Every register thus stays scannable, and the chains keep within 350
+flops and 10%. A spare flop loads 0 at every functional clock and drives only
+the next scan input. In the cluster, the spine's groups keep 8 um off its
+busiest vertical cut, where a group pushed the global route one track over.
+
+``make spare-list`` writes each level's list of spares (name, cell, place,
+orientation, group) from its final layout into ``doc/spares/``. The own checks
+hold the spares to the placed layout through every later stage (no spare
+removed, moved, resized or turned, and no gate output loaded), and the
+committed lists to the final layouts; the hand-off carries the lists.
 
 Reset
 -----

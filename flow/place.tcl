@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common setup.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/regions.tcl
+source $flow_dir/common/spares.tcl
 
 read_kit SS
 if {$level eq "vis_cluster"} {
@@ -21,6 +22,25 @@ set chain_ports [own_chain_ports]
 
 # Place once to find where the flops are
 global_placement -timing_driven -density $place_density
+
+# Put the spare groups on their grid, so that their flops join the chains
+set die [$block getDieArea]
+set boxes {}
+dict for {name grid} $spare_grid {
+  lappend boxes [list [spare_box $name] {*}$grid]
+}
+set points [spare_points $boxes]
+
+# Keep the spine's groups off its busiest cut, where one group's wires took
+# the global route one track over
+if {$level eq "vis_cluster"} {
+  lassign [most_nets_across 0 [microns [$die dx]] 5.0] most busiest
+  set points [spare_clear_of_cut $points [spare_box spine] $busiest $spare_cut_clearance]
+  puts [format "place: %d nets cross the spine's busiest cut at x %.0f um before the spares, which keep %.1f um off it" \
+    $most $busiest $spare_cut_clearance]
+}
+insert_spares $points $spare_gates $spare_tie $spare_flop
+puts "place: [llength $points] spare groups, [llength [spare_insts]] spare cells"
 
 # Stitch the chains by location
 set flops {}
@@ -70,6 +90,7 @@ global_connect
 puts "place: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement
 optimize_mirroring
+puts "place: [fix_spares] spare cells fixed where they were legalized"
 check_macros_and_cells
 
 # Check that scan_en reaches its loads through a tree

@@ -7,7 +7,7 @@ MODES := func shift
 view_files = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
-.PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan FORCE
+.PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan test-check-floorplan-cluster test-tile-outline-stop FORCE
 
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 power: $(BUILD)/$(LEVEL)/power.odb
@@ -119,6 +119,40 @@ test-check-floorplan: $(BUILD)/vis_tile/placed.odb
 	  cat $(BUILD)/tests/check_floorplan.log; echo "test-check-floorplan: FAIL, the check stopped for another reason"; exit 1; \
 	fi
 
+# Show that the tile floorplan stops when the cells no longer fit the outline
+OUTLINE_CASE := tests/cases/floorplan/tile_outline_small.tcl
+test-tile-outline-stop: $(BUILD)/vis_tile/synth.v $(OUTLINE_CASE)
+	@mkdir -p $(BUILD)/tests/tile_outline
+	cp $(BUILD)/vis_tile/synth.v $(BUILD)/tests/tile_outline/
+	@echo "test-tile-outline-stop: tile floorplan with $(OUTLINE_CASE)"
+	@if $(call stage_env,vis_tile) BUILD_DIR=$(BUILD)/tests/tile_outline FLOW_SETTINGS=$(OUTLINE_CASE) \
+	  $(PNR) $(PNR_FLAGS) flow/vis_tile/floorplan.tcl > $(BUILD)/tests/tile_outline.log 2>&1; then \
+	  echo "test-tile-outline-stop: FAIL, the floorplan went on"; exit 1; \
+	elif grep -q 'flow: FAIL cell area [0-9.]* um2 with scan flops needs [0-9.]*% of the fixed 64.800 x 71.820 um outline' $(BUILD)/tests/tile_outline.log; then \
+	  grep 'flow: FAIL' $(BUILD)/tests/tile_outline.log; echo "test-tile-outline-stop: PASS, the floorplan stopped"; \
+	else \
+	  tail -n 20 $(BUILD)/tests/tile_outline.log; echo "test-tile-outline-stop: FAIL, the floorplan stopped for another reason"; exit 1; \
+	fi
+
+# Show that the check refuses a cluster with another outline
+CLUSTER_CHECK_CASE := tests/cases/check_floorplan/cluster_outline_release11.sed
+test-check-floorplan-cluster: $(BUILD)/vis_cluster/placed.def $(BUILD)/vis_cluster/chains.rpt $(TILE_VIEWS)
+	@mkdir -p $(BUILD)/tests/cluster_outline
+	sed -f $(CLUSTER_CHECK_CASE) $(BUILD)/vis_cluster/placed.def > $(BUILD)/tests/cluster_outline/placed.def
+	@grep -q '^DIEAREA ( 0 0 ) ( 347328 177660 ) ;' $(BUILD)/tests/cluster_outline/placed.def \
+	  || { echo "test-check-floorplan-cluster: FAIL, $(CLUSTER_CHECK_CASE) changed nothing"; exit 1; }
+	cp $(BUILD)/vis_cluster/chains.rpt $(BUILD)/tests/cluster_outline/
+	@echo "test-check-floorplan-cluster: placed cluster with $(CLUSTER_CHECK_CASE)"
+	@if LEVEL=vis_cluster BUILD_DIR=$(BUILD)/tests/cluster_outline TILE_DIR=$(BUILD)/vis_tile PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/cluster_outline.log 2>&1; then \
+	  cat $(BUILD)/tests/cluster_outline.log; echo "test-check-floorplan-cluster: FAIL, the other outline passed"; exit 1; \
+	elif grep -q 'FAIL outline: die 347.328 x 177.660 um, not the 319.680 x 177.660 um of the specification' $(BUILD)/tests/cluster_outline.log; then \
+	  grep 'check_floorplan: FAIL' $(BUILD)/tests/cluster_outline.log; echo "test-check-floorplan-cluster: PASS, the other outline was refused"; \
+	else \
+	  cat $(BUILD)/tests/cluster_outline.log; echo "test-check-floorplan-cluster: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
 # Physical stages after placement
 # tree builds the clock tree, chains orders the scan chains by clock arrival
 # at FF, cts repairs timing at SS and FF, hold repairs hold in the shift mode,
@@ -165,8 +199,14 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(level),$(stage)))))
 
-# The final stage writes its DEF, netlist and parasitics with its database
+# The final stage writes its DEF, netlist and parasitics with its database,
+# and every stage its DEF
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+$(BUILD)/%/tree.def: $(BUILD)/%/tree.odb ;
+$(BUILD)/%/chains.def: $(BUILD)/%/chains.odb ;
+$(BUILD)/%/cts.def: $(BUILD)/%/cts.odb ;
+$(BUILD)/%/hold.def: $(BUILD)/%/hold.odb ;
+$(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
 
 # GDS from the final DEF, with the kit's cells kept as instances
 # The cluster takes each tile from the tile's own GDS.

@@ -11,6 +11,7 @@ set utilization_tolerance 3.0
 set chain_limit_target 350
 set chain_balance_target 0.10
 set channel_limit 10.0
+set outline_target [dict create vis_tile {71.712 71.820} vis_cluster {319.680 177.660}]
 set top_layer [dict create vis_tile M6 vis_cluster M7]
 
 set failures 0
@@ -86,6 +87,21 @@ if {$stage ne "placed"} {
   } else {
     pass "outline: the $stage die is the placed one"
   }
+}
+
+# Outline: the specification's, at every stage, and in the flow's settings
+lassign [dict get $outline_target $level] target_width target_height
+set measured_width [um [$die dx]]
+set measured_height [um [$die dy]]
+if {abs($measured_width - $target_width) > 0.0005 || abs($measured_height - $target_height) > 0.0005
+    || [$die xMin] != 0 || [$die yMin] != 0} {
+  fail [format "outline: die %.3f x %.3f um, not the %.3f x %.3f um of the specification" \
+    $measured_width $measured_height $target_width $target_height]
+} else {
+  pass [format "outline: die %.3f x %.3f um, the specification's" $measured_width $measured_height]
+}
+if {abs($die_width - $target_width) > 0.0005 || abs($die_height - $target_height) > 0.0005} {
+  fail [format "outline: the flow's settings give %.3f x %.3f um" $die_width $die_height]
 }
 
 # Routing layers: settings and every signal pin
@@ -235,6 +251,38 @@ if {$level eq "vis_cluster"} {
   }
   pass "orientation: [llength $tiles] tiles checked, R0 below the spine and MX above"
 
+  # Tile places: columns, channels and spine as the settings plan them
+  set columns [expr {[llength $tiles] / 2}]
+  set tile_width [um [[[lindex $tiles 0] getMaster] getWidth]]
+  set tile_height [um [[[lindex $tiles 0] getMaster] getHeight]]
+  set planned_width [expr {$west_width + $columns * $tile_width + ($columns - 1) * $channel_width + $east_width}]
+  set planned_height [expr {2 * $tile_height + $spine_height}]
+  if {abs($planned_width - $target_width) > 0.0005 || abs($planned_height - $target_height) > 0.0005} {
+    fail [format "tile places: columns, tiles, channels and spine of the settings make %.3f x %.3f um" \
+      $planned_width $planned_height]
+  }
+  set misplaced 0
+  foreach tile $tiles {
+    if {![regexp {\[([0-9]+)\]} [string map {\\ {}} [$tile getName]] -> index]} {
+      fail "tile places: no index in [$tile getName]"
+      incr misplaced
+      continue
+    }
+    set column [expr {$index % $columns}]
+    set x [expr {$west_width + $column * ($tile_width + $channel_width)}]
+    set y [expr {$index < $columns ? 0.0 : $tile_height + $spine_height}]
+    set box [$tile getBBox]
+    if {abs([um [$box xMin]] - $x) > 0.0005 || abs([um [$box yMin]] - $y) > 0.0005} {
+      fail [format "tile places: %s at %.3f %.3f, the plan puts it at %.3f %.3f" [$tile getName] \
+        [um [$box xMin]] [um [$box yMin]] $x $y]
+      incr misplaced
+    }
+  }
+  if {$misplaced == 0} {
+    pass [format "tile places: %d tiles where the plan puts them (west column %.3f, channels %.3f, spine %.3f, east column %.3f um)" \
+      [llength $tiles] $west_width $channel_width $spine_height $east_width]
+  }
+
   # Channels between neighbouring tiles of a row
   set widest 0.0
   foreach tile $tiles {
@@ -254,12 +302,12 @@ if {$level eq "vis_cluster"} {
       if {$nearest > $channel_limit} {
         fail [format "channels: %.3f um east of %s, over %.1f" $nearest [$tile getName] $channel_limit]
       }
-      if {$nearest < 0} {
-        fail "channels: [$tile getName] overlaps its neighbour"
+      if {$nearest < 2 * $tile_halo - 0.0005} {
+        fail [format "channels: %.3f um east of %s, under the two tiles' halos of %.2f um" $nearest [$tile getName] $tile_halo]
       }
     }
   }
-  pass [format "channels: widest %.3f um (limit %.1f)" $widest $channel_limit]
+  pass [format "channels: widest %.3f um (limit %.1f, at least two halos of %.2f)" $widest $channel_limit $tile_halo]
 
   # Keep-outs: no cell over a tile, its halo or a channel
   set intruders 0

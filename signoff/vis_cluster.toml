@@ -7,6 +7,10 @@ synth = "build/vis_cluster/synth.v"
 def = "build/vis_cluster/final.def"
 gds = "build/vis_cluster/final.gds"
 
+[[goal]]                           # the project's own: 319.680 x 177.660 um, an eight-pitch slot of the chip's 40 um bump grid
+figure = "die_area_um2"
+max = 56800
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vis_cluster.func.sdc"]

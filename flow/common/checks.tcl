@@ -100,10 +100,13 @@ proc check_buffer_tree {port limit} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
-    set widest [expr {max($widest, $loads)}]
+    if {$loads > $widest} {
+      set widest $loads
+      set widest_net [$net getName]
+    }
   }
   if {$widest > $limit} {
-    fail "$port reaches a net of $widest loads, over $limit"
+    fail "$port reaches a net of $widest loads, over $limit ($widest_net)"
   }
   puts "checks: $port drives its loads through $count nets of at most $widest loads"
 }

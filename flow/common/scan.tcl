@@ -411,7 +411,7 @@ proc remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

@@ -49,25 +49,35 @@ dict for {group area} $areas {
   puts [format "floorplan: %s logic %.1f um2 with scan flops" $group $area]
 }
 
-# Size the spine from its wires and its logic
-# M2 keeps half its tracks for the cells' own wiring, M6 loses a seventh to
-# the straps, and the router is given at most the spine_fill share of the rest.
+# Check the fixed outline against the tiles, the spine and the columns
+# The spine must carry its wires and hold its logic, and the columns their
+# minimum; the stage stops rather than grow the outline.
 set tracks_per_um [expr {0.5 / 0.036 + 1 / 0.048 + 0.86 / 0.064}]
 set wire_height [expr {$spine_wires / $tracks_per_um / $spine_fill + 2 * $tile_halo}]
 set spine_length [expr {$columns * $tile_width + ($columns - 1) * $channel_width}]
 set logic_height [expr {[dict get $areas spine] / $utilization / $spine_length + 2 * $tile_halo}]
-set spine_height [expr {max($spine_min, $wire_height, $logic_height)}]
-set spine_height [expr {ceil($spine_height / $placement_grid_y) * $placement_grid_y}]
-set height [expr {2 * $tile_height + $spine_height}]
-puts [format "floorplan: spine of %.1f um for %d wires, %.1f um for its logic" $spine_height $spine_wires $logic_height]
-
-# Size the columns from their logic
-set west_area [dict get $areas west]
-set west_width [expr {max($column_min, $west_area / $utilization / $height)}]
-set west_width [expr {ceil($west_width / $placement_grid_x) * $placement_grid_x}]
-set east_width [expr {max($column_min, [dict get $areas east] / $utilization / $height)}]
-set east_width [expr {ceil($east_width / $placement_grid_x) * $placement_grid_x}]
 set width [expr {$west_width + $spine_length + $east_width}]
+set height [expr {2 * $tile_height + $spine_height}]
+puts [format "floorplan: spine of %.2f um, %.1f um needed for %d wires, %.1f um for its logic" \
+  $spine_height $wire_height $spine_wires $logic_height]
+if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
+  fail [format "columns, tiles, channels and spine make %.3f x %.3f um, not the %.3f x %.3f um outline" \
+    $width $height $die_width $die_height]
+}
+if {$spine_height + 0.0005 < max($wire_height, $logic_height)} {
+  fail [format "the %.2f um spine is lower than the %.2f um that its wires and logic need" \
+    $spine_height [expr {max($wire_height, $logic_height)}]]
+}
+if {min($west_width, $east_width) < $column_min || $channel_width < 2 * $tile_halo} {
+  fail "a column is under $column_min um or a channel under the two tiles' halos"
+}
+foreach group {west east} {
+  set need [expr {[dict get $areas $group] / $utilization / $height}]
+  puts [format "floorplan: %s column %.3f um, %.3f um for its own units' logic at %.0f%%" \
+    $group [set ${group}_width] $need [expr {100 * $utilization}]]
+}
+set width $die_width
+set height $die_height
 puts [format "floorplan: outline %.3f x %.3f um, west column %.3f, spine %.3f high, east column %.3f, channels %.3f" \
   $width $height $west_width $spine_height $east_width $channel_width]
 

@@ -55,7 +55,11 @@ set repair_false_from {scan_clk}
 
 # The shift constraints give clk an input delay in turn, for the same mux.
 set shift_repair_false_from {clk}
-set setup_margin 10
+# The repair works on every path under setup_margin ps. At 10 ps it left the
+# load port's hart decode at +64 ps at sign-off, behind the hold cells that
+# its input takes, under release 1.1's +83.7 ps; at 100 ps the repair reaches
+# it, and sign-off read +120 ps (area-recovery record).
+set setup_margin 100
 
 # The command links' input registers hang on the trunk's return branch and the
 # port budgets count from a register on the spine branch, so at FF their hold

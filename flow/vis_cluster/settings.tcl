@@ -1,20 +1,41 @@
 # vis_cluster flow settings
 
 # Floorplan
+# The chip's bump array is one 40 um grid, so a cluster takes a slot of whole
+# pitches. The outline is the widest whole number of 0.432 um sites within
+# eight pitches (320 um), and five pitches high: 56,794 um2.
+set die_width 319.680
+set die_height 177.660
 set utilization 0.50
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set placement_grid_x 0.432
 set placement_grid_y 0.54
-set channel_width 6.48
-set spine_min 19.98
-set spine_fill 0.6
+# Four tiles of 71.712 um take 286.848 um of the width; the two columns and
+# three channels share the other 32.832 um. Release 1.1's routed layout
+# (region usage of the area-recovery record) had no cell in its 6.48 um
+# channels, whose rows the tiles' halos cut below the 6 um minimum, and every
+# tile pin faces the spine, so nothing but the spine crosses a channel: each
+# is the two tiles' halos and no more.
+set channel_width 2.160
+# The west column held 689 um2 of cells there (port registers and buffers of
+# the 521 link and control pins on its edge, the reset synchronizer, hold
+# cells), 7.8 um wide at the 50% utilization and 5.6 um at 70%. 15.12 um holds
+# them at 26%, and leaves room for the clock root at the southwest corner and
+# the trunk that runs north in the column to the spine.
+set west_width 15.120
+# The east column held 141 um2 (the memory port's registers and buffers for
+# its 283 pins), 1.6 um at 50%; it takes the rest of the width, 11.232 um.
+set east_width 11.232
 # Horizontal wires that the spine must carry. 839 nets crossed the busiest
 # cut of a 20 um spine, whose global route then overflowed 11,568 times.
-# Sized for 920, the spine is 34 um high and overflowed twice.
+# Sized for 920, the spine is 34.02 um high and overflowed twice; it stays at
+# that height, which with the two tile rows makes the 177.66 um outline.
+set spine_height 34.020
 set spine_wires 920
-set column_min 10.8
+set spine_fill 0.6
+set column_min 6.0
 set tile_halo 1.08
 set row_min_width 6.0
 set wide_net 64
@@ -51,6 +72,19 @@ set chain_style anchored
 set snake_strip 5.4
 set sync_first_stage {^u_reset_sync\.first_stage}
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# Spare cells
+# Groups over the spine, two rows of 18, and the columns, 6 in the west and 5
+# in the east: 47 groups of 7 cells, 329 in all, about 1% of the top's
+# cells. Each group is a tie cell, the gates below and a free scan flop.
+set spare_grid {spine {18 2} west {1 6} east {1 5}}
+# A group at the spine's busiest cut (846 nets at x 215 um) put the global
+# route one track over on M4 there; groups keep this far off that cut.
+set spare_cut_clearance 8.0
+set spare_gates {{nand2 NAND2x1_ASAP7_75t_R} {nor2 NOR2x1_ASAP7_75t_R} {inv INVx1_ASAP7_75t_R}
+  {buf BUFx2_ASAP7_75t_R} {ao22 AO22x1_ASAP7_75t_R}}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
 
 # Placement
 set signal_layers M2-M7

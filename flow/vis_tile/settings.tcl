@@ -45,6 +45,17 @@ set chain_edge north
 set sync_first_stage ""
 set scan_buffer BUFx2_ASAP7_75t_R
 
+# Spare cells
+# Groups on a 4 x 5 grid over the whole tile, one over each lane's column in
+# each of four rows and one in the issue strip. Each group is a tie cell, the
+# gates below and a free scan flop: 7 cells, 140 in all, about 1% of the
+# tile's cells.
+set spare_grid {core {4 5}}
+set spare_gates {{nand2 NAND2x1_ASAP7_75t_R} {nor2 NOR2x1_ASAP7_75t_R} {inv INVx1_ASAP7_75t_R}
+  {buf BUFx2_ASAP7_75t_R} {ao22 AO22x1_ASAP7_75t_R}}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -1,0 +1,97 @@
+# Spare cells of both levels
+
+SPARE_STAGES := placed tree chains cts hold route final
+SPARE_LIST_DIR ?= doc/spares
+SPARE_CASES := tests/cases/spares
+SPARE_FIXTURE := $(SPARE_CASES)/vis_tile_spares.def
+SPARE_SCRIPTS := scripts/check_spares.py scripts/spare_list.py
+
+OWN_CHECKS += check-spares-levels check-spare-lists
+OWN_TESTS += test-check-spares test-spare-list test-check-spare-lists
+
+.PHONY: check-spares check-spares-levels spare-list check-spare-lists test-check-spare-lists test-check-spares test-spare-list
+
+# Both levels, the tile first
+check-spares-levels:
+	$(MAKE) --no-print-directory check-spares LEVEL=vis_tile
+	$(MAKE) --no-print-directory check-spares LEVEL=vis_cluster
+
+# Hold the level's spares to their placed cells, locations and orientations
+check-spares: $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(LEVEL)/$(stage).def) $(SPARE_SCRIPTS)
+	$(call run_check,timeout $(CHECK_TIMEOUT) python3 scripts/check_spares.py --level $(LEVEL) \
+	  $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(LEVEL)/$(stage).def),$(OWN_DIR)/spares_$(LEVEL).log,check_spares,^check_spares: PASS)
+
+# Write the level's spare list from its final DEF
+spare-list: $(BUILD)/$(LEVEL)/final.def scripts/spare_list.py
+	@mkdir -p $(SPARE_LIST_DIR)
+	python3 scripts/spare_list.py --def $(BUILD)/$(LEVEL)/final.def --level $(LEVEL) --out $(SPARE_LIST_DIR)/$(LEVEL).spares
+
+# The committed lists must be those of the layouts just built; after a new
+# layout, write them anew with make spare-list for each level
+SPARE_LIST_CHECK_DIR ?= $(SPARE_LIST_DIR)
+check-spare-lists: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) scripts/spare_list.py
+	@mkdir -p $(OWN_DIR)/spares
+	@for level in $(LEVELS); do \
+	  python3 scripts/spare_list.py --def $(BUILD)/$$level/final.def --level $$level --out $(OWN_DIR)/spares/$$level.spares \
+	    > $(OWN_DIR)/spares/$$level.log 2>&1 || { cat $(OWN_DIR)/spares/$$level.log; echo "check_spare_lists: FAIL no list of $$level"; exit 1; }; \
+	  if ! cmp -s $(OWN_DIR)/spares/$$level.spares $(SPARE_LIST_CHECK_DIR)/$$level.spares; then \
+	    diff $(SPARE_LIST_CHECK_DIR)/$$level.spares $(OWN_DIR)/spares/$$level.spares | head -n 6; \
+	    echo "check_spare_lists: FAIL $(SPARE_LIST_CHECK_DIR)/$$level.spares differs from the list of $(BUILD)/$$level/final.def"; exit 1; \
+	  fi; \
+	  echo "check_spare_lists: ok $$level, $$(grep -c '^spare_' $(OWN_DIR)/spares/$$level.spares) spares as committed"; \
+	done; \
+	echo "check_spare_lists: PASS"
+
+# Refuse a committed list with one spare moved
+test-check-spare-lists: $(foreach level,$(LEVELS),$(SPARE_LIST_DIR)/$(level).spares $(BUILD)/$(level)/final.def)
+	@mkdir -p $(TEST_DIR)/spare_lists
+	sed -f $(SPARE_CASES)/list_spare_moved.sed $(SPARE_LIST_DIR)/vis_tile.spares > $(TEST_DIR)/spare_lists/vis_tile.spares
+	cp $(SPARE_LIST_DIR)/vis_cluster.spares $(TEST_DIR)/spare_lists/
+	$(call expect_failure,test-check-spare-lists,a tile list with its first spare 1 um further east,\
+	  $(MAKE) --no-print-directory check-spare-lists SPARE_LIST_CHECK_DIR=$(TEST_DIR)/spare_lists,^check_spare_lists: FAIL .*vis_tile.spares differs)
+
+# Write a case's stage DEFs: the fixture before the given stage, its damaged copy from that stage on
+# Arguments: case, first damaged stage (none for the clean case).
+define spare_stages
+	@rm -rf $(TEST_DIR)/spares/$(1)
+	@mkdir -p $(TEST_DIR)/spares/$(1)
+	@damaged=""; \
+	for stage in $(SPARE_STAGES); do \
+	  if [ "$$stage" = "$(2)" ]; then damaged=1; fi; \
+	  if [ -n "$$damaged" ]; then sed -f $(SPARE_CASES)/$(1).sed $(SPARE_FIXTURE) > $(TEST_DIR)/spares/$(1)/$$stage.def; \
+	  else cp $(SPARE_FIXTURE) $(TEST_DIR)/spares/$(1)/$$stage.def; fi; \
+	done
+endef
+spare_check = python3 scripts/check_spares.py --level vis_tile $(foreach stage,$(SPARE_STAGES),$(TEST_DIR)/spares/$(1)/$(stage).def)
+
+# Pass the fixture through every stage unchanged, then refuse a moved spare,
+# a loaded spare output and a group without its AO22
+test-check-spares: $(SPARE_FIXTURE) $(SPARE_SCRIPTS) $(SPARE_CASES)/spare_moved.sed \
+  $(SPARE_CASES)/spare_output_loaded.sed $(SPARE_CASES)/spare_kind_missing.sed
+	$(call spare_stages,clean,)
+	@echo "test-check-spares: the fixture unchanged through every stage"
+	@$(call spare_check,clean) > $(TEST_DIR)/spares/clean.log 2>&1 \
+	  || { cat $(TEST_DIR)/spares/clean.log; echo "test-check-spares: FAIL, the clean fixture was refused"; exit 1; }
+	@grep '^check_spares: PASS' $(TEST_DIR)/spares/clean.log
+	$(call spare_stages,spare_moved,cts)
+	$(call expect_failure,test-check-spares,the first spare NAND2 moved to the die origin from clock tree synthesis on,\
+	  $(call spare_check,spare_moved),^check_spares: FAIL vis_tile cts: spare_g0_nand2 moved from \(5\.562.*\) to \(0\.000.*\) after chains$$)
+	$(call spare_stages,spare_output_loaded,route)
+	$(call expect_failure,test-check-spares,the output of spare_g0_buf joined to a loaded net from routing on,\
+	  $(call spare_check,spare_output_loaded),^check_spares: FAIL vis_tile route: output spare_g0_buf/Y drives net _000_)
+	$(call spare_stages,spare_kind_missing,placed)
+	$(call expect_failure,test-check-spares,group g0 without its AO22 in every stage,\
+	  $(call spare_check,spare_kind_missing),^check_spares: FAIL vis_tile placed: group g0 lacks ao22$$)
+
+# Write the fixture's list and compare it with the expected one, then refuse a cut line
+test-spare-list: $(SPARE_FIXTURE) $(SPARE_CASES)/vis_tile.spares $(SPARE_CASES)/spare_line_cut.sed scripts/spare_list.py
+	@mkdir -p $(TEST_DIR)/spares
+	@echo "test-spare-list: the list of the fixture"
+	python3 scripts/spare_list.py --def $(SPARE_FIXTURE) --level vis_tile --out $(TEST_DIR)/spares/vis_tile.spares
+	@diff $(SPARE_CASES)/vis_tile.spares $(TEST_DIR)/spares/vis_tile.spares \
+	  || { echo "test-spare-list: FAIL, the list differs from $(SPARE_CASES)/vis_tile.spares"; exit 1; }
+	@echo "test-spare-list: PASS, the list matches the expected one"
+	sed -f $(SPARE_CASES)/spare_line_cut.sed $(SPARE_FIXTURE) > $(TEST_DIR)/spares/line_cut.def
+	$(call expect_failure,test-spare-list,a spare inverter without its orientation,\
+	  python3 scripts/spare_list.py --def $(TEST_DIR)/spares/line_cut.def --level vis_tile \
+	  --out $(TEST_DIR)/spares/line_cut.spares,^spare_list: FAIL .*line_cut.def:[0-9]+: cannot parse component)
