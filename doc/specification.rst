@@ -372,7 +372,7 @@ within 320 um: 56,794 um2, 8% below release 1.1, 1.8:1.
      - size
      - contents
    * - west column
-     - 15.120 um wide, full height
+     - 18.144 um wide, full height
      - link and control pins with their port registers and buffers, reset
        synchronizer, test clock mux, clock root and the trunk north to the spine
    * - bottom tile row
@@ -386,7 +386,7 @@ within 320 um: 56,794 um2, 8% below release 1.1, 1.8:1.
      - 4 tiles, orientation MX
      - tiles 4 to 7, mirrored so that their pin edges face the spine
    * - east column
-     - 11.232 um wide, full height
+     - 8.208 um wide, full height
      - memory port pins with their registers and buffers
    * - channels
      - 2.160 um between neighbouring tiles
@@ -398,10 +398,12 @@ faces the spine, so no wire crosses a channel outside it, and release 1.1
 placed no cell in its channels, whose rows the halos cut below the 6 um row
 minimum: each channel is the two tiles' halos of 1.08 um. Release 1.1 kept
 689 um2 of cells in its west column and 141 um2 in its east column, which at
-50% need 7.8 um and 1.6 um over the full height. The west column takes
-15.120 um, for those cells, the clock root at the southwest corner and the
-trunk north to the spine; the east column the remaining 11.232 um. The width is
-15.120 + 4 x 71.712 + 3 x 2.160 + 11.232 = 319.680 um and the height
+50% need 7.8 um and 1.6 um over the full height. The west column also holds
+the clock root at the southwest corner and the trunk north to the spine, and
+the link wires from its north half turn into the spine at its corner with
+tile 4, where a 15.12 um column left the global route a track over. It takes
+18.144 um and the east column the remaining 8.208 um. The width is
+18.144 + 4 x 71.712 + 3 x 2.160 + 8.208 = 319.680 um and the height
 71.82 + 34.02 + 71.82 = 177.66 um. The cluster's settings hold these numbers,
 and the floorplan stage stops if they do not add up to the outline or if the
 spine falls below what its wires and logic need. The top's horizontal wires
@@ -952,13 +954,13 @@ level's rows:
      - groups
      - cells
    * - tile
-     - 4 x 5 over the whole tile: one over each lane's column in four rows,
-       and a row in the issue strip
+     - 4 x 4 over the lanes, one over each lane's column in four rows, and a
+       row of 4 in the issue strip
      - 20
      - 140, about 1% of the tile's cells
    * - top
-     - the spine in two rows of 18, the west column in 6 and the east column
-       in 5, each a row of the grid
+     - the spine in two rows of 18, and the columns beside the tile rows: 3
+       above and 3 below the spine in the west column, 3 and 2 in the east
      - 47
      - 329, about 1% of the top's cells
 
@@ -972,7 +974,9 @@ region's leaf, the scan enable of the nearest flop and its own tie cell on
 flops. Every register thus stays scannable, and the chains keep within 350
 flops and 10%. A spare flop loads 0 at every functional clock and drives only
 the next scan input. In the cluster, the spine's groups keep 8 um off its
-busiest vertical cut, where a group pushed the global route one track over.
+busiest vertical cut, and the columns' groups out of the spine's height, where
+the link and memory wires turn into the spine: a group in either place pushed
+the global route over by a track or two.
 
 ``make spare-list`` writes each level's list of spares (name, cell, place,
 orientation, group) from its final layout into ``doc/spares/``. The own checks

@@ -5,15 +5,25 @@
 # scan enable, and the chains are stitched through it with the other flops.
 
 # Box of a region that carries spares, in um
-# The tile spreads them over its whole core, lanes and issue strip; the
-# cluster over its columns and the spine between the tile rows.
+# The tile spreads them over its lanes and its issue strip; the cluster over
+# its columns and the spine between the tile rows.
 proc spare_box {name} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set width [microns [$die dx]]
   set height [microns [$die dy]]
-  if {$name eq "core"} {
-    return [list 0 0 $width $height]
+  # The tile's lanes lie under their fences' tops, the issue strip above them
+  if {$name in {lanes strip}} {
+    set lane_top 0
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set lane_top [expr {max($lane_top, [microns [$box yMax]])}]
+      }
+    }
+    if {$lane_top == 0} {
+      fail "no lane fences for the spare region $name"
+    }
+    return [expr {$name eq "lanes" ? [list 0 0 $width $lane_top] : [list 0 $lane_top $width $height]}]
   }
   set low_row_top 0
   set high_row_bottom $height
@@ -33,9 +43,15 @@ proc spare_box {name} {
     }
   }
   global tile_halo
+  set west_edge [expr {$tiles_left - $tile_halo}]
+  set east_edge [expr {$tiles_right + $tile_halo}]
   switch $name {
-    west { return [list 0 0 [expr {$tiles_left - $tile_halo}] $height] }
-    east { return [list [expr {$tiles_right + $tile_halo}] 0 $width $height] }
+    west { return [list 0 0 $west_edge $height] }
+    east { return [list $east_edge 0 $width $height] }
+    west_low { return [list 0 0 $west_edge $low_row_top] }
+    west_high { return [list 0 $high_row_bottom $west_edge $height] }
+    east_low { return [list $east_edge 0 $width $low_row_top] }
+    east_high { return [list $east_edge $high_row_bottom $width $height] }
     spine { return [list $tiles_left [expr {$low_row_top + $tile_halo}] $tiles_right [expr {$high_row_bottom - $tile_halo}]] }
   }
   fail "no spare region $name"

@@ -27,6 +27,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   shape_style lane_$lane [lindex $lane_colours $lane] none "lane $lane"
 }
 shape_style issue #404040 none "issue strip (tile_issue, output register, port and repair buffers)"
+shape_style spare #d00000 #000000 "spare cells"
 shape_style fence none #000000 "lane fence"
 shape_box die [$block getDieArea]
 
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set style [expr {[dict exists $owners $inst] ? "lane_[dict get $owners $inst]" : "issue"}]
+  if {[string match spare_g* [$inst getName]]} {
+    set style spare
+  }
   shape_box $style [$inst getBBox]
   dict incr counts $style
 }

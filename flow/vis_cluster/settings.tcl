@@ -21,13 +21,14 @@ set placement_grid_y 0.54
 set channel_width 2.160
 # The west column held 689 um2 of cells there (port registers and buffers of
 # the 521 link and control pins on its edge, the reset synchronizer, hold
-# cells), 7.8 um wide at the 50% utilization and 5.6 um at 70%. 15.12 um holds
-# them at 26%, and leaves room for the clock root at the southwest corner and
-# the trunk that runs north in the column to the spine.
-set west_width 15.120
-# The east column held 141 um2 (the memory port's registers and buffers for
-# its 283 pins), 1.6 um at 50%; it takes the rest of the width, 11.232 um.
-set east_width 11.232
+# cells), 7.8 um wide at the 50% utilization and 5.6 um at 70%; the east
+# column 141 um2 for the memory port's 283 pins, 1.6 um at 50%. The west
+# column also takes the clock root at the southwest corner and the trunk
+# north to the spine, and the link wires from its north half turn into the
+# spine at its corner with tile 4, where a 15.12 um column left the global
+# route a track over. It takes 18.144 um, the east column the other 8.208 um.
+set west_width 18.144
+set east_width 8.208
 # Horizontal wires that the spine must carry. 839 nets crossed the busiest
 # cut of a 20 um spine, whose global route then overflowed 11,568 times.
 # Sized for 920, the spine is 34.02 um high and overflowed twice; it stays at
@@ -74,10 +75,14 @@ set sync_first_stage {^u_reset_sync\.first_stage}
 set scan_buffer BUFx2_ASAP7_75t_R
 
 # Spare cells
-# Groups over the spine, two rows of 18, and the columns, 6 in the west and 5
-# in the east: 47 groups of 7 cells, 329 in all, about 1% of the top's
-# cells. Each group is a tie cell, the gates below and a free scan flop.
-set spare_grid {spine {18 2} west {1 6} east {1 5}}
+# Groups over the spine, two rows of 18, and the columns beside the tile rows,
+# 3 above and 3 below the spine in the west and 3 and 2 in the east: 47
+# groups of 7 cells, 329 in all, about 1% of the top's cells. The columns
+# keep theirs out of the spine's height, where the link and memory wires turn
+# into the spine: a group there put the global route two tracks over at the
+# west column's corner with the spine. Each group is a tie cell, the gates
+# below and a free scan flop.
+set spare_grid {spine {18 2} west_low {1 3} west_high {1 3} east_low {1 3} east_high {1 2}}
 # A group at the spine's busiest cut (846 nets at x 215 um) put the global
 # route one track over on M4 there; groups keep this far off that cut.
 set spare_cut_clearance 8.0

@@ -46,11 +46,11 @@ set sync_first_stage ""
 set scan_buffer BUFx2_ASAP7_75t_R
 
 # Spare cells
-# Groups on a 4 x 5 grid over the whole tile, one over each lane's column in
-# each of four rows and one in the issue strip. Each group is a tie cell, the
-# gates below and a free scan flop: 7 cells, 140 in all, about 1% of the
-# tile's cells.
-set spare_grid {core {4 5}}
+# Groups on a 4 x 4 grid over the lanes, one over each lane's column in each
+# row, and a row of 4 in the issue strip. Each group is a tie cell, the gates
+# below and a free scan flop: 7 cells, 140 in all, about 1% of the tile's
+# cells.
+set spare_grid {lanes {4 4} strip {4 1}}
 set spare_gates {{nand2 NAND2x1_ASAP7_75t_R} {nor2 NOR2x1_ASAP7_75t_R} {inv INVx1_ASAP7_75t_R}
   {buf BUFx2_ASAP7_75t_R} {ao22 AO22x1_ASAP7_75t_R}}
 set spare_tie TIELOx1_ASAP7_75t_R
