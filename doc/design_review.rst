@@ -338,3 +338,71 @@ made, and these cases came out of it.
        taken from the carries into and out of bit 7, so ``-B`` is never formed
        on 8 bits.
      - bench run ``lanes``, whose range-end cases include both differences
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0, release 1.1's function on a new layout in a smaller
+cluster outline with spare cells, was reviewed before the change was made, and
+these cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - An untouchable spare flop stops the tree builder; one with its clock
+       tied off is an unclocked register; one off the chains breaks "every
+       register is scannable".
+     - serious
+     - Only spare gates and ties are untouchable. Spare flops are free scan
+       flops on their region's free clock, ``D`` tied, stitched into the chains
+       with the other flops by location (specification, Spare cells).
+     - the ``tree`` and ``chains`` stages of both levels; sign-off ``clocks``,
+       ``structure``, ``equiv`` and ``rtl`` and the own clock tree, scan shift,
+       floorplan (chains) and spare checks in the release-2.0 run
+   * - 2
+     - The tile outline, derived from the cell area at every build, grows with
+       the saturating logic and fails the locked 5,150.4 um2 goal.
+     - serious
+     - The outline is fixed in the tile's settings, and the floorplan stage
+       stops, with the area and utilization it would need, when the cells
+       need more than 56% of it.
+     - sign-off ``goals`` (die area) at both levels in the release-2.0 run;
+       the own floorplan check (outline) and its failing cases
+       ``test-check-floorplan-final`` and ``test-check-floorplan-cluster``;
+       ``test-tile-outline-stop``
+   * - 3
+     - A bump map centred again on the narrower outline leaves the package
+       grid and changes the edge bumps' rails.
+     - serious
+     - Bump (i, j) at (13.664 + 40 i, 8.830 + 40 j) um with release 1.1's rail,
+       eight columns by five rows, not centred.
+     - the own bump check and its failing case ``test-check-bumps`` (the map
+       centred on the die); sign-off ``ir`` from that map in the release-2.0
+       run
+   * - 4
+     - The release run would fail ``record`` against release 1.0's rows.
+     - normal
+     - A ``--record`` run of each 2.0 layout at ``THREADS=8``, committed before
+       the release run.
+     - sign-off ``record`` at both levels in the release-2.0 run
+   * - 5
+     - The ECO patches fail on sources that already hold them and would stop
+       CI and the release run.
+     - normal
+     - The sources were merged and the patches, configurations and make rules
+       of release 1.1 removed in one commit (79072cd).
+     - CI on commit 79072cd from a clean clone (passed in 577 s)
+   * - 6
+     - Releases 1.0 and 1.1 fail ``lock`` against the lock of release 2.0,
+       which holds release 1.1's testbench.
+     - normal
+     - Kept: the lock is one set. The README says that 1.0 and 1.1 were signed
+       off against the locked limits alone and rebuild from their commits.
+     - README, Status

@@ -310,3 +310,51 @@ an upper bound.
      - 0
      - 30,627 (own logic)
      - 5,134 um2 (own logic)
+   * - area-recovery
+     - 2026-12-23
+     - 79072cd
+     - both
+     - clean CI of the merged sources
+     - (not routed)
+     - (not routed)
+     - (not routed)
+     - not routed
+     - not routed
+     - (not built)
+     - (not built)
+   * - area-recovery
+     - 2026-12-23
+     - 2b92446
+     - vis_cluster (first 2.0 outline)
+     - route, then ``--only slack,electrical`` with the repair margin at 10 ps
+     - +64 ps (sign-off)
+     - 0 ps
+     - +6.3 ps (FF, sign-off)
+     - 1 (spare group at the spine's busiest cut)
+     - 0
+     - about 30,600 (own logic)
+     - about 5,140 um2 (own logic)
+   * - area-recovery
+     - 2026-12-23
+     - 7b6390e
+     - vis_tile (release 2.0)
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +166 ps (sign-off)
+     - 0 ps
+     - +9.8 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,217 (140 spares)
+     - 2,962 um2
+   * - area-recovery
+     - 2026-12-23
+     - 7b6390e
+     - vis_cluster (release 2.0)
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +107 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,643 (own logic, 329 spares)
+     - 5,138 um2 (own logic)

@@ -46,3 +46,12 @@ test-power-report:
 	$(call power_case,truncated_ir_log,ir/VDD.log,the VDD log cut off after its supply line,^power_report: FAIL .*VDD.log: the IR script did not finish)
 	$(call power_case,missing_worst_drop,ir/VSS.log,the VSS log without its worst drop line,^power_report: FAIL .*VSS.log: no line for .Worstcase IR drop)
 	$(call power_case,cut_instance_line,power/instances.tsv,the instance table with its last line cut short,^power_report: FAIL .*instances.tsv:[0-9]+: cannot parse)
+
+# Cluster cells by floorplan region, from the final layout
+.PHONY: region-usage
+region-usage: $(FINAL_CLUSTER)/final.def $(TILE_LEF) scripts/region_usage.tcl
+	@mkdir -p $(BUILD)/reports
+	DEF=$(FINAL_CLUSTER)/final.def TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(BUILD)/reports/region_usage.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/region_usage.tcl > $(BUILD)/reports/region_usage.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reports/region_usage.log; exit 1; }
+	@grep '^region_usage:' $(BUILD)/reports/region_usage.log
