@@ -57,7 +57,10 @@ for group in INVBUF SIMPLE AO OA; do
     libraries+=("$lib_dir"/asap7sc7p5t_${group}_${threshold}_SS_nldm_*.lib.gz)
   done
 done
-libraries+=("$lib_dir"/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
+# The flops and latches of every threshold too: the spare flops are RVT
+for threshold in LVT RVT SLVT; do
+  libraries+=("$lib_dir"/asap7sc7p5t_SEQ_${threshold}_SS_nldm_*.lib)
+done
 for library in "${libraries[@]}"; do
   [ -f "$library" ] || { echo "equiv: $library missing" >&2; exit 2; }
 done
