@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``vis_cluster`` is a hard block of 347.328 x 177.660 um in ASAP7, clocked at
+``vis_cluster`` is a hard block of 319.680 x 177.660 um in ASAP7, clocked at
 850 MHz. It holds eight instances of the hardened lane tile ``vis_tile`` and no
 memory macros. The accelerator places it 32 times. You connect it to four
 adjacent RV32 cores on its west edge and to shared memory on its east edge, and
@@ -15,8 +15,12 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 1.1, the ECO layouts,
-whose outline, pins, abstract and clock tree are release 1.0's.
+if any piece is missing. The views are those of release 2.0, a new layout
+of release 1.1's function. Against release 1.1 the cluster's outline is
+narrower (319.680 um against 347.328 um, the same height), its pins stand on
+the same edges in the same order at new places, and its LEF, Liberty views,
+SDC and bump map change; the tile keeps its outline and pins. Both levels
+now carry spare cells, listed in ``LEVEL.spares``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +52,10 @@ whose outline, pins, abstract and clock tree are release 1.0's.
      - ``LEVEL.scan``
      - each chain's ports, length and flop order, with the polarity at each
        flop
+   * - spare cells
+     - ``LEVEL.spares``
+     - every spare cell for a metal-only change: name, cell, place,
+       orientation and group (see Spare cells)
    * - bump map
      - ``vis_cluster.bumps``
      - VDD and VSS bump positions
@@ -166,48 +174,49 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 429.6 to 537.9
-     - 327.6 to 419.4
-     - 269.6 to 354.2
+     - 436.6 to 546.8
+     - 333.7 to 421.0
+     - 275.1 to 355.4
    * - ``cmdN_`` inputs, setup / hold
-     - -19.6 / 374.3
-     - -57.2 / 295.9
-     - -75.0 / 249.1
+     - -142.1 / 399.0
+     - -127.7 / 313.1
+     - -115.6 / 262.2
    * - ``cmdN_ready``, output delay
-     - 602.9 to 801.4
-     - 446.2 to 585.4
-     - 355.4 to 461.5
+     - 586.5 to 778.4
+     - 437.8 to 573.5
+     - 351.6 to 455.6
    * - ``rspN_ready``, setup / hold
-     - 8.7 / 353.1
-     - -42.9 / 288.9
-     - -64.5 / 248.8
+     - -103.7 / 397.8
+     - -109.5 / 313.9
+     - -106.0 / 266.4
    * - ``rspN_`` outputs, output delay
-     - 538.5 to 756.5
-     - 403.4 to 557.0
-     - 324.7 to 443.1
+     - 542.4 to 734.8
+     - 407.2 to 540.8
+     - 328.1 to 429.8
    * - ``mem_ld_`` inputs, setup / hold
-     - -82.0 / 409.6
-     - -88.6 / 317.8
-     - -85.2 / 265.5
+     - -114.2 / 438.9
+     - -100.8 / 334.1
+     - -88.2 / 276.6
    * - ``mem_ld_ready``, output delay
-     - 700.7 to 846.0
-     - 514.8 to 614.8
-     - 406.8 to 482.5
+     - 676.4 to 851.4
+     - 506.2 to 621.5
+     - 406.6 to 497.4
    * - ``mem_st_ready``, setup / hold
-     - -121.6 / 408.9
-     - -111.2 / 319.5
-     - -100.2 / 266.3
+     - -118.2 / 402.5
+     - -105.5 / 313.8
+     - -92.1 / 260.1
    * - ``mem_st_`` outputs, output delay
-     - 570.1 to 892.6
-     - 426.0 to 644.2
-     - 343.4 to 505.3
+     - 562.3 to 835.7
+     - 420.8 to 618.5
+     - 339.3 to 499.4
 
-The figures come from the release-1.1 run (``make handoff`` in a fresh clone of
-commit 346c704, on that clone's own ECO layouts). In that run every port arc
-of the views was within 5.9 ps of flat timing of the routed cluster at SS,
-4.4 ps at TT and 3.4 ps at FF, and never on the optimistic side. Release
-1.0's figures, in the release-1.0 record, differ from these by at most
-3.1 ps. The Liberty views time
+The figures come from the release-2.0 run (``make handoff`` in a fresh clone of
+commit 703ac5e, on that clone's own layouts). In that run every port arc of
+the views was within 12.7 ps of flat timing of the routed cluster at SS,
+8.9 ps at TT and 4.4 ps at FF, and never on the optimistic side; the largest
+differences are all on ``rsp3_ready``, whose input wire is the longest, and
+every other arc was within 6 ps. They differ from release 1.1's because the
+layout is new. The Liberty views time
 the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
 and ``scan_clk`` carry only the bounds of the functional constraints, and the
 unread command bits carry no arc.
@@ -255,18 +264,36 @@ Supply
 ------
 
 VDD and VSS bumps form a checkerboard at 40 um pitch over the whole cluster, as
-the package plan gives, and the bump map records their positions. M8 and M9
+the package plan gives, and the bump map records their positions. The map
+keeps the package grid's phase: bump (i, j) stands at
+(13.664 + 40 i, 8.830 + 40 j) um from the cluster's southwest corner, VDD
+where i + j is even, eight columns by five rows. Clusters placed at a 320 um
+pitch therefore share one bump array, and every bump keeps the rail that it
+had in release 1.1's map. M8 and M9
 carry power only. The cluster's static drop is measured from the bumps as ideal
 sources, so the drop in the package and the bumps comes on top of it. The limit
 is 3% on each rail at 1.25 times the peak workload's power, shared as 0.8% in
 each tile and 1.6% at the top.
 
+Spare cells
+-----------
+
+Each tile carries 140 spare cells in 20 groups and the top 329 in 47, about
+1% of each level's cells, for a later fix by a change of the metal layers
+alone. A group is a ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1``,
+a ``TIELOx1`` that holds all their inputs low, and a scan flop ``SDFHx1``.
+The gates' outputs are open. The spare flop is on its region's free clock
+and on a scan chain, with ``D`` on the group's tie cell, so a fix that uses
+it must take it off the tie cell and may keep it on its chain. The lists
+(``LEVEL.spares``) give each cell's name, master, origin in um, orientation
+and group; a tile's spares stand in each of its eight instances under the
+instance's path.
+
 Status
 ------
 
-Release 1.1 is signed off at both levels, as the README states with the
+Release 2.0 is signed off at both levels, as the README states with the
 commit and the run, and nothing is open among the sign-off's pending items.
-Release 1.0 returns a completion with ``error`` for operations 24 to 27, and
-release 1.1 runs them as saturating add and subtract. No other behaviour at
-the ports differs between the two, and their port timing differs by at most
-3.1 ps (see Port timing).
+Its function at the ports is release 1.1's: operations 24 to 27 run as
+saturating add and subtract (release 1.0 answered them with ``error``). The
+port timing is that of the new layout (see Port timing).

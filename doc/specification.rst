@@ -441,8 +441,9 @@ straps and vias, the spine needs 776 / (0.6 x 64.2) = 20.1 um, so it was
 planned at 20 um. In the first placed cluster 839 nets crossed the busiest cut
 of a 20 um spine, and global routing overflowed 11,568 times, since the banks'
 own wiring and the hold buffers take more tracks than the estimate left them.
-The flow now sizes the spine for 920 wires, which gives 34.0 um and no
-overflow. The count takes every bus at full width along the whole spine. The
+The flow now sizes the spine for 920 wires, which gives 34.0 um; release 1.1
+routed it with two tracks of overflow, and release 2.0's narrower cluster,
+whose busiest cut after placement carries 885 nets, with none. The count takes every bus at full width along the whole spine. The
 lane selects in fact thin out toward the east and the load and return buses
 toward the west, so the largest cut (680 wires, at the east column) lies below
 it.

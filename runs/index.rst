@@ -358,3 +358,27 @@ an upper bound.
      - 0
      - 30,643 (own logic, 329 spares)
      - 5,138 um2 (own logic)
+   * - release-2.0
+     - 2026-12-23
+     - 703ac5e
+     - vis_tile
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +166 ps (sign-off)
+     - 0 ps
+     - +9.8 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,217
+     - 2,962 um2
+   * - release-2.0
+     - 2026-12-23
+     - 703ac5e
+     - vis_cluster
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +107 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,643 (own logic)
+     - 5,138 um2 (own logic)
