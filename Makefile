@@ -162,6 +162,7 @@ signoff:
 -include scripts/spares.mk
 -include scripts/bumps.mk
 -include scripts/reports.mk
+-include eco/revision1/rules.mk
 
 # Hand-off views
 # Collects into build/handoff/LEVEL what chip integration takes from each

@@ -2,8 +2,9 @@ Interface of vis_cluster
 ========================
 
 This document gives what is seen at the ports of ``vis_cluster`` and in its
-configuration registers in release 1.1, fully enough to build a model of the
-cluster or to verify it. Sizes are given for the parameter ``LANES_PER_TILE``
+configuration registers in release 2.1, fully enough to build a model of the
+cluster or to verify it. Releases 1.1 and 2.0 behave the same but in the two
+points that the section Configuration lists. Sizes are given for the parameter ``LANES_PER_TILE``
 (``LPT``), with the derived values
 
 * ``L = 8 * LPT`` lanes, and a vector of ``L`` elements of 8 bits,
@@ -151,7 +152,9 @@ response link, in order.
      - data bit 9
    * - 8
      - ``error``: not executed, because the kind or operation is reserved,
-       or the link is not hart 0's and the kind is a configuration kind
+       the link is not hart 0's and the kind is a configuration kind, or
+       (from release 2.1) the kind is a configuration kind and the address is
+       not listed in the register table
      - data bit 8
    * - 7:0
      - ``tag`` of the packet
@@ -405,14 +408,45 @@ hart's link is not executed and returns a completion with ``error``.
      - read and write
    * - 0x09
      - ``PARAMS``
-     - 15:8 ``LPT``, 7:0 ``L``
-     - ``LPT``, ``L``
+     - 23:16 ``REV``, 15:8 ``LPT``, 7:0 ``L``
+     - ``REV``, ``LPT``, ``L``
      - read only
 
-Unused bits read as 0 and ignore writes. An address that the table does not
-list reads as 0 and ignores writes. A write returns a completion once it has
-taken effect, and a read returns its data in order after every older response
-of hart 0.
+Unused bits read as 0 and ignore writes. A write returns a completion once it
+has taken effect, and a read returns its data in order after every older
+response of hart 0.
+
+A configuration packet (kind 1 or 2) on hart 0's link whose address the table
+does not list (0x0A to 0xFF) is not executed: it returns a completion with
+``error``, in hart 0's order like any other packet, changes no register, and is
+answered whatever hart 0's enable and weight are. Listed addresses are served
+as the table says.
+
+``REV`` is the metal revision of the cluster: 1 in release 2.1. Each later
+change made in the metal layers alone increments it, so that software can tell
+the revisions apart.
+
+Releases before 2.1 differ in these two points, and in no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 2.1
+     - releases 1.0 to 2.0
+   * - configuration read of an address from 0x0A to 0xFF on hart 0's link
+     - completion with ``error``
+     - data response of 0
+   * - configuration write of an address from 0x0A to 0xFF on hart 0's link
+     - completion with ``error``; no register changes
+     - completion; no register changes
+   * - ``PARAMS`` bits 23:16
+     - ``REV`` = 1
+     - 0 (unused)
+
+A configuration image built with a wrong offset therefore ran, before release
+2.1, on the registers' reset values with no sign of the fault; from release 2.1
+each such packet returns ``error``.
 
 Weight and enable
 ~~~~~~~~~~~~~~~~~
