@@ -137,4 +137,35 @@ $(REV1_CLUSTER)/placed.def: $(BUILD)/vis_cluster/placed.def
 $(REV1_CLUSTER)/chains.rpt: $(BUILD)/vis_cluster/chains.rpt
 	cp $< $@
 
-revision1-finish: $(REV1_CLUSTER)/final.gds $(rev1_view_files) $(REV1_CLUSTER)/placed.def $(REV1_CLUSTER)/chains.rpt
+revision1-finish: $(REV1_CLUSTER)/final.gds $(rev1_view_files) $(REV1_CLUSTER)/placed.def $(REV1_CLUSTER)/chains.rpt \
+  $(REV1_CLUSTER)/synth.v
+
+# Stalled result links on the revision 1 netlist
+# The bench is the ECO's own, so the simulation is called with its path in
+# place of one under tb/; the arguments are otherwise those of netlist_sim.
+STALL_BENCH := eco/revision1/stall_tb.sv
+STALL_CASES := tests/cases/revision1
+REV1_NETLISTS := $(BUILD)/vis_tile/final.v $(REV1_CLUSTER)/final.v
+stall_sim = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(NETLIST_SIM) eco_stall_tb $(1) $(SIM_DIR) \
+  $(STALL_BENCH) $(SIM_DIR)/cells.v $(2) $(3)
+
+OWN_CHECKS_REVISION1 += check-stall-revision1
+OWN_TESTS_REVISION1 += test-stall-revision1
+
+.PHONY: check-stall-revision1 test-stall-revision1
+
+check-stall-revision1: $(SIM_DIR)/cells.v $(STALL_BENCH) $(REV1_NETLISTS)
+	$(call run_check,$(call stall_sim,$(OWN_DIR)/stall_revision1,$(BUILD)/vis_tile/final.v,$(REV1_CLUSTER)/final.v),$(OWN_DIR)/stall_revision1.log,stall,^stall: PASS)
+
+# Move every hart's bit 16 register to a free clock leaf, which the bench must refuse
+# Each hart's link must report its held response changing, not hart 0's alone.
+test-stall-revision1: $(SIM_DIR)/cells.v $(STALL_BENCH) $(REV1_NETLISTS) $(STALL_CASES)/result_bit16_free_clock.sed
+	@mkdir -p $(TEST_DIR)/stall_revision1
+	sed -f $(STALL_CASES)/result_bit16_free_clock.sed $(REV1_CLUSTER)/final.v > $(TEST_DIR)/stall_revision1/final.v
+	$(call expect_failure,test-stall-revision1,the response bit 16 registers on ungated clock leaves,\
+	  $(call stall_sim,$(TEST_DIR)/stall_revision1/run,$(BUILD)/vis_tile/final.v,$(TEST_DIR)/stall_revision1/final.v),^stall: hart 0 PARAMS read: rsp0_data changed)
+	@for hart in 1 2 3; do \
+	  grep -q "^stall: hart $$hart .*rsp$${hart}_data changed" $(TEST_DIR)/test-stall-revision1.log \
+	    || { echo "test-stall-revision1: FAIL, hart $$hart's held response did not change"; exit 1; }; \
+	done; \
+	echo "test-stall-revision1: PASS, every hart's held response was seen to change"
