@@ -406,3 +406,92 @@ these cases came out of it.
      - Kept: the lock is one set. The README says that 1.0 and 1.1 were signed
        off against the locked limits alone and rebuild from their commits.
      - README, Status
+
+Review of release 2.1
+---------------------
+
+The plan of release 2.1, metal revision 1 of the cluster made in the metal
+layers alone on release 2.0's routed cluster, was reviewed before the ECO
+stage was written, and these cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Rerouting a touched net erases its M5 to M7 wires and lets the router
+       move neighbours and clock trunks, which shifts clock arrivals against
+       the +6.0 ps hold margin with no hold cell allowed.
+     - serious
+     - Every unchanged net, clock nets included, is held as special wiring
+       in a session from the cut DEF. A touched net keeps its wire, cut on
+       M1 to M4 near the pins that leave it, and only its new branches are
+       routed, on M2 to M4 (specification, Metal-only ECO). The stage stops
+       unless the sign-off command's frozen check passes.
+     - sign-off ``frozen`` (base layers, clock tree, M5 to M9 and V4 to V9)
+       at the end of the ECO stage and in the release-2.1 run; sign-off
+       ``slack`` and ``clocks`` on the variant
+   * - 2
+     - A spare flop taking ``rsp0_data[16]`` loads at every edge, so a
+       response held by ``rsp0_ready`` = 0 changes before its transfer.
+     - serious
+     - No spare flop is used. Bit 16 equals bit 10 in every response kind,
+       so each hart's bit-16 output register, behind the same clock gate,
+       takes the data input of its bit-10 register. The port buffer is not
+       moved to the bit-10 register, which would leave the bit-16 register
+       with release 2.0's next state against the patched RTL.
+     - the own stalled-link netlist test ``check-stall-revision1`` and its
+       failing case; sign-off ``equiv`` and ``rtl`` on the variant
+   * - 3
+     - New checks in the workload cost hart 0 cycles of ``vmacc`` and fail
+       the locked rate of 32.
+     - serious
+     - The new cases go into the runs ``reset``, ``random``, ``disable`` and
+       ``order``, never ``workload``.
+     - sign-off ``bench`` and ``goals`` on the variant
+   * - 4
+     - A patched ``vis_pkg.sv`` changes the tile's RTL, and ``levels`` then
+       finds no tile signed off on that RTL.
+     - serious
+     - The RTL patch touches ``rtl/top/`` alone. ``REV`` lives in the result
+       unit, and the variant's design file lists the tile's sources
+       unpatched.
+     - sign-off ``levels`` on the variant, run before the first ECO layout
+       and in the release-2.1 run
+   * - 5
+     - The listed edges, the other hart's error and the read-backs pass on
+       release 2.0 too, so not every new check can fail on it.
+     - normal
+     - Only the unlisted-address error and ``REV`` are required to fail on
+       release 2.0's RTL; the others are regressions.
+     - the bench record of the variant (``runs/metal-revision1.rst``)
+   * - 6
+     - Made in the arbiter or the response path, the decode needs a gate for
+       each of many bits.
+     - normal
+     - The decode sits in hart 0's pre-decode and rewrites the two kind bits
+       of the link register, eight gates from three groups.
+     - the spare table of ``runs/metal-revision1.rst`` and
+       ``doc/spares/vis_cluster-revision1.spares``
+   * - 7
+     - Marking the used spares fails release 2.0's spare checks, which hold
+       the committed list to the base layout and reject a loaded spare
+       output.
+     - normal
+     - The variant has its own list and check; release 2.0's stay as they
+       are and still run on release 2.0's layout.
+     - ``check-spares-revision1``, ``check-spare-list-revision1`` and 2.0's
+       ``check-spares-levels`` and ``check-spare-lists`` in the release-2.1
+       run
+   * - 8
+     - A third configuration's bench, coverage and mutants push CI past 20
+       minutes.
+     - normal
+     - Release 2.0's configurations run ``lock,design,bench`` alone in CI,
+       since their RTL and bench do not change.
+     - CI wall time at the release commit (``runs/release-2.1.rst``)

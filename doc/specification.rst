@@ -1097,6 +1097,59 @@ lane of tile 0. It also checks dependent chains, the latency against
 mix of every run that draws one. Run ``discard`` discards them while hart 0
 is disabled and checks that operation 28 still returns ``error``.
 
+Release 2.1 is metal revision 1 of the cluster: release 2.0's base layers
+are taken as committed to silicon, and the change of function that
+``doc/interface.rst`` gives (an unlisted configuration address returns
+``error``, and ``PARAMS`` carries ``REV`` = 1) is made in the metal layers
+alone. The tile is release 2.0's, on all eight instances.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The RTL, model and testbench of the change are patches in
+``eco/revision1/`` that make applies to copies in the build folder, so that
+``rtl/`` still builds release 2.0's layouts exactly. The RTL patch touches
+``rtl/top/`` alone, and the variant's design file lists the tile's sources
+unpatched. The patched RTL is synthesized to serve as the equivalence
+reference. The ECO stage then works on release 2.0's routed cluster in four
+steps:
+
+1. Map. The change is written as gates in ``flow/revision1/eco_map.tcl``. In
+   hart 0's queue, a configuration packet whose address lies above ``PARAMS``
+   is given the reserved kind 3, which the pre-decode already answers with
+   ``error``: each kind bit ``k`` becomes ``k | (!listed & other kind bit)``,
+   with ``listed = !(a7 | a6 | a5 | a4 | a3 & (a2 | a1))`` on the link
+   register's address bits. That takes eight spare gates (three ``AO22``,
+   three ``NAND2``, a ``NOR2`` and an inverter). ``REV`` = 1 needs no gate,
+   because bit 16 of every response equals bit 10 from this release on: each
+   hart's bit-16 output register takes the data input of its bit-10
+   register, behind the same clock gate, so that a stalled response link
+   holds its data. A spare flop is never used for a register behind a clock
+   gate, since it would load at every edge. The script finds the free spare
+   groups by query and gives each gate the spare that keeps the longest chain
+   from a register to a moved load shortest, with a tenth of the total wire
+   as a tie-break.
+2. Cut. Every pin that leaves a net has that net's wire cut near it by
+   ``scripts/eco_def.py``: the via and wire on M1 to M4 that touch the pin,
+   and the stub behind them that then leads nowhere, up to a junction,
+   another pin or a via to M5. A net whose every functional load moves keeps
+   its wire for the new signal, and the cut falls at its old driver instead,
+   so that no long wire is left leading nowhere. Where a wire ran through a
+   pin that leaves, a repair branch joins its two parts again.
+3. Route. In a session from the cut DEF, every other net, clock nets
+   included, is made special with its shapes as special wires, so that the
+   router can neither move a neighbour nor a clock trunk. The new nets are
+   routed whole, each touched net only in a new branch from one of its old
+   pins, on M2 to M4. The router's wiring is spliced into the DEF. A branch
+   whose landing fails the rule check is routed again from the net's next
+   pin.
+4. Finish. The spliced layout is checked (rules, antennas, placement,
+   supplies), written with its netlist and parasitics, timed, and held to
+   release 2.0 by the sign-off command's frozen check: no cell added,
+   removed, moved or resized, the base layers, pins, outline, ports and
+   clock tree unchanged, and M5 to M9 with V4 to V9 unchanged. The masks
+   that may change are M1 to M4 and V1 to V3.
+
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run
 records and the README's table. The pictures are drawn from the layouts that

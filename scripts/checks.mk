@@ -5,7 +5,8 @@ OPENROAD ?= openroad
 CHECK_TIMEOUT ?= 1800
 
 # Final layouts of both levels, and where the checks write
-FINAL_CLUSTER ?= $(BUILD)/vis_cluster
+# Release 2.1 is release 2.0's tile with the cluster of metal revision 1.
+FINAL_CLUSTER ?= $(BUILD)/revision1/vis_cluster
 FINAL_TILE ?= $(BUILD)/vis_tile
 OWN_DIR := $(BUILD)/own
 SIM_DIR := $(OWN_DIR)/sim
@@ -51,7 +52,7 @@ endef
 # Every check, each run even when another fails
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_REVISION1); do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) --no-print-directory --keep-going $$check || failed="$$failed $$check"; \
 	done; \
@@ -60,7 +61,7 @@ own-checks:
 
 test-own-checks:
 	@failed=""; \
-	for test in $(OWN_TESTS); do \
+	for test in $(OWN_TESTS) $(OWN_TESTS_REVISION1); do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-own-checks: FAIL$$failed"; exit 1; fi; \

@@ -2,14 +2,16 @@
 
 # Sign-off runs that the reports read, and the tile's abstract for the cluster
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-RUN_SUFFIX ?=
+# Release 2.1's cluster is metal revision 1, signed off as its own run
+CLUSTER_RUN ?= vis_cluster-revision1
+run_name = $(if $(filter vis_cluster,$(1)),$(CLUSTER_RUN),$(1))
 TILE_LEF ?= $(FINAL_TILE)/vis_tile.lef
 KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 IR_MAP := doc/figures/vis_cluster_ir.png
 POWER_CASES := tests/cases/power_report
 
-power_report_args = --run $(1)/$(2)$(RUN_SUFFIX) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
-  $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/vis_tile$(RUN_SUFFIX))
+power_report_args = --run $(1)/$(call run_name,$(2)) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
+  $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/vis_tile)
 
 .PHONY: power-report ir-map test-power-report
 
@@ -27,16 +29,16 @@ power-report:
 # Draw the cluster's IR map for the documents, titled with the run's name
 ir-map:
 	@test -n "$(RUN)" || { echo "ir-map: name the sign-off run, as RUN=NAME"; exit 1; }
-	python3 scripts/ir_map.py --run $(SIGNOFF_RUNS)/vis_cluster$(RUN_SUFFIX) --lef $(TILE_LEF) --name $(RUN) --out $(IR_MAP)
+	python3 scripts/ir_map.py --run $(SIGNOFF_RUNS)/$(CLUSTER_RUN) --lef $(TILE_LEF) --name $(RUN) --out $(IR_MAP)
 
 # Feed the summary a damaged copy of the tile's run, which it must refuse
 # Each copy is a tree of links to the run with one file replaced.
 define power_case
 	@rm -rf $(TEST_DIR)/power_report/$(1)
 	@mkdir -p $(TEST_DIR)/power_report/$(1)
-	cp -rs $(abspath $(SIGNOFF_RUNS)/vis_tile$(RUN_SUFFIX)) $(TEST_DIR)/power_report/$(1)/vis_tile$(RUN_SUFFIX)
-	rm $(TEST_DIR)/power_report/$(1)/vis_tile$(RUN_SUFFIX)/$(2)
-	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/vis_tile$(RUN_SUFFIX)/$(2) > $(TEST_DIR)/power_report/$(1)/vis_tile$(RUN_SUFFIX)/$(2)
+	cp -rs $(abspath $(SIGNOFF_RUNS)/vis_tile) $(TEST_DIR)/power_report/$(1)/vis_tile
+	rm $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
+	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/vis_tile/$(2) > $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
 	$(call expect_failure,test-power-report,$(3),\
 	  python3 scripts/power_report.py $(call power_report_args,$(TEST_DIR)/power_report/$(1),vis_tile) \
 	  --out $(TEST_DIR)/power_report/$(1)/power_summary.txt,$(4))
