@@ -4,7 +4,8 @@
 cut:    take the wire of each net off the pins that leave it, and the stub
         that then leads nowhere, on M1 to M4 and V1 to V3 only
 splice: add the wiring that the router gave the ECO's nets to the cut DEF
-next-anchor: move a branch that failed the rule check to its next old pin
+next-anchor: move a branch that failed the rule check, or whose pin the
+        router could not reach, to its next old pin
 """
 
 import argparse
@@ -462,10 +463,12 @@ def command_splice(args):
 
 
 def command_next_anchor(args):
-    """Give each routed net that a rule marker names its next landing pin."""
+    """Give each routed net that a rule marker or a blocked pin names its next landing pin."""
     markers = set()
+    blocked = set()
     for line in open(args.drc):
         markers.update(re.findall(r"net:(\S+)", line))
+        blocked.update(re.findall(r"No access point for (\S+) ", line))
     attempt = {}
     try:
         for line in open(args.anchors):
@@ -479,6 +482,10 @@ def command_next_anchor(args):
             continue
         net, kind, anchors = line.rstrip("\n").split("\t")[:3]
         routes[net] = (kind, anchors.split())
+    # A router log names the pin that it could not reach, not the net
+    for net, (kind, anchors) in routes.items():
+        if anchors and anchors[min(attempt.get(net, 0), len(anchors) - 1)] in blocked:
+            markers.add(net)
     failing = sorted(net for net in markers if net in routes)
     if not failing:
         fail(f"no rule marker names a routed net: {' '.join(sorted(markers))}")

@@ -43,11 +43,12 @@ $(REVISION1)/vis_cluster/synth.v: $(REVISION1)/vis_cluster/rtl.f constraints/vis
 # The gates of the change take spares, each pin that leaves a net has that
 # net's wire cut near it, and the router gives the new nets and branches their
 # wiring with every other wire held. A branch whose landing fails the rule
-# check is routed again from the net's next pin, up to ECO_ATTEMPTS times.
+# check, or whose pin the router cannot reach, is routed again from the net's
+# next pin, up to ECO_ATTEMPTS routing runs in all.
 # The stage ends with the sign-off command's frozen check.
 REV1_CLUSTER := $(REVISION1)/vis_cluster
 REV1_ECO := $(REV1_CLUSTER)/eco
-ECO_ATTEMPTS ?= 4
+ECO_ATTEMPTS ?= 6
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 eco1_scripts := flow/revision1/eco_map.tcl flow/revision1/eco_route.tcl flow/revision1/eco_finish.tcl scripts/eco_def.py \
   flow/common/spares.tcl
@@ -76,8 +77,13 @@ $(REV1_CLUSTER)/final.odb: $(REV1_CLUSTER)/final.key | $(REVISION1)/vis_tile
 	@{ grep -v '^#' $(REV1_ECO)/routes.tsv | cut -f1; grep -v '^#' $(REV1_ECO)/repairs.tsv | cut -f1; } > $(REV1_ECO)/routed_nets.txt
 	@attempt=1; while :; do \
 	  echo "stage: ECO routing, attempt $$attempt"; \
-	  $(eco1_env) $(PNR) $(PNR_FLAGS) flow/revision1/eco_route.tcl > $(REV1_ECO)/route_$$attempt.log 2>&1 \
-	    || { tail -n 40 $(REV1_ECO)/route_$$attempt.log; exit 1; }; \
+	  if ! $(eco1_env) $(PNR) $(PNR_FLAGS) flow/revision1/eco_route.tcl > $(REV1_ECO)/route_$$attempt.log 2>&1; then \
+	    if [ $$attempt -ge $(ECO_ATTEMPTS) ] || ! grep -q 'No access point for' $(REV1_ECO)/route_$$attempt.log; then \
+	      tail -n 40 $(REV1_ECO)/route_$$attempt.log; exit 1; fi; \
+	    grep 'No access point for' $(REV1_ECO)/route_$$attempt.log; \
+	    python3 scripts/eco_def.py next-anchor $(REV1_ECO)/route_$$attempt.log $(REV1_ECO)/routes.tsv $(REV1_ECO)/anchors.tsv || exit 1; \
+	    attempt=$$((attempt + 1)); continue; \
+	  fi; \
 	  python3 scripts/eco_def.py splice $(REV1_ECO)/cut.def $(REV1_ECO)/routed.def $(REV1_ECO)/routed_nets.txt $(REV1_ECO)/eco.def || exit 1; \
 	  if $(eco1_env) $(PNR) $(PNR_FLAGS) flow/revision1/eco_finish.tcl > $(REV1_ECO)/finish_$$attempt.log 2>&1; then break; fi; \
 	  grep -E '^(flow|checks): FAIL' $(REV1_ECO)/finish_$$attempt.log; \

@@ -10,6 +10,13 @@ read_corners {SS FF}
 read_def $eco_dir/eco.def
 set block [ord::get_db_block]
 
+# Give the layers the resistance that release 2.0's database carries, which a
+# database read from DEF lacks: the kit's wire values and M8 and M9 from the
+# extraction rules
+read_wire_values
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+
 # Check placement, supplies, antennas and the router's rules
 check_macros_and_cells
 check_supply_pins
@@ -44,6 +51,8 @@ report_clock_skew -corner FF > $build_dir/final_skew_FF.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 
 # Paths through the change
+set report [open $build_dir/eco_setup.rpt w]
+close $report
 foreach pin {rebuffer1934/A rebuffer1936/A} {
   report_checks -path_delay max -corner SS -through [get_pins $pin] -format full_clock_expanded >> $build_dir/eco_setup.rpt
 }

@@ -60,12 +60,34 @@ proc scan_load {iterm} {
   return 1
 }
 
-# Signals of hart 0's link register: the kind bits and address bits 7 to 1,
-# each as the register's QN, the inverse of the stored bit
+# Net at the end of a chain of buffers that is a signal's only functional
+# load. The scan path may leave the chain on the way, so the change takes the
+# signal after the last branch to a scan input or a scan-out port.
+proc functional_end {net} {
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![scan_load $iterm]} {
+        lappend loads $iterm
+      }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Signals of hart 0's link register: the kind bits, after their buffers, and
+# address bits 7 to 1, each the inverse of the stored bit (the register's QN)
 set queue {hart_issue[0].u_queue}
 set signals [dict create]
-dict set signals kind0_n [pin_net [register "$queue.link_data\[78\]"] QN]
-dict set signals kind1_n [pin_net [register "$queue.link_data\[79\]"] QN]
+foreach {signal bit} {kind0_n 78 kind1_n 79} {
+  set net [functional_end [pin_net [register "$queue.link_data\[$bit\]"] QN]]
+  dict set signals $signal $net
+  puts "eco: $signal is [$net getName], after the scan path leaves it"
+}
 for {set bit 1} {$bit < 8} {incr bit} {
   dict set signals addr${bit}_n [pin_net [register "$queue.link_data\[[expr {40 + $bit}]\]"] QN]
 }
