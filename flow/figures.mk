@@ -50,5 +50,5 @@ doc/figures/vis_cluster_eco.png: $(BUILD)/revision1/vis_cluster/final.odb flow/f
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/figures/vis_cluster_eco.tcl > $(BUILD)/figures/vis_cluster_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/figures/vis_cluster_eco.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/figures/draw.py -rd shapes=$(BUILD)/figures/vis_cluster_eco.shapes \
-	  -rd out=$@ -rd width=360 >> $(BUILD)/figures/vis_cluster_eco.log 2>&1 || { tail -n 20 $(BUILD)/figures/vis_cluster_eco.log; exit 1; }
+	  -rd out=$@ -rd width=600 >> $(BUILD)/figures/vis_cluster_eco.log 2>&1 || { tail -n 20 $(BUILD)/figures/vis_cluster_eco.log; exit 1; }
 	@grep '^figure: wrote $@' $(BUILD)/figures/vis_cluster_eco.log

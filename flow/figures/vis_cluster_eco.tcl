@@ -23,7 +23,7 @@ if {[llength $used] == 0} {
 
 # The west column and the spine's west end, where the change lies
 set area [odb::Rect]
-$area init 0 [dbu 4.0] [dbu 40.0] [dbu 108.0]
+$area init 0 [dbu 30.0] [dbu 48.0] [dbu 108.0]
 shape_area $area
 shape_style cell #e3e3e3 none "other cells"
 shape_style spare #f0c070 none "spare cells left free"
