@@ -175,3 +175,26 @@ test-stall-revision1: $(SIM_DIR)/cells.v $(STALL_BENCH) $(REV1_NETLISTS) $(STALL
 	    || { echo "test-stall-revision1: FAIL, hart $$hart's held response did not change"; exit 1; }; \
 	done; \
 	echo "test-stall-revision1: PASS, every hart's held response was seen to change"
+
+# Masks that metal revision 1 re-cuts
+# The frozen check holds every layer from V4 and M5 up; this check states
+# which of the others carry the change, comparing every drawing layer of the
+# revision's GDS with release 2.0's.
+REVISION1_MASKS := V1 M2 V2 M3 V3 M4
+KIT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp
+mask_run = timeout $(CHECK_TIMEOUT) $(KLAYOUT) -zz -r scripts/mask_changes.py -rd top=vis_cluster -rd layers=$(KIT_LAYERS)
+
+OWN_CHECKS_REVISION1 += check-masks-revision1
+OWN_TESTS_REVISION1 += test-masks-revision1
+
+.PHONY: check-masks-revision1 test-masks-revision1
+
+check-masks-revision1: $(BUILD)/vis_cluster/final.gds $(REV1_CLUSTER)/final.gds scripts/mask_changes.py
+	$(call run_check,$(mask_run) -rd old=$(BUILD)/vis_cluster/final.gds -rd new=$(REV1_CLUSTER)/final.gds \
+	  -rd expected="$(REVISION1_MASKS)" -rd out=$(OWN_DIR)/masks_revision1.txt,$(OWN_DIR)/masks_revision1.log,mask_changes,^mask_changes: PASS)
+
+# Give release 2.0's GDS as the revision, over the change's corner of the die
+test-masks-revision1: $(BUILD)/vis_cluster/final.gds scripts/mask_changes.py
+	$(call expect_failure,test-masks-revision1,release 2.0's GDS in place of the revision's,\
+	  $(mask_run) -rd old=$(BUILD)/vis_cluster/final.gds -rd new=$(BUILD)/vis_cluster/final.gds \
+	  -rd expected="$(REVISION1_MASKS)" -rd window="0 30 60 110",^mask_changes: FAIL layers with a change: none)
