@@ -15,12 +15,18 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 2.0, a new layout
-of release 1.1's function. Against release 1.1 the cluster's outline is
-narrower (319.680 um against 347.328 um, the same height), its pins stand on
-the same edges in the same order at new places, and its LEF, Liberty views,
-SDC and bump map change; the tile keeps its outline and pins. Both levels
-now carry spare cells, listed in ``LEVEL.spares``.
+if any piece is missing. The views are those of release 2.1: release 2.0's
+tile, and metal revision 1 of release 2.0's cluster, which changes its
+function in the metal layers alone (see Metal revision 1).
+
+Against release 2.0, the tile's views do not change at all. The cluster's
+outline, pins, pin order, ports, cells and their places, clock tree, bump map
+and the masks from M5 up are release 2.0's; its GDS (M2 to M4 and V1 to V3),
+netlist, SPEF, spare list and timing views change. Against release 1.1 the
+cluster's outline is narrower (319.680 um against 347.328 um, the same
+height), its pins stand on the same edges in the same order at new places,
+and its LEF, Liberty views, SDC and bump map changed in release 2.0. Both
+levels carry spare cells, listed in ``LEVEL.spares``.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +61,8 @@ now carry spare cells, listed in ``LEVEL.spares``.
    * - spare cells
      - ``LEVEL.spares``
      - every spare cell for a metal-only change: name, cell, place,
-       orientation and group (see Spare cells)
+       orientation and group, and for a spare that metal revision 1 uses its
+       function and the net on each pin (see Spare cells)
    * - bump map
      - ``vis_cluster.bumps``
      - VDD and VSS bump positions
@@ -288,6 +295,33 @@ it must take it off the tie cell and may keep it on its chain. The lists
 (``LEVEL.spares``) give each cell's name, master, origin in um, orientation
 and group; a tile's spares stand in each of its eight instances under the
 instance's path.
+
+Metal revision 1 uses eight of the top's spare gates, in groups g0, g1, g37
+and g38: three ``AO22x1``, three ``NAND2x1``, a ``NOR2x1`` and an ``INVx1``.
+Their lines in ``vis_cluster.spares`` add the function and each pin's net. A
+later metal-only change takes its gates from the other 321 top spares and the
+tiles' 140 each.
+
+Metal revision 1
+----------------
+
+Release 2.1 changes two things at hart 0's response link, both given in the
+document Interface of vis_cluster:
+
+- A configuration packet on hart 0's link whose address the register table
+  does not list (0x0A to 0xFF) returns a completion with ``error`` and changes
+  nothing. Release 2.0 returned a data response of 0 for such a read and a
+  plain completion for such a write.
+- ``PARAMS`` bits 23:16 hold ``REV``, the metal revision: 1 in release 2.1,
+  0 before. Read it to tell the revisions apart; each later metal-only change
+  increments it.
+
+The change was made from the top's spare cells on release 2.0's routed
+cluster, with no cell added, removed, moved, resized or turned. The masks
+that may differ from release 2.0's are M1 to M4 and V1 to V3; of them V1, M2,
+V2, M3, V3 and M4 carry the change, and M1 does not. Every mask from V4 and
+M5 up, and every base layer, is release 2.0's. The tile's masks do not
+change.
 
 Status
 ------
