@@ -475,7 +475,8 @@ stage was written, and these cases came out of it.
        each of many bits.
      - normal
      - The decode sits in hart 0's pre-decode and rewrites the two kind bits
-       of the link register, eight gates from three groups.
+       of the link register where they leave the scan path, eight gates from
+       four groups.
      - the spare table of ``runs/metal-revision1.rst`` and
        ``doc/spares/vis_cluster-revision1.spares``
    * - 7

@@ -189,13 +189,13 @@ in ps.
      - -127.7 / 313.1
      - -115.6 / 262.2
    * - ``cmdN_ready``, output delay
-     - 586.5 to 778.4
+     - 586.5 to 778.8
      - 437.8 to 573.5
      - 351.6 to 455.6
    * - ``rspN_ready``, setup / hold
-     - -103.7 / 397.8
-     - -109.5 / 313.9
-     - -106.0 / 266.4
+     - -103.6 / 397.8
+     - -109.4 / 313.9
+     - -105.9 / 266.5
    * - ``rspN_`` outputs, output delay
      - 542.4 to 734.8
      - 407.2 to 540.8
@@ -217,13 +217,16 @@ in ps.
      - 420.8 to 618.5
      - 339.3 to 499.4
 
-The figures come from the release-2.0 run (``make handoff`` in a fresh clone of
-commit 703ac5e, on that clone's own layouts). In that run every port arc of
-the views was within 12.7 ps of flat timing of the routed cluster at SS,
-8.9 ps at TT and 4.4 ps at FF, and never on the optimistic side; the largest
-differences are all on ``rsp3_ready``, whose input wire is the longest, and
-every other arc was within 6 ps. They differ from release 1.1's because the
-layout is new. The Liberty views time
+The figures are release 2.1's and come from the release-2.1 run (``make
+handoff`` in a fresh clone of commit 962c48f, on the views of metal revision
+1 that the clone built). In that run every port arc of the views was within
+12.7 ps of flat timing of the routed cluster at SS, 8.8 ps at TT and 4.4 ps
+at FF, and never on the optimistic side; the largest differences are all on
+``rsp3_ready``, whose input wire is the longest. Against release 2.0's views
+(release-2.0 run) three figures moved by 0.1 to 0.4 ps: the latest
+``cmdN_ready`` output at SS (778.4 before) and the ``rspN_ready`` setup and
+FF hold (-103.7, -109.5, -106.0 and 266.4 before); every other figure of the
+table is unchanged. The Liberty views time
 the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
 and ``scan_clk`` carry only the bounds of the functional constraints, and the
 unread command bits carry no arc.
@@ -326,8 +329,12 @@ change.
 Status
 ------
 
-Release 2.0 is signed off at both levels, as the README states with the
-commit and the run, and nothing is open among the sign-off's pending items.
-Its function at the ports is release 1.1's: operations 24 to 27 run as
-saturating add and subtract (release 1.0 answered them with ``error``). The
-port timing is that of the new layout (see Port timing).
+Release 2.1 is signed off: the tile ``vis_tile`` (release 2.0's, unchanged)
+and the cluster as metal revision 1 (``vis_cluster-revision1``), as the
+README states with the commit and the run, and nothing is open among the
+sign-off's pending items. Its function at the ports is release 2.0's with two
+changes on hart 0's configuration path: a configuration packet of an
+unlisted address returns ``error``, and ``PARAMS`` bits 23:16 read ``REV`` =
+1 (see Metal revision 1 and the interface document). The cluster's pins,
+outline, bump map and clock tree are release 2.0's; the masks re-cut are V1,
+M2, V2, M3, V3 and M4. The port timing is given above (see Port timing).

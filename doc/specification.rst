@@ -980,7 +980,9 @@ the link and memory wires turn into the spine: a group in either place pushed
 the global route over by a track or two.
 
 ``make spare-list`` writes each level's list of spares (name, cell, place,
-orientation, group) from its final layout into ``doc/spares/``. The own checks
+orientation, group) from its final layout into ``doc/spares/``, and
+``make spare-list-revision1`` the list of metal revision 1, which adds each
+used spare's function and the net on each of its pins. The own checks
 hold the spares to the placed layout through every later stage (no spare
 removed, moved, resized or turned, and no gate output loaded), and the
 committed lists to the final layouts; the hand-off carries the lists.

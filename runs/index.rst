@@ -382,3 +382,64 @@ an upper bound.
      - 0
      - 30,643 (own logic)
      - 5,138 um2 (own logic)
+   * - metal-revision1
+     - 2026-12-23
+     - 844cc3f
+     - vis_cluster-revision1 (kind bits at the link register)
+     - ECO stage, ``--only`` sign-off without the bench (passed); own scan
+       shift check failed (the shift path ran through a new AO22)
+     - +107.5 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off)
+     - not global routed (ECO)
+     - 0
+     - 30,643 (8 spares used)
+     - 5,138 um2 (own logic)
+   * - metal-revision1
+     - 2026-12-23
+     - cff4845
+     - vis_cluster-revision1 (kind bits at the spine)
+     - ECO stage, whole sign-off with ``--record``, SIGNOFF PASS
+     - +106.2 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off, both modes)
+     - not global routed (ECO)
+     - 0
+     - 30,643 (8 spares used)
+     - 5,138 um2 (own logic)
+   * - release-2.1
+     - 2026-12-23
+     - 962c48f
+     - vis_tile
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +166 ps (sign-off)
+     - 0 ps
+     - +9.8 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 14,217
+     - 2,962 um2
+   * - release-2.1
+     - 2026-12-23
+     - 962c48f
+     - vis_cluster (release 2.0)
+     - release sign-off from a fresh clone, SIGNOFF PASS
+     - +107 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 30,643 (own logic)
+     - 5,138 um2 (own logic)
+   * - release-2.1
+     - 2026-12-23
+     - 962c48f
+     - vis_cluster-revision1
+     - ECO stage and release sign-off from a fresh clone, SIGNOFF PASS
+     - +106 ps (sign-off)
+     - 0 ps
+     - +6.0 ps (FF, sign-off, both modes)
+     - not global routed (ECO)
+     - 0
+     - 30,643 (8 spares used)
+     - 5,138 um2 (own logic)
