@@ -99,14 +99,11 @@ clean-synth:
 	done
 
 # Continuous integration
-# The README's test command. Release 2.0's levels, whose RTL and bench do not
-# change, run their bench; metal revision 1 runs its patched bench with
-# coverage and mutants. The tile is laid out through placement and proved
-# equal to the RTL, both clusters are synthesized, the early sign-off holds
-# each level's constraints and the floorplan check holds the placed tile to
-# its targets.
+# The README's test command. Both levels run the locked bench with coverage
+# and mutants, the tile is laid out through placement and proved equal to
+# the RTL, the cluster is synthesized, the early sign-off holds each level's
+# constraints and the floorplan check holds the placed tile to its targets.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_BASE_CHECKS ?= lock,design,bench
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan equiv-placed
@@ -114,15 +111,13 @@ CI := $(BUILD)/ci
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
-ci-bench: revision1-sources
+ci-bench:
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off $(CI_BASE_CHECKS) of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_BASE_CHECKS) --out $(CI)/bench_$$level || exit 1; \
+	  echo "ci: sign-off $(CI_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level || exit 1; \
 	done
-	@echo "ci: sign-off $(CI_CHECKS) of vis_cluster-revision1"
-	signoff run signoff/vis_cluster-revision1.toml --only $(CI_CHECKS) --out $(CI)/bench_vis_cluster-revision1
 
-ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v $(BUILD)/revision1/vis_cluster/synth.v
+ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
 
 ci-equiv: equiv-placed
 
@@ -140,12 +135,10 @@ ci-floorplan:
 	$(MAKE) test-check-floorplan
 
 # Whole sign-off
-# Builds both levels of release 2.0 to GDS, then metal revision 1 of the
-# cluster from release 2.0's routed cluster, runs the sign-off command on the
-# tile, on release 2.0's cluster and on the revision, whose record checks show
-# that the rebuild did not move, and runs the project's own checks on the
-# release 2.1 layouts (release 2.0's tile and the revised cluster). Every step runs; the target
-# fails at the end if any of them failed.
+# Builds both levels to GDS, runs the sign-off command on each, whose record
+# checks show that the rebuild did not move, and runs the project's own
+# checks on the two layouts. Every step runs; the target fails at the end if
+# any of them failed.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --release or
 # --record.
 SIGNOFF_FLAGS ?=
@@ -159,8 +152,6 @@ signoff:
 	signoff run signoff/vis_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) finish LEVEL=vis_cluster || status=1; \
 	signoff run signoff/vis_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) revision1-finish || status=1; \
-	signoff run signoff/vis_cluster-revision1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -171,7 +162,6 @@ signoff:
 -include scripts/spares.mk
 -include scripts/bumps.mk
 -include scripts/reports.mk
--include eco/revision1/rules.mk
 
 # Hand-off views
 # Collects into build/handoff/LEVEL what chip integration takes from each
@@ -186,7 +176,7 @@ release_dir = $(if $(filter vis_tile,$(1)),$(FINAL_TILE),$(FINAL_CLUSTER))
 release_views = $(call release_dir,$(1))/$(1).lef $(call release_dir,$(1))/$(1).v \
   $(foreach mode,$(MODES),$(call release_dir,$(1))/$(1).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(call release_dir,$(1))/$(1)_$(corner).lib)
-spare_list_of = $(SPARE_LIST_DIR)/$(if $(filter vis_cluster,$(1)),vis_cluster-revision1,$(1)).spares
+spare_list_of = $(SPARE_LIST_DIR)/$(1).spares
 handoff_files = $(call release_dir,$(1))/final.gds $(call release_dir,$(1))/final.spef $(call release_views,$(1)) \
   $(SCAN_DIR)/$(1).scan $(call spare_list_of,$(1)) $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
 handoff_names = $(1).gds $(1).spef $(notdir $(call release_views,$(1))) $(1).scan $(1).spares \
@@ -205,8 +195,7 @@ endef
 
 .PHONY: handoff handoff-reports
 
-handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views check-spare-lists \
-    check-spare-list-revision1
+handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views check-spare-lists
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),$(call handoff_copy,$(level)))
 	$(MAKE) power-report

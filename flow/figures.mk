@@ -2,7 +2,7 @@
 
 .PHONY: figures
 
-FIGURES := doc/figures/vis_cluster.png doc/figures/vis_tile.png doc/figures/vis_cluster_clock.png doc/figures/vis_cluster_eco.png
+FIGURES := doc/figures/vis_cluster.png doc/figures/vis_tile.png doc/figures/vis_cluster_clock.png
 FIGURE_COMMON := flow/figures/shapes.tcl flow/figures/draw.py $(FLOW_COMMON)
 
 figures: $(FIGURES)
@@ -41,14 +41,3 @@ doc/figures/vis_cluster_clock.png: $(BUILD)/vis_cluster/cts.odb $(BUILD)/vis_til
 	$(call draw_figure,vis_cluster_clock,vis_cluster,vis_cluster_clock,1000)
 
 
-# West column of metal revision 1, the spares and wiring of its ECO
-doc/figures/vis_cluster_eco.png: $(BUILD)/revision1/vis_cluster/final.odb flow/figures/vis_cluster_eco.tcl $(FIGURE_COMMON)
-	@echo "figure: $@ from $<"
-	@mkdir -p $(BUILD)/figures
-	LEVEL=vis_cluster BUILD_DIR=$(BUILD)/revision1/vis_cluster PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 \
-	  SHAPES=$(BUILD)/figures/vis_cluster_eco.shapes \
-	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/figures/vis_cluster_eco.tcl > $(BUILD)/figures/vis_cluster_eco.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/figures/vis_cluster_eco.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r flow/figures/draw.py -rd shapes=$(BUILD)/figures/vis_cluster_eco.shapes \
-	  -rd out=$@ -rd width=600 >> $(BUILD)/figures/vis_cluster_eco.log 2>&1 || { tail -n 20 $(BUILD)/figures/vis_cluster_eco.log; exit 1; }
-	@grep '^figure: wrote $@' $(BUILD)/figures/vis_cluster_eco.log

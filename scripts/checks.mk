@@ -5,8 +5,7 @@ OPENROAD ?= openroad
 CHECK_TIMEOUT ?= 1800
 
 # Final layouts of both levels, and where the checks write
-# Release 2.1 is release 2.0's tile with the cluster of metal revision 1.
-FINAL_CLUSTER ?= $(BUILD)/revision1/vis_cluster
+FINAL_CLUSTER ?= $(BUILD)/vis_cluster
 FINAL_TILE ?= $(BUILD)/vis_tile
 OWN_DIR := $(BUILD)/own
 SIM_DIR := $(OWN_DIR)/sim
@@ -18,9 +17,9 @@ FLAT_INPUTS := $(FINAL_NETLISTS) $(FINAL_CLUSTER)/final.spef $(FINAL_TILE)/final
 KIT_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
 REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2[12]*.lib*))
 
-OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state
+OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state check-stall
 OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
-  test-power-report test-view-timing test-scan-chains test-check-floorplan-cluster test-tile-outline-stop
+  test-power-report test-stall test-view-timing test-scan-chains test-check-floorplan-cluster test-tile-outline-stop
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -52,7 +51,7 @@ endef
 # Every check, each run even when another fails
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS) $(OWN_CHECKS_REVISION1); do \
+	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) --no-print-directory --keep-going $$check || failed="$$failed $$check"; \
 	done; \
@@ -61,7 +60,7 @@ own-checks:
 
 test-own-checks:
 	@failed=""; \
-	for test in $(OWN_TESTS) $(OWN_TESTS_REVISION1); do \
+	for test in $(OWN_TESTS); do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-own-checks: FAIL$$failed"; exit 1; fi; \
@@ -142,6 +141,19 @@ check-scan-shift: $(SIM_DIR)/cells.v $(SIM_DIR)/scan_chains.svh tb/scan_shift_tb
 check-reset-state: $(SIM_DIR)/cells.v tb/reset_state_tb.sv
 	$(call run_check,$(call netlist_sim,reset_state_tb,$(OWN_DIR)/reset_state,$(FINAL_TILE)/final.v,$(FINAL_CLUSTER)/final.v),$(OWN_DIR)/reset_state.log,reset_state,^reset_state: PASS)
 
+# Stalled result links on the final netlists
+# Each hart's response is held with ready 0 for 24 cycles and must stay
+# stable and as specified; harts 1 to 3 write a register file entry and read
+# it back, through the register file's clock gates. The bench is the check's
+# own, so it is called with its path in place of one under tb/.
+STALL_BENCH := scripts/stall_tb.sv
+STALL_CASES := tests/cases/stall
+stall_sim = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(NETLIST_SIM) stall_tb $(1) $(SIM_DIR) \
+  $(STALL_BENCH) $(SIM_DIR)/cells.v $(2) $(3)
+
+check-stall: $(SIM_DIR)/cells.v $(STALL_BENCH) $(FINAL_NETLISTS)
+	$(call run_check,$(call stall_sim,$(OWN_DIR)/stall,$(FINAL_TILE)/final.v,$(FINAL_CLUSTER)/final.v),$(OWN_DIR)/stall.log,stall,^stall: PASS)
+
 # Bad inputs, each of which its check must refuse
 test-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	$(call expect_failure,test-flat-timing,400 ps of setup uncertainty at SS,\
@@ -181,6 +193,19 @@ test-reset-state: $(SIM_DIR)/cells.v tb/reset_state_tb.sv
 	sed -f tests/cases/reset_state/result_valid_unknown.sed $(FINAL_CLUSTER)/final.v > $(TEST_DIR)/reset_state/final.v
 	$(call expect_failure,test-reset-state,the register behind rsp0_valid with an unknown input,\
 	  $(call netlist_sim,reset_state_tb,$(TEST_DIR)/reset_state/run,$(FINAL_TILE)/final.v,$(TEST_DIR)/reset_state/final.v),^reset_state: FAIL)
+
+# Clock every hart's bit 16 response register from a free clock leaf, which the bench must refuse
+# Each hart's link must report its held response changing, not hart 0's alone.
+test-stall: $(SIM_DIR)/cells.v $(STALL_BENCH) $(FINAL_NETLISTS) $(STALL_CASES)/result_bit16_free_clock.py
+	@mkdir -p $(TEST_DIR)/stall
+	python3 $(STALL_CASES)/result_bit16_free_clock.py $(FINAL_CLUSTER)/final.v $(TEST_DIR)/stall/final.v
+	$(call expect_failure,test-stall,the response bit 16 registers on free clock leaves,\
+	  $(call stall_sim,$(TEST_DIR)/stall/run,$(FINAL_TILE)/final.v,$(TEST_DIR)/stall/final.v),^stall: hart 0 PARAMS read: rsp0_data changed)
+	@for hart in 1 2 3; do \
+	  grep -q "^stall: hart $$hart .*rsp$${hart}_data changed" $(TEST_DIR)/test-stall.log \
+	    || { echo "test-stall: FAIL, hart $$hart's held response did not change"; exit 1; }; \
+	done; \
+	echo "test-stall: PASS, every hart's held response was seen to change"
 
 test-view-timing: $(VIEW_CHECK_DIR)/flat_ports_SS.txt $(FINAL_CLUSTER)/vis_cluster.lef $(FINAL_CLUSTER)/vis_cluster_FF.lib $(VIEW_SCRIPTS)
 	@mkdir -p $(TEST_DIR)/views

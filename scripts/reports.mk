@@ -3,7 +3,7 @@
 # Sign-off runs that the reports read, and the tile's abstract for the cluster
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 # Release 2.1's cluster is metal revision 1, signed off as its own run
-CLUSTER_RUN ?= vis_cluster-revision1
+CLUSTER_RUN ?= vis_cluster
 run_name = $(if $(filter vis_cluster,$(1)),$(CLUSTER_RUN),$(1))
 TILE_LEF ?= $(FINAL_TILE)/vis_tile.lef
 KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))

@@ -96,69 +96,30 @@ test-spare-list: $(SPARE_FIXTURE) $(SPARE_CASES)/vis_tile.spares $(SPARE_CASES)/
 	  python3 scripts/spare_list.py --def $(TEST_DIR)/spares/line_cut.def --level vis_tile \
 	  --out $(TEST_DIR)/spares/line_cut.spares,^spare_list: FAIL .*line_cut.def:[0-9]+: cannot parse component)
 
-# Metal revision 1 of the cluster
-# The ECO takes spares of release 2.0's cluster, so its list names the used
-# ones with their nets, and its check holds every spare to release 2.0's list.
-SPARE_REVISION1 := $(BUILD)/revision1/vis_cluster
-SPARE_LIST_REVISION1 := $(SPARE_LIST_DIR)/vis_cluster-revision1.spares
+# Metal-only changes from the spare cells
+# A metal-only change takes spares, so its list names the used ones with
+# their nets, and its check holds every spare to the base layout's list. The
+# cluster of this release uses none; the scripts are held to their fixtures.
 SPARE_ECO_FIXTURE := $(SPARE_CASES)/vis_tile_spares_eco.def
 SPARE_ECO_SCRIPTS := scripts/check_eco_spares.py scripts/spare_list.py
 
-OWN_CHECKS_REVISION1 += check-spares-revision1 check-spare-list-revision1
-OWN_TESTS += test-check-spares-revision1 test-spare-list-revision1
-OWN_TESTS_REVISION1 += test-check-spare-list-revision1
+OWN_TESTS += test-check-spares-eco test-spare-list-eco
 
-.PHONY: spare-list-revision1 check-spares-revision1 check-spare-list-revision1 test-check-spares-revision1 \
-  test-spare-list-revision1 test-check-spare-list-revision1
-
-# Write the list from the ECO's final DEF, with the functions of its spare table
-spare-list-revision1: $(SPARE_REVISION1)/final.def scripts/spare_list.py
-	@mkdir -p $(SPARE_LIST_DIR)
-	python3 scripts/spare_list.py --def $(SPARE_REVISION1)/final.def --level vis_cluster \
-	  --eco $(SPARE_REVISION1)/eco/spares.tsv --out $(SPARE_LIST_REVISION1)
-
-# Hold the ECO's spares to release 2.0's list and the used ones to the ECO's list
-check-spares-revision1: $(SPARE_REVISION1)/final.def $(SPARE_LIST_DIR)/vis_cluster.spares $(SPARE_LIST_REVISION1) $(SPARE_ECO_SCRIPTS)
-	$(call run_check,timeout $(CHECK_TIMEOUT) python3 scripts/check_eco_spares.py --level vis_cluster \
-	  --base-list $(SPARE_LIST_DIR)/vis_cluster.spares --list $(SPARE_LIST_REVISION1) \
-	  $(SPARE_REVISION1)/final.def,$(OWN_DIR)/spares_vis_cluster-revision1.log,check_spares,^check_spares: PASS)
-
-# The committed list must be that of the ECO layout just built
-SPARE_LIST_REVISION1_CHECK ?= $(SPARE_LIST_REVISION1)
-check-spare-list-revision1: $(SPARE_REVISION1)/final.def scripts/spare_list.py
-	@mkdir -p $(OWN_DIR)/spares
-	@python3 scripts/spare_list.py --def $(SPARE_REVISION1)/final.def --level vis_cluster --eco $(SPARE_REVISION1)/eco/spares.tsv \
-	  --out $(OWN_DIR)/spares/vis_cluster-revision1.spares > $(OWN_DIR)/spares/vis_cluster-revision1.log 2>&1 \
-	  || { cat $(OWN_DIR)/spares/vis_cluster-revision1.log; echo "check_spare_lists: FAIL no list of $(SPARE_REVISION1)/final.def"; exit 1; }
-	@if ! cmp -s $(OWN_DIR)/spares/vis_cluster-revision1.spares $(SPARE_LIST_REVISION1_CHECK); then \
-	  diff $(SPARE_LIST_REVISION1_CHECK) $(OWN_DIR)/spares/vis_cluster-revision1.spares | head -n 6; \
-	  echo "check_spare_lists: FAIL $(SPARE_LIST_REVISION1_CHECK) differs from the list of $(SPARE_REVISION1)/final.def"; exit 1; \
-	fi
-	@echo "check_spare_lists: ok vis_cluster-revision1, $$(grep -c '^spare_' $(SPARE_LIST_REVISION1_CHECK)) spares as committed," \
-	  "$$(grep -c '^spare_[^ ]*\( [^ ]*\)\{6\}' $(SPARE_LIST_REVISION1_CHECK)) of them used"
-	@echo "check_spare_lists: PASS"
-
-# Refuse a committed list whose first used spare drives a renamed net
-test-check-spare-list-revision1: $(SPARE_LIST_REVISION1) $(SPARE_REVISION1)/final.def $(SPARE_CASES)/list_spare_net.sed
-	@mkdir -p $(TEST_DIR)/spare_lists
-	sed -f $(SPARE_CASES)/list_spare_net.sed $(SPARE_LIST_REVISION1) > $(TEST_DIR)/spare_lists/vis_cluster-revision1.spares
-	$(call expect_failure,test-check-spare-list-revision1,a list whose first used spare drives a net of another name,\
-	  $(MAKE) --no-print-directory check-spare-list-revision1 \
-	  SPARE_LIST_REVISION1_CHECK=$(TEST_DIR)/spare_lists/vis_cluster-revision1.spares,^check_spare_lists: FAIL .*vis_cluster-revision1.spares differs)
+.PHONY: test-check-spares-eco test-spare-list-eco
 
 # Write the ECO fixture's list and compare it with the expected one, then
 # refuse a table that lacks a used spare
-test-spare-list-revision1: $(SPARE_ECO_FIXTURE) $(SPARE_CASES)/vis_tile_eco.tsv $(SPARE_CASES)/vis_tile_eco.spares \
+test-spare-list-eco: $(SPARE_ECO_FIXTURE) $(SPARE_CASES)/vis_tile_eco.tsv $(SPARE_CASES)/vis_tile_eco.spares \
   $(SPARE_CASES)/eco_table_spare_missing.sed scripts/spare_list.py
 	@mkdir -p $(TEST_DIR)/spares_eco
-	@echo "test-spare-list-revision1: the list of the ECO fixture"
+	@echo "test-spare-list-eco: the list of the ECO fixture"
 	python3 scripts/spare_list.py --def $(SPARE_ECO_FIXTURE) --level vis_tile --eco $(SPARE_CASES)/vis_tile_eco.tsv \
 	  --out $(TEST_DIR)/spares_eco/vis_tile_eco.spares
 	@diff $(SPARE_CASES)/vis_tile_eco.spares $(TEST_DIR)/spares_eco/vis_tile_eco.spares \
-	  || { echo "test-spare-list-revision1: FAIL, the list differs from $(SPARE_CASES)/vis_tile_eco.spares"; exit 1; }
-	@echo "test-spare-list-revision1: PASS, the list matches the expected one"
+	  || { echo "test-spare-list-eco: FAIL, the list differs from $(SPARE_CASES)/vis_tile_eco.spares"; exit 1; }
+	@echo "test-spare-list-eco: PASS, the list matches the expected one"
 	sed -f $(SPARE_CASES)/eco_table_spare_missing.sed $(SPARE_CASES)/vis_tile_eco.tsv > $(TEST_DIR)/spares_eco/inverter_missing.tsv
-	$(call expect_failure,test-spare-list-revision1,an ECO table without the used spare inverter,\
+	$(call expect_failure,test-spare-list-eco,an ECO table without the used spare inverter,\
 	  python3 scripts/spare_list.py --def $(SPARE_ECO_FIXTURE) --level vis_tile --eco $(TEST_DIR)/spares_eco/inverter_missing.tsv \
 	  --out $(TEST_DIR)/spares_eco/inverter_missing.spares,^spare_list: FAIL spare_g0_inv is used in .* but .*inverter_missing.tsv gives it no function)
 
@@ -167,22 +128,22 @@ test-spare-list-revision1: $(SPARE_ECO_FIXTURE) $(SPARE_CASES)/vis_tile_eco.tsv 
 # with a net that the layout does not have
 spare_eco_check = python3 scripts/check_eco_spares.py --level vis_tile --base-list $(SPARE_CASES)/vis_tile.spares --list $(2) $(1)
 
-test-check-spares-revision1: $(SPARE_ECO_FIXTURE) $(SPARE_CASES)/vis_tile.spares $(SPARE_CASES)/vis_tile_eco.spares $(SPARE_ECO_SCRIPTS) \
+test-check-spares-eco: $(SPARE_ECO_FIXTURE) $(SPARE_CASES)/vis_tile.spares $(SPARE_CASES)/vis_tile_eco.spares $(SPARE_ECO_SCRIPTS) \
   $(SPARE_CASES)/spare_moved.sed $(SPARE_CASES)/spare_output_loaded.sed $(SPARE_CASES)/list_spare_unnamed.sed $(SPARE_CASES)/list_spare_net.sed
 	@mkdir -p $(TEST_DIR)/spares_eco
-	@echo "test-check-spares-revision1: the ECO fixture with its list"
+	@echo "test-check-spares-eco: the ECO fixture with its list"
 	@$(call spare_eco_check,$(SPARE_ECO_FIXTURE),$(SPARE_CASES)/vis_tile_eco.spares) > $(TEST_DIR)/spares_eco/clean.log 2>&1 \
-	  || { cat $(TEST_DIR)/spares_eco/clean.log; echo "test-check-spares-revision1: FAIL, the clean fixture was refused"; exit 1; }
+	  || { cat $(TEST_DIR)/spares_eco/clean.log; echo "test-check-spares-eco: FAIL, the clean fixture was refused"; exit 1; }
 	@grep '^check_spares: PASS' $(TEST_DIR)/spares_eco/clean.log
 	sed -f $(SPARE_CASES)/spare_moved.sed $(SPARE_ECO_FIXTURE) > $(TEST_DIR)/spares_eco/spare_moved.def
-	$(call expect_failure,test-check-spares-revision1,the used spare NAND2 moved to the die origin,\
+	$(call expect_failure,test-check-spares-eco,the used spare NAND2 moved to the die origin,\
 	  $(call spare_eco_check,$(TEST_DIR)/spares_eco/spare_moved.def,$(SPARE_CASES)/vis_tile_eco.spares),^check_spares: FAIL vis_tile: spare_g0_nand2 moved from \(5\.562.*\) to \(0\.000.*\)$$)
 	sed -f $(SPARE_CASES)/list_spare_unnamed.sed $(SPARE_CASES)/vis_tile_eco.spares > $(TEST_DIR)/spares_eco/unnamed.spares
-	$(call expect_failure,test-check-spares-revision1,a list that calls the used spare inverter tied off,\
+	$(call expect_failure,test-check-spares-eco,a list that calls the used spare inverter tied off,\
 	  $(call spare_eco_check,$(SPARE_ECO_FIXTURE),$(TEST_DIR)/spares_eco/unnamed.spares),^check_spares: FAIL vis_tile: spare_g0_inv is tied off in the list. but input spare_g0_inv/A is on net eco_valid_n)
 	sed -f $(SPARE_CASES)/spare_output_loaded.sed $(SPARE_ECO_FIXTURE) > $(TEST_DIR)/spares_eco/output_loaded.def
-	$(call expect_failure,test-check-spares-revision1,the output of the unused spare_g0_buf joined to a loaded net,\
+	$(call expect_failure,test-check-spares-eco,the output of the unused spare_g0_buf joined to a loaded net,\
 	  $(call spare_eco_check,$(TEST_DIR)/spares_eco/output_loaded.def,$(SPARE_CASES)/vis_tile_eco.spares),^check_spares: FAIL vis_tile: spare_g0_buf is tied off in the list. but output spare_g0_buf/Y drives net _000_)
 	sed -f $(SPARE_CASES)/list_spare_net.sed $(SPARE_CASES)/vis_tile_eco.spares > $(TEST_DIR)/spares_eco/net.spares
-	$(call expect_failure,test-check-spares-revision1,a list whose used spare NAND2 drives a net of another name,\
+	$(call expect_failure,test-check-spares-eco,a list whose used spare NAND2 drives a net of another name,\
 	  $(call spare_eco_check,$(SPARE_ECO_FIXTURE),$(TEST_DIR)/spares_eco/net.spares),^check_spares: FAIL vis_tile: spare_g0_nand2/Y is on net eco_valid_n_old in the list. but on eco_valid_n in the layout$$)

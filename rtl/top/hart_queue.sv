@@ -36,6 +36,7 @@ module hart_queue
   logic [7:0]                      length;
   logic                            lane_operation;
   logic                            saturating;
+  logic                            listed;
   queue_entry_t                    incoming;
   queue_entry_t                    fifo [FIFO_DEPTH];
   queue_entry_t                    fifo_head;
@@ -94,10 +95,14 @@ module hart_queue
   assign saturating = (op >= OP_VSADDU) && (op <= OP_VSSUB);
   assign lane_operation = (kind == KIND_VECTOR) && ((op <= OP_VSE8) || saturating);
 
+  // From release 2.1, a configuration packet whose address the register table does
+  // not list (above PARAMS) is neither a read nor a write, and so returns error
+  assign listed = link_data[CMD_ADDR +: 8] <= CFG_PARAMS;
+
   always_comb begin
     incoming.vector = lane_operation;
-    incoming.config_write = (HART == 0) && (kind == KIND_CFG_WRITE);
-    incoming.config_read = (HART == 0) && (kind == KIND_CFG_READ);
+    incoming.config_write = (HART == 0) && (kind == KIND_CFG_WRITE) && listed;
+    incoming.config_read = (HART == 0) && (kind == KIND_CFG_READ) && listed;
     incoming.error = !lane_operation && !incoming.config_write && !incoming.config_read;
     incoming.load = lane_operation && (op == OP_VLE8);
     incoming.store = lane_operation && (op == OP_VSE8);

@@ -27,6 +27,10 @@ module result_unit
   input  logic [HARTS-1:0]                  rsp_ready
 );
 
+  // PARAMS bits 23:16: the revision of the function, incremented by each
+  // change of function, whatever layers carry it (1 from release 2.1)
+  localparam int REVISION = 1;
+
   // An ordinary completion is filled at edge 6, when the lanes write the register file
   localparam int COMPLETION_EDGES = 6;
   localparam int COUNT_W = $clog2(RSP_DEPTH + 1);
@@ -230,7 +234,7 @@ module result_unit
         RESULT_COMPLETION: link_data <= {1'b0, 22'd0, head_value};
         RESULT_SIGNED: link_data <= {1'b1, {24{head_value[7]}}, head_value[7:0]};
         RESULT_UNSIGNED: link_data <= {1'b1, 24'd0, head_value[7:0]};
-        default: link_data <= {1'b1, 16'd0, 8'(LANES_PER_TILE), 8'(LANES)};
+        default: link_data <= {1'b1, 8'd0, 8'(REVISION), 8'(LANES_PER_TILE), 8'(LANES)};
       endcase
     end
 

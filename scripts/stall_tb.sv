@@ -1,8 +1,8 @@
-// Stalled result links on the revision 1 netlist
+// Stalled result links on the final netlists
 
 `timescale 1ns / 1ps
 
-module eco_stall_tb;
+module stall_tb;
 
   localparam real CLOCK_HALF_PERIOD = 0.588;
   localparam int RESET_CYCLES = 20;
@@ -11,7 +11,7 @@ module eco_stall_tb;
   localparam int IDLE_CYCLES = 32;
   localparam int MOST_PACKETS = 5;
 
-  // Release 2.1 PARAMS: REV 1, LPT 4, L 32
+  // PARAMS: REV 1, LPT 4, L 32
   localparam logic [32:0] PARAMS_DATA = {1'b1, 8'd0, 8'd1, 8'd4, 8'd32};
 
   logic           clk = 1'b0;
