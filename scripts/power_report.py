@@ -37,6 +37,40 @@ UNIT_PATTERNS = {
 }
 TILE_ISSUE_STRIP = re.compile(r"^(issue|outputs)\.")
 
+# Cell kinds by instance name and master
+PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+SPARE = re.compile(r"^spare_")
+LOCKUP = re.compile(r"^scan_lockup_")
+HOLD = re.compile(r"^hold\d+$")
+CLOCK_DELAY = re.compile(r"^clock_delay_")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|clock_)")
+REPAIR = re.compile(r"^(rebuffer|split|wire|max_[a-z_]+|load_slew|fanout|input|output|remap|clone)\d+$")
+REGFILE_ENTRY = re.compile(r"^gen_lane\[\d+\]\.regfile\.(gen_group\[\d+\]\.)?gen_entry\[\d+\]\.stored")
+REGFILE_GROUP = re.compile(r"^gen_lane\[\d+\]\.regfile\.gen_group\[\d+\]\.gate\.")
+REGFILE = re.compile(r"^gen_lane\[\d+\]\.regfile\.")
+SPINE = re.compile(r"^u_spine\.")
+HART_QUEUE = re.compile(r"^hart_issue\[\d+\]\.(u_queue|u_scoreboard)\.")
+BLOCKS = "hardened blocks"
+
+# Rows of each level in print order, and the rows that must not come out empty
+# A row of register file group gates is printed only when the netlist has them.
+KIND_ORDER = {
+    "vis_tile": ["register file entry flops", "register file clock gates", "register file group clock gates",
+                 "other registers", "other clock gates", "clock buffers", "lock-up latches", "hold cells",
+                 "repair buffers", "spare cells", "other logic", BLOCKS],
+    "vis_cluster": ["spine registers", "hart queue and scoreboard registers", "other registers", "clock gates",
+                    "clock delay buffers", "other clock buffers", "lock-up latches", "hold cells", "repair buffers",
+                    "spare cells", "other logic", BLOCKS],
+}
+OPTIONAL_KINDS = {"register file group clock gates", BLOCKS}
+REQUIRED_KINDS = {
+    "vis_tile": [("register file entry flops",), ("register file clock gates", "register file group clock gates")],
+    "vis_cluster": [("spine registers",), ("hart queue and scoreboard registers",)],
+}
+KIND_TOLERANCE_MW = 1e-3
+
 # Static drop scales with the load current, and so with power
 POWER_SCALE = 1.25
 TARGET_PCT = 3.0
@@ -260,6 +294,72 @@ def unit_label(level, settings, name):
     return None
 
 
+def cell_kind(level, name, master):
+    """The kind of a cell by its instance name, and by its master where the name is not enough."""
+    if SPARE.match(name):
+        return "spare cells"
+    if LOCKUP.match(name):
+        return "lock-up latches"
+    if HOLD.match(name):
+        return "hold cells"
+    if level == "vis_cluster" and CLOCK_DELAY.match(name):
+        return "clock delay buffers"
+    if CLOCK_BUFFER.match(name):
+        return "other clock buffers" if level == "vis_cluster" else "clock buffers"
+    if REPAIR.match(name) and REPEATER.match(master):
+        return "repair buffers"
+    if REGISTER.match(master):
+        if level == "vis_tile" and REGFILE_ENTRY.match(name):
+            return "register file entry flops"
+        if level == "vis_cluster" and SPINE.match(name):
+            return "spine registers"
+        if level == "vis_cluster" and HART_QUEUE.match(name):
+            return "hart queue and scoreboard registers"
+        return "other registers"
+    if CLOCK_GATE.match(master):
+        if level == "vis_tile" and REGFILE_GROUP.match(name):
+            return "register file group clock gates"
+        if level == "vis_tile" and REGFILE.match(name):
+            return "register file clock gates"
+        return "other clock gates" if level == "vis_tile" else "clock gates"
+    return "other logic"
+
+
+def split_by_kind(level, instances, masters, macros_mw):
+    """Cells and power in mW of each kind, the logic gates named by timing repair, and the blocks by master.
+
+    Fillers, taps and decaps are left out. Hardened blocks count with the
+    macro power that the sign-off gives them."""
+    kinds = {kind: [0, 0.0, 0.0, 0.0, 0.0] for kind in KIND_ORDER[level]}
+    repair_logic = [0, 0.0]
+    blocks = defaultdict(int)
+    for name, cell, internal, switching, leakage, total in instances:
+        if PHYSICAL_CELL.match(cell):
+            continue
+        if masters.get(cell, {}).get("class") == "BLOCK":
+            blocks[cell] += 1
+            continue
+        kind = cell_kind(level, name, cell)
+        row = kinds[kind]
+        row[0] += 1
+        for index, value in enumerate((internal, switching, leakage, total), start=1):
+            row[index] += value * 1e3
+        if kind == "other logic" and REPAIR.match(name):
+            repair_logic[0] += 1
+            repair_logic[1] += total * 1e3
+    kinds[BLOCKS] = [sum(blocks.values()), float("nan"), float("nan"), float("nan"), macros_mw if blocks else 0.0]
+
+    # Hold the kinds to the instance table
+    cells_mw = sum(row[5] for row in instances) * 1e3
+    kinds_mw = sum(row[4] for kind, row in kinds.items() if kind != BLOCKS)
+    if abs(kinds_mw - cells_mw) > KIND_TOLERANCE_MW:
+        raise ReportError(f"the cell kinds give {kinds_mw:.4f} mW, and the instance table {cells_mw:.4f} mW")
+    for alternatives in REQUIRED_KINDS[level]:
+        if not any(kinds[kind][0] for kind in alternatives):
+            raise ReportError(f"no cell is of kind {' or '.join(alternatives)}, so its names have changed")
+    return kinds, repair_logic, blocks
+
+
 def assign_groups(level, settings, netlist_path, masters):
     """Group of every instance of the netlist, and how it was found.
 
@@ -419,6 +519,7 @@ def summarize(run, level, settings, lefs):
         raise ReportError(f"the instance table and blocks give {total_mw:.3f} mW, {apart_pct:.2f}% from the "
                           f"sign-off's {figures['power_mw']:.3f} mW")
     out("")
+    kinds, repair_logic, block_masters = split_by_kind(level, instances, masters, macros_mw)
 
     # Unit groups
     print(f"power_report: grouping the instances of {run / 'layout' / 'final.v'}")
@@ -495,6 +596,26 @@ def summarize(run, level, settings, lefs):
             if not any(re.match(rf"^{unit}\.", name) for name in owners):
                 out(f"  no instance keeps the name {unit}, so its gates count with the group that they drive "
                     "or that drives them")
+    out("")
+
+    # Cell kinds
+    kinds_mw = sum(row[4] for row in kinds.values())
+    out("Power by cell kind, mW (by instance name, and by master where the name is not enough)")
+    out(f"  {'kind':<38}{'cells':>7}{'internal':>10}{'switching':>10}{'leakage':>9}{'total':>9}{'share':>8}")
+    for kind in KIND_ORDER[level]:
+        count, internal, switching, leakage, total = kinds[kind]
+        if count == 0 and kind in OPTIONAL_KINDS:
+            continue
+        parts = "".join(f"{value:>{width}.3f}" if value == value else f"{'':>{width}}"
+                        for value, width in ((internal, 10), (switching, 10), (leakage, 9)))
+        out(f"  {kind:<38}{count:>7}{parts}{total:>9.3f}{100.0 * total / total_mw:>7.1f}%")
+    out(f"  {'total':<38}{sum(row[0] for row in kinds.values()):>7}{'':>29}{kinds_mw:>9.3f}")
+    out("  fillers, taps and decaps are left out, and spare cells count as spares whatever their master")
+    for master, count in sorted(block_masters.items()):
+        out(f"  hardened blocks: {count} {master}, with the sign-off's macro power as in the unit groups")
+    if repair_logic[0]:
+        out(f"  {repair_logic[0]} cells named by timing repair are logic gates, not buffers, and count as other "
+            f"logic ({repair_logic[1]:.3f} mW)")
     out("")
 
     # Static drop

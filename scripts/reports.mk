@@ -2,7 +2,6 @@
 
 # Sign-off runs that the reports read, and the tile's abstract for the cluster
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-# Release 2.1's cluster is metal revision 1, signed off as its own run
 CLUSTER_RUN ?= vis_cluster
 run_name = $(if $(filter vis_cluster,$(1)),$(CLUSTER_RUN),$(1))
 TILE_LEF ?= $(FINAL_TILE)/vis_tile.lef
@@ -48,6 +47,8 @@ test-power-report:
 	$(call power_case,truncated_ir_log,ir/VDD.log,the VDD log cut off after its supply line,^power_report: FAIL .*VDD.log: the IR script did not finish)
 	$(call power_case,missing_worst_drop,ir/VSS.log,the VSS log without its worst drop line,^power_report: FAIL .*VSS.log: no line for .Worstcase IR drop)
 	$(call power_case,cut_instance_line,power/instances.tsv,the instance table with its last line cut short,^power_report: FAIL .*instances.tsv:[0-9]+: cannot parse)
+	$(call power_case,filler_with_power,power/instances.tsv,the instance table with power on a filler,^power_report: FAIL the cell kinds give [0-9.]+ mW. and the instance table [0-9.]+ mW)
+	$(call power_case,renamed_entry_flops,power/instances.tsv,the instance table with the register file entries renamed,^power_report: FAIL no cell is of kind register file entry flops)
 
 # Cluster cells by floorplan region, from the final layout
 .PHONY: region-usage
