@@ -18,17 +18,30 @@ set_dont_use $dont_use
 
 # Size the clock gates, and keep the tree out behind the small ones
 # A gate of up to clock_gate_direct registers drives them itself. Behind a
-# larger one the tree builder builds a tree of its own.
+# larger one the tree builder builds a tree of its own. A gate whose loads
+# are all clock gates takes the place of a leaf buffer: it is sized up and
+# drives its gates directly, since a tree behind it would clock their
+# registers a whole buffer level after the rest.
 set gated_nets {}
 set gated_tree_nets {}
+set gate_gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     set net [[$inst findITerm GCLK] getNet]
-    set registers [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$registers <= $clock_gate_direct} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set gates [llength [lmap iterm $loads {expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]
+    if {$gates > 0 && $gates == [llength $loads]} {
+      if {![info exists group_gate_cell]} {
+        fail "[$inst getName] drives clock gates alone, and the level sets no group_gate_cell"
+      }
+      $inst swapMaster [[ord::get_db] findMaster $group_gate_cell]
+      lappend gated_nets [$net getName]
+      incr gate_gates
+    } elseif {[llength $loads] <= $clock_gate_direct} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
       lappend gated_nets [$net getName]
     } else {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
       lappend gated_tree_nets [$net getName]
     }
   }
@@ -36,7 +49,7 @@ foreach inst [$block getInsts] {
 if {[llength $gated_nets] > 0} {
   set_cts_config -skip_nets $gated_nets
 }
-puts "cts: [llength $gated_nets] clock gates drive their registers without a tree, [llength $gated_tree_nets] through one"
+puts "cts: [expr {[llength $gated_nets] - $gate_gates}] clock gates drive their registers without a tree, [llength $gated_tree_nets] through one, $gate_gates drive clock gates"
 
 # Buffer each clock port that meets logic, as sign-off asks of every port
 # Register and clock gate pins are left to the tree, which starts with a buffer.

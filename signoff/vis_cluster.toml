@@ -11,6 +11,10 @@ gds = "build/vis_cluster/final.gds"
 figure = "die_area_um2"
 max = 56800
 
+[[goal]]                           # the project's own: release 3.0's workload power, eight tiles at 3.00 mW and the top at 8.5 mW
+figure = "power_mw"
+max = 32.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vis_cluster.func.sdc"]

@@ -7,6 +7,10 @@ synth = "build/vis_tile/synth.v"
 def = "build/vis_tile/final.def"
 gds = "build/vis_tile/final.gds"
 
+[[goal]]                           # the project's own: release 3.0's workload power, 25% below release 2.1's 3.99 mW
+figure = "power_mw"
+max = 3.00
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vis_tile.func.sdc"]

@@ -18,6 +18,10 @@ set clock_cluster_size 20
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_gate_direct 8
 
+# Each group gate of the register file drives the sixteen entry gates of its
+# group, about 34 fF of clock pins and the group's wire.
+set group_gate_cell ICGx8DC_ASAP7_75t_L
+
 # Scan order after the tree
 # Each chain is ordered again in windows of about chain_window flops, from
 # late clock to early. A hop that still misses hold by the placement's

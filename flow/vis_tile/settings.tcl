@@ -45,6 +45,10 @@ set chain_edge north
 set sync_first_stage ""
 set scan_buffer BUFx2_ASAP7_75t_R
 
+# The register file's entry flops are RVT. An LVT entry flop leaks about 27 nW
+# at SS, an RVT one about 3 nW, and the read path has over 100 ps of slack.
+set register_flavors {gen_lane*.regfile.gen_group*.gen_entry*.stored* R}
+
 # Spare cells
 # Groups on a 4 x 4 grid over the lanes, one over each lane's column in each
 # row, and a row of 4 in the issue strip. Each group is a tie cell, the gates

@@ -20,30 +20,53 @@ module lane_regfile
 
   localparam int REGISTERS = 32;
   localparam int ENTRIES = HARTS * REGISTERS;
+  localparam int GROUP_ENTRIES = 16;
+  localparam int GROUPS = ENTRIES / GROUP_ENTRIES;
 
   logic [7:0] entries [ENTRIES];
   logic [HARTS-1:0] mask_taps;
 
-  // Gate each entry clock on its write
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
-    logic entry_write;
-    logic entry_clk;
-    logic [7:0] stored;
+  // Gate each group of sixteen entries on its writes
+  // A group's clock and data inputs stay still while another group is
+  // written. Its data is forced to 0, not held, so that the write stays at
+  // the same edge and no register is added.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    logic group_write;
+    logic group_clk;
+    logic [7:0] group_data;
 
-    assign entry_write = write_enable && (write_address == 7'(entry));
+    assign group_write = write_enable && (write_address[6:4] == 3'(group));
+    assign group_data = write_data & {8{group_write}};
 
     clock_gate gate (
       .clk        (clk),
-      .enable     (entry_write),
+      .enable     (group_write),
       .test_enable(scan_en),
-      .gated_clk  (entry_clk)
+      .gated_clk  (group_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= write_data;
-    end
+    // Gate each entry clock on its write
+    for (genvar offset = 0; offset < GROUP_ENTRIES; offset++) begin : gen_entry
+      localparam int ENTRY = group * GROUP_ENTRIES + offset;
+      logic entry_write;
+      logic entry_clk;
+      logic [7:0] stored;
 
-    assign entries[entry] = stored;
+      assign entry_write = write_enable && (write_address == 7'(ENTRY));
+
+      clock_gate gate (
+        .clk        (group_clk),
+        .enable     (entry_write),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= group_data;
+      end
+
+      assign entries[ENTRY] = stored;
+    end
   end
 
   // Read the three ports
