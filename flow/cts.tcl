@@ -33,6 +33,7 @@ foreach inst $latches {
   $inst setPlacementStatus FIRM
 }
 puts "cts: [llength $latches] lock-up latches held in place through the repair"
+set_repair_slew_limit
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -28,6 +28,7 @@ report_corners global_route
 # Repair on the global routes, then legalize and mend the moved nets
 global_route -start_incremental
 if {$route_repair_design} {
+  set_repair_slew_limit
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin

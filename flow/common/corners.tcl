@@ -93,3 +93,13 @@ proc check_timing_after_tree {} {
   }
   puts "checks: every endpoint is constrained, and $unread input ports drive nothing"
 }
+
+# Slew limit of a level's design repair, where its settings give one
+# The limit holds in the flow alone, ahead of design repair.
+proc set_repair_slew_limit {} {
+  global repair_max_slew
+  if {[info exists repair_max_slew]} {
+    set_max_transition $repair_max_slew [current_design]
+    puts "flow: design repair holds every net to $repair_max_slew ps of slew"
+  }
+}

@@ -34,6 +34,11 @@ set lockup_slack 10
 set lockup_cell DLLx1_ASAP7_75t_R
 
 # Timing repair
+# The scan enable's buffers stand in the issue strip, and their nets run up
+# to 60 um south to the RVT entry flops, whose enable pins allow 320 ps of
+# slew at SS. Sign-off's extraction read 326 ps on 19 of them where the
+# flow's estimate read 247 ps, so design repair holds every net to 200 ps.
+set repair_max_slew 200
 # The kit's hold cells are barred with the weak cells during placement, and
 # freed for hold repair, where one stands in for several buffers.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
