@@ -58,3 +58,12 @@ region-usage: $(FINAL_CLUSTER)/final.def $(TILE_LEF) scripts/region_usage.tcl
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/region_usage.tcl > $(BUILD)/reports/region_usage.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reports/region_usage.log; exit 1; }
 	@grep '^region_usage:' $(BUILD)/reports/region_usage.log
+
+# Clock arrivals of the tile's register file, from its final layout
+.PHONY: regfile-clock
+
+regfile-clock: $(FINAL_TILE)/final.odb $(FINAL_TILE)/final.spef scripts/regfile_clock.tcl
+	@mkdir -p $(BUILD)/reports
+	$(call stage_env,vis_tile) BUILD_DIR=$(FINAL_TILE) $(PNR) $(PNR_FLAGS) scripts/regfile_clock.tcl \
+	  > $(BUILD)/reports/regfile_clock.log 2>&1 || { tail -n 20 $(BUILD)/reports/regfile_clock.log; exit 1; }
+	@grep '^regfile_clock:' $(BUILD)/reports/regfile_clock.log | tee $(BUILD)/reports/regfile_clock.txt
