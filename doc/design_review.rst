@@ -412,7 +412,9 @@ Review of release 2.1
 
 The plan of release 2.1, metal revision 1 of the cluster made in the metal
 layers alone on release 2.0's routed cluster, was reviewed before the ECO
-stage was written, and these cases came out of it.
+stage was written, and these cases came out of it. The checks named below
+stand at release 2.1's commit, 962c48f. From release 3.0 the stalled-link
+check is ``check-stall`` on the final netlists, with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +498,79 @@ stage was written, and these cases came out of it.
      - Release 2.0's configurations run ``lock,design,bench`` alone in CI,
        since their RTL and bench do not change.
      - CI wall time at the release commit (``runs/release-2.1.rst``)
+
+Review of release 3.0
+---------------------
+
+The plan of release 3.0, release 2.1's function on a new layout at both levels
+with a lower workload power, was reviewed before the first change, and these
+cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A group clock gate with a tree behind it clocks the entry flops 11 to
+       59 ps after the tile's latest register, against 18.7 ps left of the
+       600 ps insertion, 29.5 ps of the 100 ps cluster skew and the tile's
+       +9.75 ps hold on that branch.
+     - serious
+     - The tree stage sizes a gate whose loads are all clock gates as a group
+       gate (ICGx8DC) and builds no tree behind it, so that it drives its 16
+       entry gates directly where a leaf buffer would stand. A trial tree's
+       arrivals were read before the change was committed
+       (``make regfile-clock``). Both levels of gates take ``scan_en`` as test
+       enable, and the lock-up latches are derived again by the chains stage.
+     - own ``check-clock-tree`` and sign-off ``slack`` hold at FF on both
+       levels in the release-3.0 run; the clock table of the power-recovery
+       record
+   * - 2
+     - The top's 471 delay buffers cannot be trimmed one by one: the
+       cluster's worst hold (+6.0 ps) runs between two of their chains.
+     - serious
+     - No chain was trimmed by hand. The top is laid out anew and its tree
+       stage balances every tap against the new tile's views, as before.
+       Moving the delay of mostly idle gates behind them (at most about
+       0.5 mW) was not built, because the cluster meets its power goal
+       without it (power-recovery record).
+     - sign-off ``slack`` hold at FF in both modes and own ``check-flat-timing``
+       in the release-3.0 run
+   * - 3
+     - Power goals that disagree: eight tiles at the tile's goal and today's
+       top exceed the cluster's goal.
+     - serious
+     - The tile's goal is 3.00 mW and the cluster's 32.5 mW (eight tiles at
+       the goal and the top at 8.5 mW), in ``signoff/vis_tile.toml`` and
+       ``signoff/vis_cluster.toml``; the top's own cells are stated against
+       release 2.1's 8.69 mW, and each lever's estimate was written down.
+     - sign-off ``goals`` on ``power_mw`` at both levels; the power report's
+       kinds in the power-recovery record
+   * - 4
+     - A held write-data register writes at edge 7, against the operand
+       bypass and the result unit's completion at edge 6, and adds 128 flops
+       a tile against 243 of chain headroom.
+     - normal
+     - The write data is gated to 0 per group, which adds no register and
+       keeps the write at edge 6 and the register map one to one.
+     - the locked bench's ``order`` and ``random`` runs and sign-off ``equiv``
+       and ``rtl`` on the tile
+   * - 5
+     - The entry flops' threshold was dismissed too soon: 4,096 LVT flops at
+       27 nW each.
+     - normal
+     - The scan stage makes the entry flops RVT (``register_flavors`` in the
+       tile's settings), paid from the read path's slack.
+     - sign-off ``power`` (leakage of the entry flops) and ``slack`` on the
+       tile
+   * - 6
+     - The plan's wording: delay buffers stand in front of the top's gates,
+       and the tile has 67 clock buffers.
+     - normal
+     - Taken as corrected.
+     - the power-recovery record's starting table

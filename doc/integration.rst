@@ -15,18 +15,19 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 2.1: release 2.0's
-tile, and metal revision 1 of release 2.0's cluster, which changes its
-function in the metal layers alone (see Metal revision 1).
+if any piece is missing. The views are those of release 3.0, a low-power
+derivative of release 2.1 that you can put in release 2.1's place (see
+Release 3.0 against release 2.1).
 
-Against release 2.0, the tile's views do not change at all. The cluster's
-outline, pins, pin order, ports, cells and their places, clock tree, bump map
-and the masks from M5 up are release 2.0's; its GDS (M2 to M4 and V1 to V3),
-netlist, SPEF, spare list and timing views change. Against release 1.1 the
-cluster's outline is narrower (319.680 um against 347.328 um, the same
-height), its pins stand on the same edges in the same order at new places,
-and its LEF, Liberty views, SDC and bump map changed in release 2.0. Both
-levels carry spare cells, listed in ``LEVEL.spares``.
+Against release 2.1, the outlines, pins, pin order, ports, bump map and power
+grid of both levels are unchanged, so the LEF footprints and the chip's
+routing to the cluster stand. Both levels are laid out anew, so every mask,
+the netlists, SPEF, Liberty views, scan descriptions, spare lists and the
+power and IR reports change. Against release 1.1 the cluster's outline is
+narrower (319.680 um against 347.328 um, the same height), its pins stand on
+the same edges in the same order at new places, and its LEF, Liberty views,
+SDC and bump map changed in release 2.0. Both levels carry spare cells,
+listed in ``LEVEL.spares``.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +62,7 @@ levels carry spare cells, listed in ``LEVEL.spares``.
    * - spare cells
      - ``LEVEL.spares``
      - every spare cell for a metal-only change: name, cell, place,
-       orientation and group, and for a spare that metal revision 1 uses its
-       function and the net on each pin (see Spare cells)
+       orientation and group (see Spare cells)
    * - bump map
      - ``vis_cluster.bumps``
      - VDD and VSS bump positions
@@ -299,42 +299,32 @@ it must take it off the tie cell and may keep it on its chain. The lists
 and group; a tile's spares stand in each of its eight instances under the
 instance's path.
 
-Metal revision 1 uses eight of the top's spare gates, in groups g0, g1, g37
-and g38: three ``AO22x1``, three ``NAND2x1``, a ``NOR2x1`` and an ``INVx1``.
-Their lines in ``vis_cluster.spares`` add the function and each pin's net. A
-later metal-only change takes its gates from the other 321 top spares and the
-tiles' 140 each.
+Every spare of release 3.0 is free. A metal-only change lists the spares
+that it uses in the changed layout's list, with their function and the net on
+each pin, as release 2.1 did.
 
-Metal revision 1
-----------------
+Release 3.0 against release 2.1
+-------------------------------
 
-Release 2.1 changes two things at hart 0's response link, both given in the
-document Interface of vis_cluster:
+Release 3.0 has release 2.1's function at every port, ``PARAMS`` included
+(``REV`` reads 1), and release 2.1's outlines, pins, pin order, bump map and
+grid. What changes for you:
 
-- A configuration packet on hart 0's link whose address the register table
-  does not list (0x0A to 0xFF) returns a completion with ``error`` and changes
-  nothing. Release 2.0 returned a data response of 0 for such a read and a
-  plain completion for such a write.
-- ``PARAMS`` bits 23:16 hold ``REV``, the metal revision: 1 in release 2.1,
-  0 before. Read it to tell the revisions apart; each later metal-only change
-  increments it.
+- The Liberty views and the port timing below (see Port timing), from the new
+  layouts.
+- The workload power and the static drop: the tile takes 2.27 mW at SS
+  (3.99 mW in release 2.1) and the cluster 26.8 mW (40.6 mW), and the
+  static drop of both levels added is 0.96% of the supply at 1.25 times
+  that power (1.33%).
+- The GDS, netlists, SPEF, scan descriptions and spare lists of both levels.
 
-The change was made from the top's spare cells on release 2.0's routed
-cluster, with no cell added, removed, moved, resized or turned. The masks
-that may differ from release 2.0's are M1 to M4 and V1 to V3; of them V1, M2,
-V2, M3, V3 and M4 carry the change, and M1 does not. Every mask from V4 and
-M5 up, and every base layer, is release 2.0's. The tile's masks do not
-change.
+Release 2.1 made its change of function (an unlisted configuration address
+returns ``error``, ``PARAMS`` bits 23:16 read ``REV`` = 1) in the metal
+layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 
 Status
 ------
 
-Release 2.1 is signed off: the tile ``vis_tile`` (release 2.0's, unchanged)
-and the cluster as metal revision 1 (``vis_cluster-revision1``), as the
-README states with the commit and the run, and nothing is open among the
-sign-off's pending items. Its function at the ports is release 2.0's with two
-changes on hart 0's configuration path: a configuration packet of an
-unlisted address returns ``error``, and ``PARAMS`` bits 23:16 read ``REV`` =
-1 (see Metal revision 1 and the interface document). The cluster's pins,
-outline, bump map and clock tree are release 2.0's; the masks re-cut are V1,
-M2, V2, M3, V3 and M4. The port timing is given above (see Port timing).
+Release 3.0's layouts gave SIGNOFF PASS on both levels in the record run of
+commit 9db7445, with the power goals met; the README states the release
+commit and its run. Nothing is open among the sign-off's pending items.

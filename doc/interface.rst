@@ -422,9 +422,10 @@ does not list (0x0A to 0xFF) is not executed: it returns a completion with
 answered whatever hart 0's enable and weight are. Listed addresses are served
 as the table says.
 
-``REV`` is the metal revision of the cluster: 1 in release 2.1. Each later
-change made in the metal layers alone increments it, so that software can tell
-the revisions apart.
+``REV`` counts the revisions of the cluster's function: 1 from release 2.1.
+Each later change of function increments it, whatever layers carry the
+change, so that software can tell the revisions apart. Release 3.0 changes no
+function and reads 1.
 
 Releases before 2.1 differ in these two points, and in no other:
 

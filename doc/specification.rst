@@ -247,8 +247,16 @@ the slot's lane set, so the tile needs no vector length.
 
 Each ``lane_regfile`` holds 4 harts by 32 registers of 8 bits, entry
 ``{hart, reg}``. Read port A takes ``vs2``, port B ``vs1`` and port C ``vd``.
-Each entry has its own clock gate. Bit 0 of each hart's ``v0`` entry is tapped
-and selected by hart outside the read multiplexers.
+The 128 entries form eight groups of 16 (registers 0 to 15 or 16 to 31 of
+one hart). A group is written when ``write_enable`` is set and bits 6:4 of the
+write address select it. Each group has a clock gate on that condition, ahead
+of its entries' own gates, and its write data is forced to 0 while it is not
+written. In a workload where each hart runs on its own lanes, only one group
+of a lane then sees a clock edge or a data change. The data is gated rather
+than held in a register, because a hold register would write at edge 7, while
+the operand bypass and the result unit's completion (``COMPLETION_EDGES`` = 6)
+assume edge 6. Bit 0 of each hart's ``v0`` entry is tapped and selected by
+hart outside the read multiplexers.
 
 Sizing parameter
 ----------------
@@ -344,8 +352,8 @@ beside the pins.
    The placed tile, north up. A lane's cells, which are its registers found by
    name and the logic that only they drive, have the lane's colour. The cells
    of no lane are dark grey: the issue strip along the north edge, and repair
-   buffers between the lanes. Drawn by ``make figures`` from the layouts of the
-   release-1.0 run, commit 950abc4.
+   buffers between the lanes. Drawn by ``make figures`` from the layouts of
+   release 3.0's record run, commit 9db7445.
 
 Cluster
 ~~~~~~~
@@ -523,8 +531,8 @@ that it feeds are clocked together.
    The cluster's clock tree after clock tree synthesis, over the placed cells.
    Clock cells are drawn as squares larger than the cells, and each clock net
    as straight lines from its driver to its sinks. Drawn by ``make figures``
-   from the layouts of the release-1.0 run, commit 950abc4, after the clock
-   tree's timing repair (the cts stage).
+   from the layouts of release 3.0's record run, commit 9db7445, after the
+   clock tree's timing repair (the cts stage).
 
 .. list-table::
    :header-rows: 1
@@ -542,10 +550,21 @@ that it feeds are clocked together.
      - 50 ps planned (limit 80 ps)
      - 100 ps
 
-Clock buffers, clock gates and flops are LVT. With RVT clock cells the review of
-the plan estimated about 624 ps from the pin to a far flop, over the 600 ps
-limit. Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with
-the test enable on ``scan_en`` straight from its port.
+Clock buffers, clock gates and flops are LVT, except the tile's register
+file entry flops, which are RVT. With RVT clock cells the review of the plan
+estimated about 624 ps from the pin to a far flop, over the 600 ps limit. An
+entry flop holds its data for many cycles and its read path has over 100 ps
+of slack, so its leakage (about 27 nW at SS in LVT, 3 nW in RVT) counts for
+more than its clock-to-output delay. Clock gates are the kit's ICG behind the
+``clock_gate`` wrapper, with the test enable on ``scan_en`` straight from its
+port, at both levels of the register file's gating.
+
+In the tile, each register file entry gate (ICGx2) drives its eight flops
+directly, and each group gate (ICGx8DC) drives its sixteen entry gates
+directly. The tree stage sizes a gate whose loads are all clock gates as a
+group gate and builds no tree behind it, so that the group gate stands where a
+leaf buffer would. A tree behind it would clock the entries a whole buffer
+level after the other registers, against the insertion and skew limits.
 
 Synthesis infers no clock gates behind the test clock mux, so the top
 instantiates its own for the wide storage that is written rarely. Each gate's
@@ -980,9 +999,10 @@ the link and memory wires turn into the spine: a group in either place pushed
 the global route over by a track or two.
 
 ``make spare-list`` writes each level's list of spares (name, cell, place,
-orientation, group) from its final layout into ``doc/spares/``, and
-``make spare-list-revision1`` the list of metal revision 1, which adds each
-used spare's function and the net on each of its pins. The own checks
+orientation, group) from its final layout into ``doc/spares/``. For a
+metal-only change, the list of the changed layout also gives each used
+spare's function and the net on each of its pins (``scripts/spare_list.py
+--eco``), as release 2.1's did. The own checks
 hold the spares to the placed layout through every later stage (no spare
 removed, moved, resized or turned, and no gate output loaded), and the
 committed lists to the final layouts; the hand-off carries the lists.
@@ -1099,58 +1119,21 @@ lane of tile 0. It also checks dependent chains, the latency against
 mix of every run that draws one. Run ``discard`` discards them while hart 0
 is disabled and checks that operation 28 still returns ``error``.
 
-Release 2.1 is metal revision 1 of the cluster: release 2.0's base layers
-are taken as committed to silicon, and the change of function that
-``doc/interface.rst`` gives (an unlisted configuration address returns
-``error``, and ``PARAMS`` carries ``REV`` = 1) is made in the metal layers
-alone. The tile is release 2.0's, on all eight instances.
+Release 2.1 was metal revision 1 of release 2.0's cluster: the change of
+function that ``doc/interface.rst`` gives (an unlisted configuration address
+returns ``error``, and ``PARAMS`` carries ``REV`` = 1) was made from eight
+spare gates in the masks M2 to M4 and V1 to V3 alone, by an ECO stage on
+release 2.0's routed cluster. Its patches, stage and checks stand at its
+commit, 962c48f. From release 3.0 the change is part of ``rtl/``, ``model/``
+and ``tb/``, and both levels are laid out anew from them.
 
-Metal-only ECO
-~~~~~~~~~~~~~~
-
-The RTL, model and testbench of the change are patches in
-``eco/revision1/`` that make applies to copies in the build folder, so that
-``rtl/`` still builds release 2.0's layouts exactly. The RTL patch touches
-``rtl/top/`` alone, and the variant's design file lists the tile's sources
-unpatched. The patched RTL is synthesized to serve as the equivalence
-reference. The ECO stage then works on release 2.0's routed cluster in four
-steps:
-
-1. Map. The change is written as gates in ``flow/revision1/eco_map.tcl``. In
-   hart 0's queue, a configuration packet whose address lies above ``PARAMS``
-   is given the reserved kind 3, which the pre-decode already answers with
-   ``error``: each kind bit ``k`` becomes ``k | (!listed & other kind bit)``,
-   with ``listed = !(a7 | a6 | a5 | a4 | a3 & (a2 | a1))`` on the link
-   register's address bits. That takes eight spare gates (three ``AO22``,
-   three ``NAND2``, a ``NOR2`` and an inverter). ``REV`` = 1 needs no gate,
-   because bit 16 of every response equals bit 10 from this release on: each
-   hart's bit-16 output register takes the data input of its bit-10
-   register, behind the same clock gate, so that a stalled response link
-   holds its data. A spare flop is never used for a register behind a clock
-   gate, since it would load at every edge. The script finds the free spare
-   groups by query and gives each gate the spare that keeps the longest chain
-   from a register to a moved load shortest, with a tenth of the total wire
-   as a tie-break.
-2. Cut. Every pin that leaves a net has that net's wire cut near it by
-   ``scripts/eco_def.py``: the via and wire on M1 to M4 that touch the pin,
-   and the stub behind them that then leads nowhere, up to a junction,
-   another pin or a via to M5. A net whose every functional load moves keeps
-   its wire for the new signal, and the cut falls at its old driver instead,
-   so that no long wire is left leading nowhere. Where a wire ran through a
-   pin that leaves, a repair branch joins its two parts again.
-3. Route. In a session from the cut DEF, every other net, clock nets
-   included, is made special with its shapes as special wires, so that the
-   router can neither move a neighbour nor a clock trunk. The new nets are
-   routed whole, each touched net only in a new branch from one of its old
-   pins, on M2 to M4. The router's wiring is spliced into the DEF. A branch
-   whose landing fails the rule check is routed again from the net's next
-   pin.
-4. Finish. The spliced layout is checked (rules, antennas, placement,
-   supplies), written with its netlist and parasitics, timed, and held to
-   release 2.0 by the sign-off command's frozen check: no cell added,
-   removed, moved or resized, the base layers, pins, outline, ports and
-   clock tree unchanged, and M5 to M9 with V4 to V9 unchanged. The masks
-   that may change are M1 to M4 and V1 to V3.
+Release 3.0 is a low-power derivative of release 2.1 with the same function
+at every port, ``PARAMS`` included, and the same outlines, pins, pin order,
+bump map and grid. Its testbench and model are release 2.1's and are locked.
+The register file gates each group of entries on its writes (see Tile
+boundary) and its entry flops are RVT, both levels are laid out anew, and the
+sign-off configurations carry the release's own power goals: the tile at most
+3.00 mW and the cluster at most 32.5 mW at the workload, at SS.
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

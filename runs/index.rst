@@ -443,3 +443,53 @@ an upper bound.
      - 0
      - 30,643 (8 spares used)
      - 5,138 um2 (own logic)
+   * - power-recovery
+     - 2026-12-24
+     - f017d85, without group gates
+     - vis_tile
+     - routed at THREADS=4, sign-off ``power`` and ``slack``: 2.935 mW
+     - +258 ps (sign-off)
+     - 0 ps
+     - +9.5 ps (FF, sign-off)
+     - 2 tracks before detailed routing
+     - 0
+     - 14,077
+     - 2,915 um2
+   * - power-recovery
+     - 2026-12-24
+     - f017d85
+     - vis_tile
+     - routed, sign-off ``power`` and ``slack``: 2.274 mW; ``electrical``
+       failed on 19 scan enable pins in the record run
+     - +162 ps (sign-off)
+     - 0 ps
+     - +9.3 ps (FF, sign-off)
+     - not read
+     - 0
+     - 13,933
+     - 2,911 um2
+   * - power-recovery
+     - 2026-12-24
+     - 9db7445
+     - vis_tile
+     - whole sign-off with ``--record``, SIGNOFF PASS, 2.274 mW
+     - +104 ps (sign-off)
+     - 0 ps
+     - +9.2 ps (FF, sign-off, both modes)
+     - 1 track before detailed routing
+     - 0
+     - 14,100
+     - 2,920 um2
+   * - power-recovery
+     - 2026-12-24
+     - 9db7445
+     - vis_cluster
+     - whole sign-off with ``--record``, SIGNOFF PASS, 26.809 mW; own spare
+       list check failed until the list was written again
+     - +104 ps (sign-off)
+     - 0 ps
+     - +7.5 ps (FF, sign-off, both modes)
+     - 2 tracks before detailed routing
+     - 0
+     - 30,594 (own logic)
+     - 5,136 um2 (own logic)
