@@ -524,8 +524,8 @@ cases came out of it.
      - The tree stage sizes a gate whose loads are all clock gates as a group
        gate (ICGx8DC) and builds no tree behind it, so that it drives its 16
        entry gates directly where a leaf buffer would stand. A trial tree's
-       arrivals were read before the change was committed
-       (``make regfile-clock``). Both levels of gates take ``scan_en`` as test
+       arrivals were read before the change was committed, with the session
+       that ``make regfile-clock`` now runs. Both levels of gates take ``scan_en`` as test
        enable, and the lock-up latches are derived again by the chains stage.
      - own ``check-clock-tree`` and sign-off ``slack`` hold at FF on both
        levels in the release-3.0 run; the clock table of the power-recovery

@@ -181,52 +181,50 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 436.6 to 546.8
-     - 333.7 to 421.0
-     - 275.1 to 355.4
+     - 409.2 to 533.1
+     - 311.5 to 412.5
+     - 255.9 to 346.8
    * - ``cmdN_`` inputs, setup / hold
-     - -142.1 / 399.0
-     - -127.7 / 313.1
-     - -115.6 / 262.2
+     - -121.4 / 394.0
+     - -125.6 / 309.6
+     - -118.4 / 260.6
    * - ``cmdN_ready``, output delay
-     - 586.5 to 778.8
-     - 437.8 to 573.5
-     - 351.6 to 455.6
+     - 612.5 to 784.4
+     - 454.6 to 576.9
+     - 363.2 to 456.3
    * - ``rspN_ready``, setup / hold
-     - -103.6 / 397.8
-     - -109.4 / 313.9
-     - -105.9 / 266.5
+     - -125.7 / 383.9
+     - -122.3 / 303.2
+     - -115.6 / 254.5
    * - ``rspN_`` outputs, output delay
-     - 542.4 to 734.8
-     - 407.2 to 540.8
-     - 328.1 to 429.8
+     - 536.1 to 744.0
+     - 402.4 to 547.8
+     - 325.5 to 434.9
    * - ``mem_ld_`` inputs, setup / hold
-     - -114.2 / 438.9
-     - -100.8 / 334.1
-     - -88.2 / 276.6
+     - -152.4 / 428.7
+     - -129.2 / 327.9
+     - -110.3 / 267.7
    * - ``mem_ld_ready``, output delay
-     - 676.4 to 851.4
-     - 506.2 to 621.5
-     - 406.6 to 497.4
+     - 646.0 to 814.9
+     - 486.5 to 616.7
+     - 393.6 to 499.7
    * - ``mem_st_ready``, setup / hold
-     - -118.2 / 402.5
-     - -105.5 / 313.8
-     - -92.1 / 260.1
+     - -107.7 / 397.4
+     - -96.1 / 311.0
+     - -85.0 / 257.9
    * - ``mem_st_`` outputs, output delay
-     - 562.3 to 835.7
-     - 420.8 to 618.5
-     - 339.3 to 499.4
+     - 554.4 to 899.6
+     - 415.0 to 676.5
+     - 335.2 to 551.5
 
-The figures are release 2.1's and come from the release-2.1 run (``make
-handoff`` in a fresh clone of commit 962c48f, on the views of metal revision
-1 that the clone built). In that run every port arc of the views was within
-12.7 ps of flat timing of the routed cluster at SS, 8.8 ps at TT and 4.4 ps
-at FF, and never on the optimistic side; the largest differences are all on
-``rsp3_ready``, whose input wire is the longest. Against release 2.0's views
-(release-2.0 run) three figures moved by 0.1 to 0.4 ps: the latest
-``cmdN_ready`` output at SS (778.4 before) and the ``rspN_ready`` setup and
-FF hold (-103.7, -109.5, -106.0 and 266.4 before); every other figure of the
-table is unchanged. The Liberty views time
+The figures are release 3.0's and come from the release-3.0 run (``make
+handoff`` in a fresh clone of commit aa0674c, on the views that the clone
+built). In that run every port arc of the views was within 5.7 ps of flat
+timing of the routed cluster at SS, 4.3 ps at TT and 4.1 ps at FF, each
+largest difference on the pessimistic side, and no arc was more than the
+check's 1 ps on the optimistic side. Against release 2.1 the clock insertion at SS is
+409.2 to 533.1 ps (436.6 to 546.8 before), and every budget moves with the
+new layouts, so time the cluster again with the new views. The Liberty views time
 the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
 and ``scan_clk`` carry only the bounds of the functional constraints, and the
 unread command bits carry no arc.
@@ -325,6 +323,9 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 3.0's layouts gave SIGNOFF PASS on both levels in the record run of
-commit 9db7445, with the power goals met; the README states the release
-commit and its run. Nothing is open among the sign-off's pending items.
+Release 3.0 is signed off: one ``make signoff`` from a fresh clone of commit
+aa0674c gave SIGNOFF PASS on ``vis_tile`` and ``vis_cluster`` with the power
+goals met, as the README states with the run, and nothing is open among the
+sign-off's pending items. Its function at the ports is release 2.1's, and its
+outlines, pins, pin order, bump map and grid are release 2.1's. The port
+timing, power and static drop are given above.

@@ -13,7 +13,9 @@ window, 245.784 to 622.104 ns, final netlists with extracted parasitics, SS),
 split by cell kind with the project's power report (``make power-report``).
 Release 2.1's come from the release-2.1 run; the new layouts' from the
 record run of commit 9db7445, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, unless a row names another run.
+SIGNOFF_FLAGS=--record``, unless a row names another run. The release-3.0
+run rebuilt those layouts from a fresh clone of aa0674c, and its ``record``
+check compared them with these rows.
 
 Where the power went in release 2.1
 -----------------------------------
