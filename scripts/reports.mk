@@ -30,16 +30,21 @@ ir-map:
 	@test -n "$(RUN)" || { echo "ir-map: name the sign-off run, as RUN=NAME"; exit 1; }
 	python3 scripts/ir_map.py --run $(SIGNOFF_RUNS)/$(CLUSTER_RUN) --lef $(TILE_LEF) --name $(RUN) --out $(IR_MAP)
 
-# Feed the summary a damaged copy of the tile's run, which it must refuse
-# Each copy is a tree of links to the run with one file replaced.
+# Feed the summary a damaged copy of a level's run, which it must refuse
+# Each copy is a tree of links to the runs with one file replaced. The level
+# is the tile's unless a case names the cluster.
+case_level = $(if $(1),$(1),vis_tile)
+case_run = $(call run_name,$(call case_level,$(1)))
+
 define power_case
 	@rm -rf $(TEST_DIR)/power_report/$(1)
 	@mkdir -p $(TEST_DIR)/power_report/$(1)
 	cp -rs $(abspath $(SIGNOFF_RUNS)/vis_tile) $(TEST_DIR)/power_report/$(1)/vis_tile
-	rm $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
-	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/vis_tile/$(2) > $(TEST_DIR)/power_report/$(1)/vis_tile/$(2)
+	$(if $(filter vis_cluster,$(5)),cp -rs $(abspath $(SIGNOFF_RUNS)/$(CLUSTER_RUN)) $(TEST_DIR)/power_report/$(1)/$(CLUSTER_RUN))
+	rm $(TEST_DIR)/power_report/$(1)/$(call case_run,$(5))/$(2)
+	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/$(call case_run,$(5))/$(2) > $(TEST_DIR)/power_report/$(1)/$(call case_run,$(5))/$(2)
 	$(call expect_failure,test-power-report,$(3),\
-	  python3 scripts/power_report.py $(call power_report_args,$(TEST_DIR)/power_report/$(1),vis_tile) \
+	  python3 scripts/power_report.py $(call power_report_args,$(TEST_DIR)/power_report/$(1),$(call case_level,$(5))) \
 	  --out $(TEST_DIR)/power_report/$(1)/power_summary.txt,$(4))
 endef
 
@@ -49,6 +54,7 @@ test-power-report:
 	$(call power_case,cut_instance_line,power/instances.tsv,the instance table with its last line cut short,^power_report: FAIL .*instances.tsv:[0-9]+: cannot parse)
 	$(call power_case,filler_with_power,power/instances.tsv,the instance table with power on a filler,^power_report: FAIL the cell kinds give [0-9.]+ mW. and the instance table [0-9.]+ mW)
 	$(call power_case,renamed_entry_flops,power/instances.tsv,the instance table with the register file entries renamed,^power_report: FAIL no cell is of kind register file entry flops)
+	$(call power_case,renamed_spine_registers,power/instances.tsv,the cluster's instance table with the spine renamed,^power_report: FAIL no cell is of kind spine registers,vis_cluster)
 
 # Cluster cells by floorplan region, from the final layout
 .PHONY: region-usage
