@@ -81,3 +81,31 @@ reason = "scan_clk reaches only the test clock mux, whose select test_mode holds
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches that the layout flow puts on scan hops into a later clock, so that a shifted bit reaches the next flop half a cycle after its edge; each opens while its launching flop's clock is low"
+
+[[fault]]                          # first unlisted address 0x0A taken as listed
+patch = "tests/faults/unlisted_0a.patch"
+fails = "bench"
+
+[[fault]]                          # 0x0A to 0x0F listed with ENABLE and PARAMS
+patch = "tests/faults/unlisted_0f.patch"
+fails = "bench"
+
+[[fault]]                          # 0x10 aliased to 0x00
+patch = "tests/faults/unlisted_10.patch"
+fails = "bench"
+
+[[fault]]                          # PARAMS answered with error
+patch = "tests/faults/params_unlisted.patch"
+fails = "bench"
+
+[[fault]]                          # REV read as 0
+patch = "tests/faults/rev_zero.patch"
+fails = "bench"
+
+[[fault]]                          # register file group clock on its neighbour's write
+patch = "tests/faults/group_gate_neighbour.patch"
+fails = "bench"
+
+[[fault]]                          # register file write data zeroed for the written group
+patch = "tests/faults/group_data_zero.patch"
+fails = "bench"

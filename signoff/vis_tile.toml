@@ -68,3 +68,11 @@ reason = "each slot's valid and spare bits travel with the slot to every tile; a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches that the layout flow puts on scan hops into a later clock, so that a shifted bit reaches the next flop half a cycle after its edge; each opens while its launching flop's clock is low"
+
+[[fault]]                          # register file group clock on its neighbour's write
+patch = "tests/faults/group_gate_neighbour.patch"
+fails = "bench"
+
+[[fault]]                          # register file write data zeroed for the written group
+patch = "tests/faults/group_data_zero.patch"
+fails = "bench"
