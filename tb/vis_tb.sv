@@ -702,6 +702,10 @@ module vis_tb;
     check_configuration_model();
     random_links();
     unlisted_in_traffic(6, 10, "unlisted addresses in random traffic");
+
+    // Random lane layouts and issue timing
+    lane_layouts(1'b1);
+    issue_timing(96);
   endtask
 
   // Side by side and alternating issue
@@ -908,6 +912,575 @@ module vis_tb;
       stim.store_all(h);
     end
     wait_idle(2000, "mixed lengths");
+
+    // Closest hazards and lane layouts
+    register_hazards();
+    lane_layouts(1'b0);
+  endtask
+
+  // Lane set of a vector instruction on its hart's current base
+  function automatic logic [LANES-1:0] lane_set(int hart, packet_t packet);
+    logic [LANES-1:0] lanes;
+    int length;
+    lanes = '0;
+    length = int'(packet[55:48]);
+    if (packet[77:73] == OP_VMV_X_S)
+      length = 1;
+    if (length > LANES)
+      length = LANES;
+    for (int i = 0; i < length; i++)
+      lanes[(int'(model.base[hart]) + i) % LANES] = 1'b1;
+    return lanes;
+  endfunction
+
+  // Registers that a vector instruction reads, after the operation table
+  function automatic logic [31:0] registers_read(packet_t packet);
+    logic [4:0] op;
+    logic [31:0] read;
+    op = packet[77:73];
+    read = '0;
+    if (op == OP_VMV_X_S) begin
+      read[packet[60:56]] = 1'b1;
+      return read;
+    end
+    if (op == OP_VSE8 || op == OP_VMACC || op == OP_VNMSAC)
+      read[packet[70:66]] = 1'b1;
+    if (op != OP_VLE8 && op != OP_VSE8) begin
+      if (op != OP_VMV_V)
+        read[packet[60:56]] = 1'b1;
+      if (!packet[72])
+        read[packet[65:61]] = 1'b1;
+    end
+    if (!packet[71])
+      read[0] = 1'b1;
+    return read;
+  endfunction
+
+  function automatic logic [31:0] registers_written(packet_t packet);
+    logic [4:0] op;
+    logic [31:0] written;
+    op = packet[77:73];
+    written = '0;
+    if (op <= OP_VMV_V || op == OP_VLE8 || is_saturating(op))
+      written[packet[70:66]] = 1'b1;
+    return written;
+  endfunction
+
+  // Registers that a vector instruction names in any field, v0 included
+  function automatic logic [31:0] registers_named(packet_t packet);
+    logic [31:0] named;
+    named = '0;
+    named[packet[70:66]] = 1'b1;
+    named[packet[65:61]] = 1'b1;
+    named[packet[60:56]] = 1'b1;
+    named[0] = 1'b1;
+    return named;
+  endfunction
+
+  function automatic void start_completion_log();
+    board.completion_edges.delete();
+    board.completion_harts.delete();
+    board.log_completions = 1'b1;
+  endfunction
+
+  // Issue at the first cycle the scoreboard allows. Every hart runs a random
+  // stream on its own quarter, so nothing but its own registers holds it
+  // back: an instruction issues one cycle after the one before it, or 4
+  // cycles after the last producer of a register that it reads or writes,
+  // whichever is later. A register that is only named (vs1 of a .vx form,
+  // vs2 of vmv.v, v0 of an unmasked instruction) must not hold it. The
+  // completions map to issue cycles through each operation's latency alone,
+  // and leave a result link in order, one a cycle.
+  task automatic issue_timing(int count);
+    int latency [HARTS][32];
+    logic [4:0] operations [$];
+    packet_t stream [HARTS][$];
+    int producer [HARTS][32];
+    int replayed [HARTS];
+    int anchor [HARTS];
+    int previous_issue [HARTS];
+    int previous_completion [HARTS];
+    int hart;
+    int k;
+    int missing;
+    logic [31:0] used;
+    logic [31:0] pending;
+    packet_t packet;
+    logic [4:0] op;
+    logic [7:0] scalar;
+    bit scalar_operand;
+    bit unmasked;
+    int window;
+    int vd;
+    int vs2;
+    int vs1;
+    int issue;
+    int completion;
+    int actual;
+    int waited;
+    int passed;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.config_write(CFG_BASE + h, h * QUARTER);
+    wait_idle(500, "quarter bases for issue timing");
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(2000, "issue timing registers");
+
+    // Time each lane operation alone, every hart at once
+    operations.delete();
+    for (int code = 0; code < 32; code++) begin
+      if (code <= OP_VMV_V || is_saturating(5'(code)))
+        operations.push_back(5'(code));
+    end
+    foreach (operations[i]) begin
+      for (int h = 0; h < HARTS; h++)
+        stim.vop(h, operations[i], 1, 2, 3, QUARTER, 1'b1);
+      wait_responses(200, $sformatf("%s alone", op_name(operations[i])));
+      for (int h = 0; h < HARTS; h++)
+        latency[h][operations[i]] = board.last_latency[h];
+    end
+    note($sformatf("lane operations alone complete %0d (vadd), %0d (vmacc), %0d (vmseq) edges after their transfer",
+                   latency[0][OP_VADD], latency[0][OP_VMACC], latency[0][OP_VMSEQ]));
+
+    // Draw streams on six registers at a time, moving through all 32
+    for (int h = 0; h < HARTS; h++) begin
+      stream[h].delete();
+      for (int i = 0; i < count; i++) begin
+        window = 4 * (i / 6);
+        op = stim.arithmetic_op();
+        vd = (window + stim.source.below(6)) % 32;
+        if (stim.source.percent(15))
+          vd = 0;
+        vs2 = (window + stim.source.below(6)) % 32;
+        vs1 = (window + stim.source.below(6)) % 32;
+        unmasked = !stim.source.percent(25);
+        scalar = 8'(stim.source.word());
+        scalar_operand = stim.source.percent(20);
+        packet = vector_packet(op, scalar_operand, unmasked, vd, vs1, vs2, QUARTER, {24'h0, scalar});
+        stim.send(h, packet);
+        stream[h].push_back(stim.programs[h][stim.programs[h].size() - 1]);
+      end
+    end
+    start_completion_log();
+    wait_idle(3000, "issue timing streams");
+    board.log_completions = 1'b0;
+
+    // Replay each stream against the scoreboard rule, in the order of the log
+    waited = 0;
+    passed = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      replayed[h] = 0;
+      previous_issue[h] = -1;
+      previous_completion[h] = -8;
+      for (int r = 0; r < 32; r++)
+        producer[h][r] = -8;
+    end
+    for (int i = 0; i < board.completion_edges.size(); i++) begin
+      hart = board.completion_harts[i];
+      k = replayed[hart];
+      replayed[hart]++;
+      if (k >= stream[hart].size())
+        fail($sformatf("testbench: more completions logged than instructions of hart %0d", hart));
+      packet = stream[hart][k];
+      op = packet[77:73];
+      used = registers_read(packet) | registers_written(packet);
+      pending = '0;
+      for (int r = 0; r < 32; r++) begin
+        if (producer[hart][r] + 4 > previous_issue[hart] + 1)
+          pending[r] = 1'b1;
+      end
+      issue = previous_issue[hart] + 1;
+      for (int r = 0; r < 32; r++) begin
+        if (used[r] && producer[hart][r] + 4 > issue)
+          issue = producer[hart][r] + 4;
+      end
+      completion = issue + latency[hart][op];
+      if (completion <= previous_completion[hart])
+        completion = previous_completion[hart] + 1;
+      if (k == 0)
+        anchor[hart] = board.completion_edges[i] - completion;
+      actual = board.completion_edges[i] - anchor[hart];
+      if (actual != completion)
+        fail($sformatf("hart %0d: instruction %0d completed at edge %0d, %0d edges after %s (%s %08h, %s %08h): %s",
+                       hart, k, board.completion_edges[i], actual - completion, "its first allowed cycle",
+                       "pending registers used", pending & used, "pending registers only named",
+                       pending & registers_named(packet) & ~used, describe(packet)));
+      if (issue > previous_issue[hart] + 1)
+        waited++;
+      else if ((pending & registers_named(packet) & ~used) != 0)
+        passed++;
+      if (registers_written(packet) != 0)
+        producer[hart][int'(packet[70:66])] = issue;
+      previous_issue[hart] = issue;
+      previous_completion[hart] = completion;
+    end
+    missing = 0;
+    for (int h = 0; h < HARTS; h++)
+      missing += stream[h].size() - replayed[h];
+    if (missing != 0)
+      fail($sformatf("testbench: %0d instructions of the issue timing streams not logged", missing));
+    note($sformatf("%0d instructions waited for a pending register they use, %0d %s", waited, passed,
+                   "issued at once beside a pending register they only name"));
+
+    // Judge every register
+    for (int h = 0; h < HARTS; h++)
+      stim.store_all(h);
+    wait_idle(2000, "registers after issue timing");
+  endtask
+
+  // Reads and writes of every register of every hart at the closest
+  // distance, behind a multiply-accumulate and behind a vle8 whose data
+  // arrives after it, judged by a store right behind them
+  task automatic register_hazards();
+    int a;
+    int b;
+    int c;
+    int d;
+    steady_links();
+    for (int h = 0; h < HARTS; h++) begin
+      if (model.base[h] != LANE_BITS'(h * QUARTER))
+        stim.config_write(CFG_BASE + h, h * QUARTER);
+    end
+    wait_idle(500, "quarter bases for register hazards");
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(2000, "register hazard sources");
+
+    stim.early_pct = 0;
+    for (int r = 0; r < 32; r++) begin
+      a = (r + 5) % 32;
+      b = (r + 11) % 32;
+      c = (r + 17) % 32;
+      d = (r + 23) % 32;
+      for (int h = 0; h < HARTS; h++) begin
+        stim.load(h, r, QUARTER, 1'b1);
+        stim.vop(h, OP_VMACC, r, a, b, QUARTER, 1'b1);
+        stim.vop(h, OP_VADD, r, r, c, QUARTER, 1'b1);
+        stim.vop(h, OP_VSUB, r, c, r, QUARTER, 1'b1);
+        stim.vop(h, OP_VXOR, d, r, c, QUARTER, 1'b1);
+        stim.send(h, vector_packet(OP_VMV_V, 1'b1, 1'b1, r, r, r, QUARTER, stim.source.word()));
+        stim.vop(h, OP_VNMSAC, r, d, r, QUARTER, 1'b0);
+        stim.store(h, r, LANES, 1'b1);
+      end
+    end
+    wait_idle(4000, "closest hazards through every register");
+    stim.early_pct = 100;
+    for (int h = 0; h < HARTS; h++)
+      stim.store_all(h);
+    wait_idle(2000, "registers after the hazards");
+  endtask
+
+  // Streams of the arbitration layouts
+  localparam int LANE_STREAM = 0;
+  localparam int MOVE_STREAM = 1;
+  localparam int STORE_STREAM = 2;
+  localparam int NO_STREAM = 3;
+
+  function automatic void stream_packet(int hart, int kind, int length, int index);
+    case (kind)
+      LANE_STREAM: stim.vop(hart, OP_VADD, 8 + index % 8, 16, 17, length, 1'b1);
+      MOVE_STREAM: stim.scalar_move(hart, 17);
+      STORE_STREAM: stim.store(hart, 16, length, 1'b1);
+      default: ;
+    endcase
+  endfunction
+
+  // Replay the weighted round robin from one start over the window, granting
+  // each wanting hart in order whose lanes are still free
+  function automatic bit turns_agree(int first, int turns, logic [HARTS-1:0] wanting, logic [LANES-1:0] lanes [HARTS],
+                                     logic [3:0] weights [HARTS], ref logic [HARTS-1:0] granted [$]);
+    logic [LANES-1:0] used;
+    logic [HARTS-1:0] grant;
+    int hart;
+    int limit;
+    for (int c = 0; c < granted.size(); c++) begin
+      used = '0;
+      grant = '0;
+      for (int rank = 0; rank < HARTS; rank++) begin
+        hart = (first + rank) % HARTS;
+        if (wanting[hart] && (lanes[hart] & used) == '0) begin
+          grant[hart] = 1'b1;
+          used |= lanes[hart];
+        end
+      end
+      if (grant != granted[c])
+        return 1'b0;
+      limit = (weights[first] == 0) ? 1 : int'(weights[first]);
+      if (!grant[first] || turns + 1 >= limit) begin
+        first = (first + 1) % HARTS;
+        turns = 0;
+      end else begin
+        turns++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Run one layout of bases, lengths and streams, and judge every cycle in
+  // which all lane streams have work. Lane and vmv.x.s streams map their
+  // completions to issue cycles through one instruction timed alone. A vse8
+  // stream has no such map, and with stores about, neither has vmv.x.s, so
+  // those harts stand as unknown: a lane hart that they overlap may lose
+  // cycles to them, at most one for each of their instructions.
+  task automatic lane_sharing(int bases [HARTS], int lengths [HARTS], int kinds [HARTS], logic [3:0] weights [HARTS],
+                              int count, string what);
+    logic [LANES-1:0] lanes [HARTS];
+    int reference [HARTS];
+    int issue [HARTS][$];
+    bit known [HARTS];
+    logic [HARTS-1:0] granted [$];
+    logic [HARTS-1:0] wanting;
+    logic [HARTS-1:0] excused [$];
+    logic [LANES-1:0] used;
+    bit has_store;
+    bit lanes_only;
+    bit agreed;
+    int first_cycle;
+    int last_cycle;
+    int moves;
+    int lost;
+    int beside_shared;
+    int excused_count;
+    int shared_cycles;
+    int hart;
+    int missing;
+    int candidate;
+    int first;
+    int turns;
+    logic [LANES-1:0] common;
+    logic [HARTS-1:0] held;
+    string pattern;
+    steady_links();
+
+    // Set the layout
+    for (int h = 0; h < HARTS; h++) begin
+      stim.config_write(CFG_WEIGHT + h, 32'(weights[h]));
+      stim.config_write(CFG_BASE + h, bases[h]);
+    end
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(500, $sformatf("%s layout", what));
+    for (int h = 0; h < HARTS; h++) begin
+      stim.fill(h, 16, 8'(stim.source.word()));
+      stim.fill(h, 17, 8'(stim.source.word()));
+    end
+    wait_responses(500, $sformatf("%s sources", what));
+
+    // Time one instruction of each stream alone
+    for (int h = 0; h < HARTS; h++) begin
+      if (kinds[h] == NO_STREAM)
+        continue;
+      stream_packet(h, kinds[h], lengths[h], 0);
+      lanes[h] = lane_set(h, stim.programs[h][stim.programs[h].size() - 1]);
+      wait_hart(h, 200, $sformatf("%s reference", what));
+      reference[h] = board.last_latency[h];
+    end
+
+    // Run every stream at once
+    start_completion_log();
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < HARTS; h++)
+        stream_packet(h, kinds[h], lengths[h], i);
+    end
+    wait_idle(2000, what);
+    board.log_completions = 1'b0;
+
+    // Map completions to issue cycles
+    has_store = 1'b0;
+    lanes_only = 1'b1;
+    wanting = '0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (kinds[h] == STORE_STREAM)
+        has_store = 1'b1;
+      if (kinds[h] == LANE_STREAM)
+        wanting[h] = 1'b1;
+      if (kinds[h] == MOVE_STREAM || kinds[h] == STORE_STREAM)
+        lanes_only = 1'b0;
+      if (kinds[h] == NO_STREAM)
+        lanes[h] = '0;
+      issue[h].delete();
+    end
+    for (int h = 0; h < HARTS; h++)
+      known[h] = kinds[h] == LANE_STREAM || (kinds[h] == MOVE_STREAM && !has_store);
+    for (int i = 0; i < board.completion_edges.size(); i++) begin
+      hart = board.completion_harts[i];
+      if (known[hart])
+        issue[hart].push_back(board.completion_edges[i] - reference[hart]);
+    end
+    first_cycle = -NEVER;
+    last_cycle = NEVER;
+    missing = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (known[h] && issue[h].size() != count)
+        missing++;
+      if (wanting[h] && issue[h].size() > 0 && issue[h][0] > first_cycle)
+        first_cycle = issue[h][0];
+      if (wanting[h] && issue[h].size() > 0 && issue[h][issue[h].size() - 1] < last_cycle)
+        last_cycle = issue[h][issue[h].size() - 1];
+    end
+    if (missing != 0)
+      fail($sformatf("testbench: completions of %0d streams not all logged (%s)", missing, what));
+    if (wanting == '0 || last_cycle < first_cycle)
+      fail($sformatf("testbench: no cycle in which every lane stream had work (%s)", what));
+
+    // Collect the grants of each cycle of the window
+    granted.delete();
+    excused.delete();
+    for (int c = first_cycle; c <= last_cycle; c++) begin
+      granted.push_back('0);
+      excused.push_back('0);
+    end
+    for (int h = 0; h < HARTS; h++) begin
+      foreach (issue[h][k]) begin
+        if (issue[h][k] >= first_cycle && issue[h][k] <= last_cycle)
+          granted[issue[h][k] - first_cycle][h] = 1'b1;
+      end
+    end
+
+    // Check that no lane is granted twice and no lane hart waits while its lanes are free
+    lost = 0;
+    beside_shared = 0;
+    pattern = "";
+    for (int c = 0; c < granted.size(); c++) begin
+      used = '0;
+      common = '0;
+      moves = 0;
+      held = '0;
+      pattern = {pattern, $sformatf("%h", granted[c])};
+      for (int h = 0; h < HARTS; h++) begin
+        if (granted[c][h]) begin
+          common |= lanes[h] & used;
+          used |= lanes[h];
+          moves += (kinds[h] == MOVE_STREAM);
+        end
+      end
+      if (common != '0)
+        fail($sformatf("harts %b issued in one cycle with lanes %08h in common (%s, cycle %0d)", granted[c], common,
+                       what, c));
+      if (moves > 1)
+        fail($sformatf("harts %b issued two vmv.x.s in one cycle (%s, cycle %0d)", granted[c], what, c));
+      for (int h = 0; h < HARTS; h++) begin
+        if (wanting[h] && !granted[c][h]) begin
+          lost++;
+          if ((lanes[h] & used) == '0) begin
+            held[h] = 1'b1;
+            for (int u = 0; u < HARTS; u++) begin
+              if (kinds[u] != NO_STREAM && !known[u] && (lanes[u] & lanes[h]) != '0) begin
+                excused[c][u] = 1'b1;
+                held[h] = 1'b0;
+              end
+            end
+            beside_shared += !held[h];
+          end
+        end
+      end
+      if (held != '0)
+        fail($sformatf("harts %b issued nothing in cycle %0d of %s while their lanes were free (grants %b)", held, c,
+                       what, granted[c]));
+    end
+    excused_count = 0;
+    for (int u = 0; u < HARTS; u++) begin
+      shared_cycles = 0;
+      foreach (excused[c])
+        shared_cycles += excused[c][u];
+      if (shared_cycles > count)
+        excused_count = shared_cycles;
+    end
+    if (excused_count != 0)
+      fail($sformatf("lane harts lost %0d cycles to the %0d instructions of one vse8 or vmv.x.s stream (%s)",
+                     excused_count, count, what));
+
+    // Replay the turns where only lane streams run
+    if (lanes_only) begin
+      agreed = 1'b0;
+      candidate = 0;
+      while (!agreed && candidate < HARTS * 16) begin
+        first = candidate % HARTS;
+        turns = candidate / HARTS;
+        if (turns == 0 || turns < int'(weights[first]))
+          agreed = turns_agree(first, turns, wanting, lanes, weights, granted);
+        candidate++;
+      end
+      if (!agreed)
+        fail($sformatf("grants of %s, one digit a cycle, follow the weighted round robin from no start: %s", what,
+                       pattern));
+    end
+    note($sformatf("%s: lanes %08h %08h %08h %08h, grants a cycle %s", what, lanes[0], lanes[1], lanes[2], lanes[3],
+                   pattern));
+    note($sformatf("%s: lane harts waited %0d hart-cycles, %0d of them beside an overlapping vse8 or vmv.x.s stream",
+                   what, lost, beside_shared));
+
+    // Judge the results
+    for (int h = 0; h < HARTS; h++) begin
+      if (kinds[h] == LANE_STREAM) begin
+        stim.store(h, 8, LANES, 1'b1);
+        stim.store(h, 8 + (count - 1) % 8, LANES, 1'b1);
+      end
+    end
+    wait_idle(1000, $sformatf("%s results", what));
+  endtask
+
+  // Layouts whose lane sets touch, share one lane, wrap past lane 31 and
+  // stand apart, with vse8 and vmv.x.s streams beside the lane streams:
+  // four bases, four lengths, four stream codes and four weights each
+  localparam int LAYOUTS = 10;
+  localparam int LAYOUT_TABLE [LAYOUTS][16] = '{
+    '{0, 7, 14, 21,   8, 8, 8, 8,      0, 0, 0, 0,  1, 1, 1, 1},
+    '{28, 4, 12, 20,  8, 8, 8, 8,      0, 0, 0, 0,  2, 1, 3, 1},
+    '{24, 0, 8, 15,   9, 8, 8, 10,     0, 0, 0, 0,  1, 2, 1, 2},
+    '{0, 15, 16, 31,  16, 2, 16, 2,    0, 0, 0, 0,  3, 1, 0, 2},
+    '{5, 3, 10, 11,   0, 200, 1, 1,    0, 0, 0, 0,  1, 1, 2, 1},
+    '{0, 8, 16, 24,   8, 8, 9, 8,      2, 0, 0, 0,  1, 1, 1, 1},
+    '{0, 1, 9, 31,    8, 8, 8, 2,      1, 0, 1, 0,  1, 2, 1, 1},
+    '{20, 4, 12, 21,  1, 9, 8, 11,     1, 0, 2, 0,  1, 1, 1, 1},
+    '{0, 8, 16, 24,   8, 8, 8, 1,      0, 2, 0, 1,  1, 1, 1, 1},
+    '{0, 8, 4, 0,     16, 8, 8, 8,     0, 0, 0, 3,  2, 1, 1, 1}
+  };
+  localparam string LAYOUT_NAMES [LAYOUTS] = '{
+    "chain sharing one lane", "touching quarters, one wrapped", "overlap across lane 31", "halves and pairs",
+    "empty, full and single lanes", "vse8 beside touching lanes", "vmv.x.s beside touching and shared lanes",
+    "vse8 sharing one lane, vmv.x.s apart", "lane streams apart from vse8 and vmv.x.s",
+    "three overlapping beside an idle hart"
+  };
+
+  // Run the written layouts, or three random ones with at least two lane streams
+  task automatic lane_layouts(bit random_layouts);
+    int bases [HARTS];
+    int lengths [HARTS];
+    int kinds [HARTS];
+    logic [3:0] weights [HARTS];
+    int choices [11];
+    int pick;
+    int lane_streams;
+    string what;
+    int layouts;
+    choices = '{0, 1, 2, 7, 8, 9, 15, 16, 17, LANES, 40};
+    layouts = random_layouts ? 3 : LAYOUTS;
+    for (int layout = 0; layout < layouts; layout++) begin
+      lane_streams = 0;
+      for (int h = 0; h < HARTS; h++) begin
+        if (random_layouts) begin
+          bases[h] = stim.source.below(LANES);
+          lengths[h] = choices[stim.source.below(11)];
+          weights[h] = 4'(stim.source.below(4));
+          pick = stim.source.below(100);
+          kinds[h] = (pick < 55) ? LANE_STREAM : (pick < 72) ? MOVE_STREAM : (pick < 90) ? STORE_STREAM : NO_STREAM;
+        end else begin
+          bases[h] = LAYOUT_TABLE[layout][h];
+          lengths[h] = LAYOUT_TABLE[layout][HARTS + h];
+          kinds[h] = LAYOUT_TABLE[layout][2 * HARTS + h];
+          weights[h] = 4'(LAYOUT_TABLE[layout][3 * HARTS + h]);
+        end
+        if (kinds[h] == LANE_STREAM)
+          lane_streams++;
+      end
+      if (lane_streams < 2) begin
+        kinds[1] = LANE_STREAM;
+        kinds[2] = LANE_STREAM;
+      end
+      what = random_layouts ? $sformatf("random layout %0d", layout) : LAYOUT_NAMES[layout];
+      lane_sharing(bases, lengths, kinds, weights, random_layouts ? 20 : 24, what);
+    end
   endtask
 
   // Read every listed configuration address, the unlisted ones below 0x10,
