@@ -30,12 +30,18 @@ module vis_tb;
 
   localparam int NO_LIMIT = -1;
 
-  // Clock, reset and test controls
+  // The scan clock keeps its own period at any core clock period
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // Clock, reset and test controls. The testbench samples and drives on
+  // either clock, since only one runs at a time.
   real period_ns;
   logic clk = 1'b0;
+  bit clk_stopped = 1'b0;
   logic rst_n = 1'b0;
-  wire scan_clk = 1'b0;
-  wire test_mode = 1'b0;
+  logic scan_clk = 1'b0;
+  bit scan_running = 1'b0;
+  logic test_mode = 1'b0;
   wire scan_en = 1'b0;
   wire [SCAN_PORTS-1:0] scan_in = '0;
   wire [SCAN_PORTS-1:0] scan_out;
@@ -162,6 +168,7 @@ module vis_tb;
   int ld_replaced;
   logic [HARTS-1:0] ld_watch;
   int ld_low_cycles [HARTS];
+  int ld_low_edge [HARTS];
   int stall_edges;
   bit progress;
 
@@ -425,7 +432,7 @@ module vis_tb;
   endfunction
 
   // Sample every link at the edge, then drive the next cycle
-  always @(posedge clk) begin
+  always @(posedge clk or posedge scan_clk) begin
     edge_count++;
     board.edge_count = edge_count;
     if (edge_count > RUN_EDGES)
@@ -467,8 +474,10 @@ module vis_tb;
       watch_stores();
       watch_loads();
       for (int h = 0; h < HARTS; h++) begin
-        if (ld_watch[h] && ld_ready_pin[h] !== 1'b1)
+        if (ld_watch[h] && ld_ready_pin[h] !== 1'b1) begin
           ld_low_cycles[h]++;
+          ld_low_edge[h] = edge_count;
+        end
       end
       if (progress || !work_pending())
         stall_edges = 0;
@@ -487,12 +496,16 @@ module vis_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk)
+        clk = ~clk;
+    end
   end
 
   // Test sequences run at falling edges
   task automatic tick(int count);
-    repeat (count) @(negedge clk);
+    repeat (count) @(negedge clk or negedge scan_clk);
   endtask
 
   function automatic bit answered(int hart);
@@ -563,12 +576,12 @@ module vis_tb;
   endfunction
 
   function automatic real random_offset();
-    return period_ns * (0.1 + 0.8 * real'(stim.source.below(1000)) / 1000.0);
+    return (test_mode ? SCAN_PERIOD_NS : period_ns) * (0.1 + 0.8 * real'(stim.source.below(1000)) / 1000.0);
   endfunction
 
   // Release rst_n after more edges, at a point of the cycle
   task automatic release_reset(int more_edges, real offset);
-    repeat (more_edges) @(posedge clk);
+    repeat (more_edges) @(posedge clk or posedge scan_clk);
     #(offset);
     rst_n = 1'b1;
     note($sformatf("reset held %0d cycles", reset_edges));
@@ -579,13 +592,13 @@ module vis_tb;
   task automatic reset_cluster(int low_edges, bit first_access);
     real offset;
     offset = random_offset();
-    @(posedge clk);
+    @(posedge clk or posedge scan_clk);
     #(offset);
     rst_n = 1'b0;
 
     // Queue after the testbench has dropped its traffic at the first edge
-    @(posedge clk);
-    @(negedge clk);
+    @(posedge clk or posedge scan_clk);
+    @(negedge clk or negedge scan_clk);
     if (first_access)
       queue_first_access();
     release_reset(low_edges - 1, offset);
@@ -1057,6 +1070,52 @@ module vis_tb;
     end
   endtask
 
+  // With test_mode at 1 every register runs on scan_clk, so the reset exit and
+  // a short program are judged edge for edge on that clock. The clocks are
+  // switched while both are low, and the cluster is reset on each side.
+  task automatic scan_clock_program();
+    steady_links();
+    wait_idle(500, "traffic before the scan clock");
+    clk_stopped = 1'b1;
+    #(period_ns);
+    test_mode = 1'b1;
+    scan_running = 1'b1;
+    fork
+      while (scan_running) begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
+      end
+    join_none
+    note("test_mode at 1, clk stopped");
+
+    // Reset, first access and a short program on scan_clk
+    reset_cluster(16, 1'b1);
+    wait_idle(500, "first access on scan_clk");
+    check_first_access();
+    random_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 8);
+      for (int r = 8; r < 12; r++)
+        stim.store(h, r, LANES, 1'b1);
+    end
+    wait_idle(1000, "program on scan_clk");
+
+    // Stop scan_clk low and return to clk
+    scan_running = 1'b0;
+    #(2.0 * SCAN_PERIOD_NS);
+    test_mode = 1'b0;
+    #(period_ns);
+    clk_stopped = 1'b0;
+    tick(2);
+    note("test_mode at 0, clk running");
+    reset_cluster(16, 1'b1);
+    wait_idle(500, "first access back on clk");
+    check_first_access();
+  endtask
+
   // Reset in several states
   task automatic test_reset();
     logic [31:0] value;
@@ -1190,6 +1249,9 @@ module vis_tb;
     for (int i = 0; i < EDGE_ADDRESSES; i++)
       unlisted_access(UNLISTED_ADDRESSES[i]);
     wait_idle(1000, "unlisted addresses after a reset in traffic");
+
+    // Scan clock in the capture mode
+    scan_clock_program();
   endtask
 
   // Resets at the minimum length from a random start: at power-on from random
@@ -1303,10 +1365,91 @@ module vis_tb;
     end
   endtask
 
+  // Send a base write onto an empty hart 0 queue, and behind it the target's
+  // vle8 of its buffered vector and a dependent chain, which all run on the
+  // new base. After a swept delay another hart's vector arrives for its
+  // queued vle8, and a few cycles later a third hart's vector, so that in
+  // some pass a load and a beat meet the start of the change's move. The move
+  // ends before the change does, so the load ready of the hart left idle must
+  // be back at 1 before the write's completion is offered.
+  task automatic base_write_with_work_behind(int hart, int value, int load_hart, int beat_hart, int delay);
+    int sent_before;
+    int answered_before;
+    int taken;
+    int waited;
+    int idle_hart;
+    if (!answered(0))
+      fail("testbench: base write behind other hart 0 packets");
+    idle_hart = 0;
+    while (idle_hart == hart || idle_hart == load_hart || idle_hart == beat_hart)
+      idle_hart++;
+    if (stim.load_beats[idle_hart].size() != 0)
+      fail($sformatf("testbench: load readiness of hart %0d watched with beats to send", idle_hart));
+
+    // Buffer the target's vector, queue the other loads with their beats held
+    taken = ld_taken[hart];
+    stim.preload(hart);
+    wait_loads_taken(hart, taken + BEATS, 200);
+    ld_allow[load_hart] = 0;
+    ld_allow[beat_hart] = 0;
+    stim.load(load_hart, 20, LANES, 1'b1);
+    stim.preload(beat_hart);
+    for (int h = 0; h < HARTS; h++)
+      ld_low_edge[h] = NEVER;
+
+    // Send the write, then the target's work an edge or more later
+    sent_before = board.sent_count[0];
+    answered_before = board.responded[0];
+    stim.config_write(CFG_BASE + hart, value);
+    waited = 0;
+    while (board.sent_count[0] == sent_before) begin
+      tick(1);
+      waited++;
+      if (waited > 50)
+        fail("cmd0 did not take the base write");
+    end
+    ld_watch = '0;
+    ld_watch[idle_hart] = 1'b1;
+    stim.load(hart, 7, LANES, 1'b1);
+    stim.vop(hart, OP_VADD, 8, 7, 7, LANES, 1'b1);
+    stim.vop(hart, OP_VXOR, 9, 8, 7, LANES, 1'b1);
+    stim.vop(hart, OP_VMUL, 10, 9, 8, LANES, 1'b1);
+    stim.vop(hart, OP_VSUB, 11, 10, 7, LANES, 1'b1);
+    stim.store(hart, 7, LANES, 1'b1);
+    stim.store(hart, 11, LANES, 1'b1);
+    stim.scalar_move(hart, 10);
+
+    // Release the held vectors
+    tick(delay);
+    ld_allow[load_hart] = NO_LIMIT;
+    tick(4);
+    ld_allow[beat_hart] = NO_LIMIT;
+    while (board.responded[0] == answered_before) begin
+      tick(1);
+      waited++;
+      if (waited > 300)
+        fail($sformatf("base write of hart %0d not answered", hart));
+    end
+    tick(4);
+    ld_watch = '0;
+    if (ld_low_edge[idle_hart] >= board.offered_edge[0])
+      fail($sformatf("mem_ld_ready[%0d] at 0 at edge %0d, after the completion of a base write of hart %0d was offered at edge %0d",
+                     idle_hart, ld_low_edge[idle_hart], hart, board.offered_edge[0]));
+
+    // Judge the other loads too
+    stim.store(load_hart, 20, LANES, 1'b1);
+    stim.load(beat_hart, 12, LANES, 1'b1);
+    stim.store(beat_hart, 12, LANES, 1'b1);
+    wait_idle(1000, $sformatf("work behind a base write of hart %0d, loads after %0d cycles", hart, delay));
+  endtask
+
   // Base lane changes with work in flight
   task automatic test_rebase();
     int taken;
     int reference;
+    int target;
+    int load_hart;
+    int beat_hart;
     logic [7:0] first_value;
     logic [7:0] second_value;
     steady_links();
@@ -1479,6 +1622,16 @@ module vis_tb;
     stim.load(1, 7, LANES, 1'b1);
     stim.store(1, 7, LANES, 1'b1);
     wait_idle(1000, "buffered vector after the busy change");
+
+    // Work sent behind base writes, each target in turn, with loads of
+    // other harts swept across the change
+    steady_links();
+    for (int pass = 0; pass < 12; pass++) begin
+      target = pass % HARTS;
+      load_hart = (target == 1) ? 2 : 1;
+      beat_hart = (target == 0) ? 3 : 0;
+      base_write_with_work_behind(target, stim.source.below(LANES), load_hart, beat_hart, pass);
+    end
 
     // Put element 0 of each hart in every lane. Neither vmv.x.s, whose vd
     // field names a live register, nor vse8 may write a register there.

@@ -594,6 +594,12 @@ package vis_tb_pkg;
     int frozen_index [HARTS];
     logic [HARTS-1:0] shadow_enable;
 
+    // A base write sent onto an empty hart 0 queue reaches its head no later
+    // than a packet of hart h sent at a later edge reaches hart h's head, so
+    // that packet and all after it run on the new base.
+    int window_edge [HARTS];
+    int window_split [HARTS];
+
     function new(vis_cluster_model cluster_model, string name);
       model = cluster_model;
       test_name = name;
@@ -623,6 +629,8 @@ package vis_tb_pkg;
         responded[h] = 0;
         macc_done[h] = 0;
         window_writes[h] = 0;
+        window_edge[h] = NEVER;
+        window_split[h] = NEVER;
         frozen_index[h] = NEVER;
         vector_edges[h].delete();
         vector_beats[h] = 0;
@@ -648,10 +656,23 @@ package vis_tb_pkg;
       return count;
     endfunction
 
+    // Return whether a base change of the hart lies just before this packet
+    function bit changed_before(int hart, int index);
+      if (hart == 0)
+        return 1'b0;
+      if (window_writes[hart] > 0 && index == window_split[hart])
+        return 1'b1;
+      for (int i = 0; i < closed_end[hart].size(); i++) begin
+        if (index == closed_end[hart][i])
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function bit uncertain(int hart, int index);
       if (hart == 0)
         return 1'b0;
-      if (window_writes[hart] > 0 && index >= window_start[hart])
+      if (window_writes[hart] > 0 && index >= window_start[hart] && index < window_split[hart])
         return 1'b1;
       for (int i = 0; i < closed_start[hart].size(); i++) begin
         if (index >= closed_start[hart][i] && index < closed_end[hart][i])
@@ -671,6 +692,8 @@ package vis_tb_pkg;
       sent_edge[hart] = edge_count;
       outstanding[hart].push_back(entry);
       sent_count[hart]++;
+      if (hart != 0 && window_writes[hart] > 0 && window_split[hart] == NEVER && edge_count > window_edge[hart])
+        window_split[hart] = entry.index;
       if (hart != 0 || packet[79:78] != KIND_CFG_WRITE)
         return;
 
@@ -684,6 +707,8 @@ package vis_tb_pkg;
           window_frozen[address] = frozen_index[address];
         end
         window_writes[address]++;
+        window_split[address] = NEVER;
+        window_edge[address] = (outstanding[0].size() == 1) ? edge_count : NEVER;
       end
 
       // An enable in flight ends what a disable froze
@@ -705,11 +730,14 @@ package vis_tb_pkg;
       last = sent_count[hart];
       if (window_frozen[hart] < last)
         last = window_frozen[hart];
+      if (window_split[hart] < last)
+        last = window_split[hart];
       if (last < window_start[hart])
         last = window_start[hart];
       closed_start[hart].push_back(window_start[hart]);
       closed_end[hart].push_back(last);
-      model.harts[hart].forget();
+      if (window_split[hart] == NEVER || responded[hart] <= last)
+        model.harts[hart].forget();
     endfunction
 
     // Record a load beat taken by mem_ld_
@@ -782,6 +810,8 @@ package vis_tb_pkg;
       if (outstanding[hart].size() == 0)
         fail($sformatf("rsp%0d: response %09h with no packet outstanding", hart, data));
       entry = outstanding[hart].pop_front();
+      if (changed_before(hart, entry.index))
+        model.harts[hart].forget();
       outcome = model.execute(hart, entry.packet, uncertain(hart, entry.index));
       expected = outcome.response();
       mask = outcome.response_mask();
