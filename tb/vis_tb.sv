@@ -2814,6 +2814,23 @@ module vis_tb;
     rsp_ready_pct[0] = 100;
     wait_idle(1000, "configuration behind a stalled result link");
 
+    // Base changes finish only when hart 0 has a free response slot
+    // More base writes than the 19 packets a stalled hart takes hold the unit
+    // in its last state until the result link is released.
+    rsp_ready_pct[0] = 0;
+    for (int i = 0; i < 20; i++)
+      stim.config_write(CFG_BASE + 1 + i % 3, stim.source.word());
+    for (int h = 1; h < HARTS; h++)
+      stim.config_read(CFG_BASE + h);
+    tick(400);
+    rsp_ready_pct[0] = 100;
+    wait_idle(2000, "base changes behind a stalled result link");
+    for (int h = 1; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.random_program(h, 10);
+    end
+    wait_idle(1000, "programs on the new bases");
+
     // Only the stalled hart stops. With hart 2's result link held not ready
     // and its queue full, harts 1 and 3 issue quarter-length vadds on their
     // own lanes one a cycle.
