@@ -927,8 +927,42 @@ module vis_tb;
     wait_idle(2000, "mixed lengths");
 
     // Closest hazards and lane layouts
+    scalar_move_fields();
     register_hazards();
     lane_layouts(1'b0);
+  endtask
+
+  // Time a scalar move behind a vadd of v5, with v5 in one of its fields
+  // vmv.x.s reads vs2 alone, so a pending v5 in its vd or vs1 field must not
+  // hold it, and one in vs2 must. Each hart runs alone, and the gap between
+  // the two completions is compared with the gap where v5 is in no field.
+  task automatic scalar_move_fields();
+    int gap [4];
+    packet_t packet;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "scalar move fields setup");
+    for (int h = 0; h < HARTS; h++) begin
+      for (int c = 0; c < 4; c++) begin
+        packet = vector_packet(OP_VMV_X_S, 1'b0, 1'b1, (c == 1) ? 5 : 9, (c == 2) ? 5 : 10, (c == 3) ? 5 : 7, 1, '0);
+        start_completion_log();
+        stim.vop(h, OP_VADD, 5, 6, 7, QUARTER, 1'b1);
+        stim.send(h, packet);
+        wait_idle(200, $sformatf("hart %0d scalar move %0d", h, c));
+        board.log_completions = 1'b0;
+        if (board.completion_edges.size() != 2)
+          fail($sformatf("testbench: %0d completions logged for a vadd and a vmv.x.s", board.completion_edges.size()));
+        gap[c] = board.completion_edges[1] - board.completion_edges[0];
+      end
+      if (gap[3] <= gap[0])
+        fail($sformatf("testbench: hart %0d's vmv.x.s reading a pending v5 came %0d edges after the vadd, %s %0d",
+                       h, gap[3], "no later than with v5 in no field,", gap[0]));
+      if (gap[1] != gap[0] || gap[2] != gap[0])
+        fail($sformatf("hart %0d: vmv.x.s came %0d edges after a vadd of v5 with v5 in its vd field, %0d in vs1, %s %0d",
+                       h, gap[1], gap[2], "and with v5 in no field", gap[0]));
+    end
+    note($sformatf("vmv.x.s behind a vadd of its operand waits %0d edges more", gap[3] - gap[0]));
   endtask
 
   // Lane set of a vector instruction on its hart's current base
@@ -2635,10 +2669,41 @@ module vis_tb;
     note($sformatf("disabled hart 1 took %0d packets", board.sent_count[1] - sent_before));
     stim.config_write(CFG_ENABLE, 32'hF);
     wait_idle(2000, "hart 1 enabled");
+    errors_while_disabled();
 
     // Unlisted addresses with hart 0 disabled
     check_configuration_model();
     unlisted_while_disabled();
+  endtask
+
+  // Send packets that return error to disabled harts 1 to 3
+  // A disabled hart issues and answers nothing, so its reserved operations,
+  // reserved kinds and configuration packets wait at the head of its queue
+  // until it is enabled, and then return error in order.
+  task automatic errors_while_disabled();
+    int answered_before [HARTS];
+    logic [31:0] word;
+    stim.config_write(CFG_ENABLE, 32'h1);
+    stim.config_read(CFG_ENABLE);
+    wait_idle(200, "harts 1 to 3 disabled");
+    for (int h = 1; h < HARTS; h++) begin
+      answered_before[h] = board.responded[h];
+      word = stim.source.word();
+      case ((h + stim.source.below(4)) % 4)
+        0: stim.send(h, vector_packet(5'(OP_VSSUB + 1 + stim.source.below(4)), word[8], 1'b1, 1, 2, 3, QUARTER, word));
+        1: stim.send(h, reserved_packet({word, 4'(h)}));
+        2: stim.send(h, config_write_packet(CFG_WEIGHT + h, word));
+        default: stim.send(h, config_read_packet(CFG_ENABLE));
+      endcase
+      stim.vop(h, OP_VADD, 1, 2, 3, QUARTER, 1'b1);
+    end
+    tick(40);
+    for (int h = 1; h < HARTS; h++) begin
+      if (board.responded[h] != answered_before[h])
+        fail($sformatf("disabled hart %0d returned %0d responses", h, board.responded[h] - answered_before[h]));
+    end
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(500, "errors after enable");
   endtask
 
   // Hart 0 disabled: discarded instructions, memory alignment and errors
