@@ -2958,11 +2958,107 @@ module vis_tb;
     wait_idle(2000, "hart 1 loads after enable");
   endtask
 
+  // Run one stream twice, with different values in the fields it ignores
+  // Fields that a packet's kind does not use are ignored, so the two runs
+  // must complete edge for edge alike. The second run names in each ignored
+  // field the register written just before, which is then still pending.
+  // Each hart runs alone, behind hazards that fill its queue.
+  task automatic ignored_fields(int count);
+    localparam int UNUSED_REGISTER = 30;
+    packet_t stream [2][$];
+    int edges [2][$];
+    packet_t packet;
+    logic [4:0] op;
+    int vd;
+    int vs1;
+    int vs2;
+    int previous;
+    bit scalar_operand;
+    bit unmasked;
+    int changed;
+    steady_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.fill(h, UNUSED_REGISTER, 8'(stim.source.word()));
+    end
+    wait_idle(1000, "ignored fields setup");
+    changed = 0;
+    for (int h = 0; h < HARTS; h++) begin
+
+      // Draw the stream on six registers, with scalar moves and stores
+      stream[0].delete();
+      stream[1].delete();
+      previous = 8;
+      for (int i = 0; i < count; i++) begin
+        vd = 8 + stim.source.below(6);
+        vs1 = 8 + stim.source.below(6);
+        vs2 = 8 + stim.source.below(6);
+        scalar_operand = stim.source.percent(30);
+        unmasked = !stim.source.percent(20);
+        case (stim.source.below(8))
+          0, 1: op = OP_VMV_X_S;
+          2: op = OP_VSE8;
+          default: op = stim.arithmetic_op();
+        endcase
+        packet = vector_packet(op, scalar_operand, unmasked, vd, vs1, vs2, QUARTER, stim.source.word());
+        stream[0].push_back(packet);
+        if (op == OP_VMV_X_S) begin
+          packet[70:66] = 5'(previous);
+          packet[65:61] = 5'(previous);
+          packet[71] = !unmasked;
+          packet[55:48] = 8'(stim.source.below(256));
+          stream[0][i][70:66] = 5'(UNUSED_REGISTER);
+          stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+        end else if (op == OP_VSE8) begin
+          packet[65:61] = 5'(previous);
+          packet[60:56] = 5'(previous);
+          stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+          stream[0][i][60:56] = 5'(UNUSED_REGISTER);
+        end else begin
+          if (scalar_operand) begin
+            packet[65:61] = 5'(previous);
+            stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+          end
+          if (op == OP_VMV_V) begin
+            packet[60:56] = 5'(previous);
+            stream[0][i][60:56] = 5'(UNUSED_REGISTER);
+          end
+          previous = vd;
+        end
+        stream[1].push_back(packet);
+      end
+
+      // Run both and compare the completions
+      for (int run = 0; run < 2; run++) begin
+        start_completion_log();
+        foreach (stream[run][i])
+          stim.send(h, stream[run][i]);
+        wait_idle(2000, $sformatf("hart %0d stream %0d with ignored fields", h, run));
+        board.log_completions = 1'b0;
+        edges[run].delete();
+        foreach (board.completion_edges[i])
+          edges[run].push_back(board.completion_edges[i] - board.completion_edges[0]);
+        if (edges[run].size() != count)
+          fail($sformatf("testbench: %0d completions logged for a stream of %0d", edges[run].size(), count));
+      end
+      for (int i = 0; i < count; i++) begin
+        if (stream[0][i] != stream[1][i])
+          changed++;
+        if (edges[1][i] != edges[0][i])
+          fail($sformatf("hart %0d: packet %0d of a stream completed %0d edges after its first %s %0d: %s",
+                         h, i, edges[1][i], "with pending registers in its ignored fields, against", edges[0][i],
+                         describe(stream[1][i])));
+      end
+    end
+    note($sformatf("%0d packets ran with other values in their ignored fields", changed));
+  endtask
+
   // Masked stores, load pacing and lengths
   task automatic test_memory();
     logic [4:0] op;
     int vd;
     int length;
+    ignored_fields(40);
     steady_links();
     st_ready_pct = 60;
     for (int h = 0; h < HARTS; h++)
