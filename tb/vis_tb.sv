@@ -927,8 +927,42 @@ module vis_tb;
     wait_idle(2000, "mixed lengths");
 
     // Closest hazards and lane layouts
+    scalar_move_fields();
     register_hazards();
     lane_layouts(1'b0);
+  endtask
+
+  // Time a scalar move behind a vadd of v5, with v5 in one of its fields
+  // vmv.x.s reads vs2 alone, so a pending v5 in its vd or vs1 field must not
+  // hold it, and one in vs2 must. Each hart runs alone, and the gap between
+  // the two completions is compared with the gap where v5 is in no field.
+  task automatic scalar_move_fields();
+    int gap [4];
+    packet_t packet;
+    steady_links();
+    for (int h = 0; h < HARTS; h++)
+      stim.init_registers(h);
+    wait_idle(1000, "scalar move fields setup");
+    for (int h = 0; h < HARTS; h++) begin
+      for (int c = 0; c < 4; c++) begin
+        packet = vector_packet(OP_VMV_X_S, 1'b0, 1'b1, (c == 1) ? 5 : 9, (c == 2) ? 5 : 10, (c == 3) ? 5 : 7, 1, '0);
+        start_completion_log();
+        stim.vop(h, OP_VADD, 5, 6, 7, QUARTER, 1'b1);
+        stim.send(h, packet);
+        wait_idle(200, $sformatf("hart %0d scalar move %0d", h, c));
+        board.log_completions = 1'b0;
+        if (board.completion_edges.size() != 2)
+          fail($sformatf("testbench: %0d completions logged for a vadd and a vmv.x.s", board.completion_edges.size()));
+        gap[c] = board.completion_edges[1] - board.completion_edges[0];
+      end
+      if (gap[3] <= gap[0])
+        fail($sformatf("testbench: hart %0d's vmv.x.s reading a pending v5 came %0d edges after the vadd, %s %0d",
+                       h, gap[3], "no later than with v5 in no field,", gap[0]));
+      if (gap[1] != gap[0] || gap[2] != gap[0])
+        fail($sformatf("hart %0d: vmv.x.s came %0d edges after a vadd of v5 with v5 in its vd field, %0d in vs1, %s %0d",
+                       h, gap[1], gap[2], "and with v5 in no field", gap[0]));
+    end
+    note($sformatf("vmv.x.s behind a vadd of its operand waits %0d edges more", gap[3] - gap[0]));
   endtask
 
   // Lane set of a vector instruction on its hart's current base
@@ -2635,10 +2669,41 @@ module vis_tb;
     note($sformatf("disabled hart 1 took %0d packets", board.sent_count[1] - sent_before));
     stim.config_write(CFG_ENABLE, 32'hF);
     wait_idle(2000, "hart 1 enabled");
+    errors_while_disabled();
 
     // Unlisted addresses with hart 0 disabled
     check_configuration_model();
     unlisted_while_disabled();
+  endtask
+
+  // Send packets that return error to disabled harts 1 to 3
+  // A disabled hart issues and answers nothing, so its reserved operations,
+  // reserved kinds and configuration packets wait at the head of its queue
+  // until it is enabled, and then return error in order.
+  task automatic errors_while_disabled();
+    int answered_before [HARTS];
+    logic [31:0] word;
+    stim.config_write(CFG_ENABLE, 32'h1);
+    stim.config_read(CFG_ENABLE);
+    wait_idle(200, "harts 1 to 3 disabled");
+    for (int h = 1; h < HARTS; h++) begin
+      answered_before[h] = board.responded[h];
+      word = stim.source.word();
+      case ((h + stim.source.below(4)) % 4)
+        0: stim.send(h, vector_packet(5'(OP_VSSUB + 1 + stim.source.below(4)), word[8], 1'b1, 1, 2, 3, QUARTER, word));
+        1: stim.send(h, reserved_packet({word, 4'(h)}));
+        2: stim.send(h, config_write_packet(CFG_WEIGHT + h, word));
+        default: stim.send(h, config_read_packet(CFG_ENABLE));
+      endcase
+      stim.vop(h, OP_VADD, 1, 2, 3, QUARTER, 1'b1);
+    end
+    tick(40);
+    for (int h = 1; h < HARTS; h++) begin
+      if (board.responded[h] != answered_before[h])
+        fail($sformatf("disabled hart %0d returned %0d responses", h, board.responded[h] - answered_before[h]));
+    end
+    stim.config_write(CFG_ENABLE, 32'hF);
+    wait_idle(500, "errors after enable");
   endtask
 
   // Hart 0 disabled: discarded instructions, memory alignment and errors
@@ -2893,11 +2958,107 @@ module vis_tb;
     wait_idle(2000, "hart 1 loads after enable");
   endtask
 
+  // Run one stream twice, with different values in the fields it ignores
+  // Fields that a packet's kind does not use are ignored, so the two runs
+  // must complete edge for edge alike. The second run names in each ignored
+  // field the register written just before, which is then still pending.
+  // Each hart runs alone, behind hazards that fill its queue.
+  task automatic ignored_fields(int count);
+    localparam int UNUSED_REGISTER = 30;
+    packet_t stream [2][$];
+    int edges [2][$];
+    packet_t packet;
+    logic [4:0] op;
+    int vd;
+    int vs1;
+    int vs2;
+    int previous;
+    bit scalar_operand;
+    bit unmasked;
+    int changed;
+    steady_links();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.init_registers(h);
+      stim.fill(h, UNUSED_REGISTER, 8'(stim.source.word()));
+    end
+    wait_idle(1000, "ignored fields setup");
+    changed = 0;
+    for (int h = 0; h < HARTS; h++) begin
+
+      // Draw the stream on six registers, with scalar moves and stores
+      stream[0].delete();
+      stream[1].delete();
+      previous = 8;
+      for (int i = 0; i < count; i++) begin
+        vd = 8 + stim.source.below(6);
+        vs1 = 8 + stim.source.below(6);
+        vs2 = 8 + stim.source.below(6);
+        scalar_operand = stim.source.percent(30);
+        unmasked = !stim.source.percent(20);
+        case (stim.source.below(8))
+          0, 1: op = OP_VMV_X_S;
+          2: op = OP_VSE8;
+          default: op = stim.arithmetic_op();
+        endcase
+        packet = vector_packet(op, scalar_operand, unmasked, vd, vs1, vs2, QUARTER, stim.source.word());
+        stream[0].push_back(packet);
+        if (op == OP_VMV_X_S) begin
+          packet[70:66] = 5'(previous);
+          packet[65:61] = 5'(previous);
+          packet[71] = !unmasked;
+          packet[55:48] = 8'(stim.source.below(256));
+          stream[0][i][70:66] = 5'(UNUSED_REGISTER);
+          stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+        end else if (op == OP_VSE8) begin
+          packet[65:61] = 5'(previous);
+          packet[60:56] = 5'(previous);
+          stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+          stream[0][i][60:56] = 5'(UNUSED_REGISTER);
+        end else begin
+          if (scalar_operand) begin
+            packet[65:61] = 5'(previous);
+            stream[0][i][65:61] = 5'(UNUSED_REGISTER);
+          end
+          if (op == OP_VMV_V) begin
+            packet[60:56] = 5'(previous);
+            stream[0][i][60:56] = 5'(UNUSED_REGISTER);
+          end
+          previous = vd;
+        end
+        stream[1].push_back(packet);
+      end
+
+      // Run both and compare the completions
+      for (int run = 0; run < 2; run++) begin
+        start_completion_log();
+        foreach (stream[run][i])
+          stim.send(h, stream[run][i]);
+        wait_idle(2000, $sformatf("hart %0d stream %0d with ignored fields", h, run));
+        board.log_completions = 1'b0;
+        edges[run].delete();
+        foreach (board.completion_edges[i])
+          edges[run].push_back(board.completion_edges[i] - board.completion_edges[0]);
+        if (edges[run].size() != count)
+          fail($sformatf("testbench: %0d completions logged for a stream of %0d", edges[run].size(), count));
+      end
+      for (int i = 0; i < count; i++) begin
+        if (stream[0][i] != stream[1][i])
+          changed++;
+        if (edges[1][i] != edges[0][i])
+          fail($sformatf("hart %0d: packet %0d of a stream completed %0d edges after its first %s %0d: %s",
+                         h, i, edges[1][i], "with pending registers in its ignored fields, against", edges[0][i],
+                         describe(stream[1][i])));
+      end
+    end
+    note($sformatf("%0d packets ran with other values in their ignored fields", changed));
+  endtask
+
   // Masked stores, load pacing and lengths
   task automatic test_memory();
     logic [4:0] op;
     int vd;
     int length;
+    ignored_fields(40);
     steady_links();
     st_ready_pct = 60;
     for (int h = 0; h < HARTS; h++)
