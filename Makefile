@@ -99,7 +99,7 @@ clean-synth:
 	done
 
 # Continuous integration
-# The README's test command. Both levels run the locked bench with coverage
+# The README's test command. Both levels run the bench with coverage
 # and mutants, the tile is laid out through placement and proved equal to
 # the RTL, the cluster is synthesized, the early sign-off holds each level's
 # constraints and the floorplan check holds the placed tile to its targets.

@@ -574,3 +574,49 @@ cases came out of it.
      - normal
      - Taken as corrected.
      - the power-recovery record's starting table
+
+Review of release 3.0.1
+-----------------------
+
+The plan of release 3.0.1, a stronger testbench on release 3.0's layouts, was
+reviewed together with the plan of the next speed grade. The cases of the
+speed grade (the asynchronous inputs' bounds at 1.000 ns, the tile view's
+minimum period, and the power goals at 1 GHz) belong to that release and are
+not covered here. These are the cases of release 3.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Some surviving mutants cannot be shown at the cluster's ports, the
+       tile's default draw leaves two survivors that the plan did not list,
+       and the tile's seeds 3 and 4 were never drawn.
+     - serious
+     - Both levels were drawn with the default seed and ``--seed 1`` to
+       ``--seed 6``. Every survivor is listed in the testbench limits with
+       its cause, sorted into those that a port can show, each answered by a
+       check of behaviour and caught, and those that no port can show.
+     - ``mutants`` at both levels for each draw in the release-3.0.1 run
+       record; the testbench limits, section Mutant draws
+   * - 2
+     - A gating fault that only leaves a gate open is caught by nothing.
+     - normal
+     - The project's gating faults corrupt stored data: a group clock gate
+       enabled by its neighbour group's write, and a written group's data
+       held at 0. The gating's power stays with the power goal and the
+       register file clock report.
+     - sign-off ``faults`` at both levels (run ``workload`` fails on each) and
+       ``goals`` in the release-3.0.1 run
+   * - 3
+     - The bench will run locked at 1.000 ns in the next release.
+     - normal
+     - The bench counts clock edges, and only the scan clock (10 ns, as the
+       interface gives it) and the reset release offsets use time, the
+       offsets as a share of the period.
+     - the twelve runs at ``+period_ns=1.0`` in the release-3.0.1 run record

@@ -17,7 +17,8 @@ them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
 if any piece is missing. The views are those of release 3.0, a low-power
 derivative of release 2.1 that you can put in release 2.1's place (see
-Release 3.0 against release 2.1).
+Release 3.0 against release 2.1). Release 3.0.1 changes only the testbench,
+and its views are bit for bit release 3.0's.
 
 Against release 2.1, the outlines, pins, pin order, ports, bump map and power
 grid of both levels are unchanged, so the LEF footprints and the chip's

@@ -458,8 +458,9 @@ complete. Every hart's queue takes the same number of cycles from a transfer
 to its head, so where hart 0's queue and the queue of hart ``h`` are empty, an
 instruction of hart ``h`` transferred at the same edge as the write is
 arbitrated with the old value, and one transferred an edge later with the new
-value. A disabled hart 1, 2 or 3 issues nothing; its queue fills and its
-``cmdN_ready`` falls until it is enabled again.
+value. A disabled hart 1, 2 or 3 issues nothing and answers nothing, so a
+packet that returns ``error`` also waits at the head of its queue; the queue
+fills and its ``cmdN_ready`` falls until the hart is enabled again.
 
 While hart 0 is disabled, each vector instruction (kind 0 with an operation
 below 28) that reaches the head of its queue is discarded, so that a later

@@ -1135,6 +1135,16 @@ boundary) and its entry flops are RVT, both levels are laid out anew, and the
 sign-off configurations carry the release's own power goals: the tile at most
 3.00 mW and the cluster at most 32.5 mW at the workload, at SS.
 
+Release 3.0.1 carries release 3.0's masks unchanged, with a stronger
+testbench and model that the next release takes as locked. Beside the twelve
+runs, the sign-off configurations list the project's faults in
+``tests/faults/``: deliberate bugs in the unlisted-address decode, in ``REV``
+and in the register file's group gating, each of which must fail the bench.
+The testbench limits (``tests/weaknesses.rst``) list every surviving mutant
+of the draws made for this release with its cause. The bench counts clock
+edges of ``clk``, or of ``scan_clk`` while ``test_mode`` is 1, and passes at
+a 1.000 ns clock as well as at 1.176 ns.
+
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run
 records and the README's table. The pictures are drawn from the layouts that
