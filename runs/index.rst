@@ -517,3 +517,29 @@ an upper bound.
      - 0
      - 30,594 (own logic)
      - 5,136 um2 (own logic)
+   * - release-3.0.1
+     - 2026-12-24
+     - 56ce9ea
+     - vis_tile
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       layouts equal to release 3.0's
+     - +104 ps (sign-off)
+     - 0 ps
+     - +9.2 ps (FF, sign-off, both modes)
+     - 1 track before detailed routing
+     - 0
+     - 14,100
+     - 2,920 um2
+   * - release-3.0.1
+     - 2026-12-24
+     - 56ce9ea
+     - vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       layouts equal to release 3.0's
+     - +104 ps (sign-off)
+     - 0 ps
+     - +7.5 ps (FF, sign-off, both modes)
+     - 2 tracks before detailed routing
+     - 0
+     - 30,594 (own logic)
+     - 5,136 um2 (own logic)
