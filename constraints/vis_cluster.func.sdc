@@ -1,7 +1,8 @@
 # vis_cluster functional mode
 
 # Core clock
-create_clock -name core_clk -period 1176 [get_ports clk]
+set period 1000
+create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -23,6 +24,14 @@ set_load 8 [get_ports -filter "direction == output" mem_*]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+
+# The registers' mean clock arrival, for the asynchronous inputs' bounds; where
+# a session holds several corners (the layout flow's), the latest of them
+proc mean_arrival_of {clock} {
+  if {![catch {mean_clock_arrival $clock} arrival]} { return $arrival }
+  if {![regexp {name one of the corners (.*), or use} $arrival -> corners]} { error $arrival }
+  return [tcl::mathfunc::max {*}[lmap corner $corners { mean_clock_arrival $clock $corner }]]
+}
 
 # Core and result links
 set link_inputs [get_ports -filter "direction == input" {cmd* rsp*}]
@@ -53,14 +62,23 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous to clk and enters through the synchronizer at the west
 # column's south end. Bound its wire to the first stage to one period in place
 # of a setup check, so that the reset's length in cycles holds to within one.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# The bound counts launch and capture from one reference. The launch is the
+# input delay, counted from the registers' mean clock arrival; the capture is
+# one period after the first stage's own clock edge, which lies at that mean
+# arrival too, but -ignore_clock_latency drops its latency. So the bound is the
+# period plus the mean arrival: the outside register's edge, its 470 ps and the
+# wire to the first stage take at most one period between the two edges. Before
+# the tree the mean arrival is 0 and the bound is the period.
+set async_bound [expr {$period + [mean_arrival_of core_clk]}]
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
 # The first synchronizer stage may take rst_n in either of two cycles, so its hold check has no meaning.
 set_false_path -hold -from [get_ports rst_n]
 
 # Idle scan clock
 # scan_clk is asynchronous to clk and idle in this mode, and test_mode holds
 # the clock mux on clk. Bound its wire into the mux to one period in place of
-# a clock gating check, as for any asynchronous input.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_clk]
+# a clock gating check, as for any asynchronous input, with the same bound as
+# rst_n.
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports scan_clk]
 # The mux never passes scan_clk while test_mode is 0, so its hold check has no meaning.
 set_false_path -hold -from [get_ports scan_clk]

@@ -1,7 +1,8 @@
 # vis_cluster scan shift mode
 
 # Scan clock
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set period 10000
+create_clock -name scan_clk -period $period [get_ports scan_clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -24,6 +25,14 @@ set_load 8 [get_ports -filter "direction == output" mem_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
+# The registers' mean clock arrival, for the reset's bound; where a session
+# holds several corners (the layout flow's), the latest of them
+proc mean_arrival_of {clock} {
+  if {![catch {mean_clock_arrival $clock} arrival]} { return $arrival }
+  if {![regexp {name one of the corners (.*), or use} $arrival -> corners]} { error $arrival }
+  return [tcl::mathfunc::max {*}[lmap corner $corners { mean_clock_arrival $clock $corner }]]
+}
+
 # Every port but the scan clock, with the idle core clock among them
 set shift_inputs [get_ports -filter "direction == input" {clk rst_n cmd* rsp* mem_* test_mode scan_en scan_in*}]
 set_input_delay {*}$outside -max 4000 $shift_inputs
@@ -34,7 +43,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # Reset
 # rst_n is asynchronous to scan_clk too and still enters through the
 # synchronizer. Bound its path to the first stage to one scan clock period in
-# place of a setup check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# place of a setup check, launch and capture counted from the registers' mean
+# clock arrival as in the functional mode.
+set_max_delay [expr {$period + [mean_arrival_of scan_clk]}] -ignore_clock_latency -from [get_ports rst_n]
 # The first synchronizer stage may take rst_n in either of two cycles, so its hold check has no meaning.
 set_false_path -hold -from [get_ports rst_n]

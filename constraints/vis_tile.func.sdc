@@ -1,7 +1,7 @@
 # vis_tile functional mode
 
 # Core clock
-create_clock -name core_clk -period 1176 [get_ports clk]
+create_clock -name core_clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

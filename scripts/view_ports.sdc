@@ -1,7 +1,7 @@
 # Cluster port arcs for the view check
 
 # Core clock at the pin, with no outside latency
-create_clock -name core_clk -period 1176 [get_ports clk]
+create_clock -name core_clk -period 1000 [get_ports clk]
 
 # Functional mode
 set_case_analysis 0 [get_ports test_mode]

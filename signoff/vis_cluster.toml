@@ -11,7 +11,11 @@ gds = "build/vis_cluster/final.gds"
 figure = "die_area_um2"
 max = 56800
 
-[[goal]]                           # the project's own: release 3.0's workload power, eight tiles at 3.00 mW and the top at 8.5 mW
+[[goal]]                           # the project's own: the 1 GHz grade, so that a run at a longer period fails
+figure = "period_ns"
+max = 1.000
+
+[[goal]]                           # the project's own: workload power at 1 GHz, eight tiles at 2.80 mW and the top's own cells at about 10.1 mW
 figure = "power_mw"
 max = 32.5
 

@@ -7,9 +7,13 @@ synth = "build/vis_tile/synth.v"
 def = "build/vis_tile/final.def"
 gds = "build/vis_tile/final.gds"
 
-[[goal]]                           # the project's own: release 3.0's workload power, 25% below release 2.1's 3.99 mW
+[[goal]]                           # the project's own: the 1 GHz grade, so that a run at a longer period fails
+figure = "period_ns"
+max = 1.000
+
+[[goal]]                           # the project's own: workload power at 1 GHz, so that eight tiles and the top's 10.1 mW fit the cluster's 32.5 mW
 figure = "power_mw"
-max = 3.00
+max = 2.80
 
 [[mode]]
 name = "func"
