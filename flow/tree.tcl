@@ -83,6 +83,14 @@ if {$level eq "vis_cluster"} {
 }
 report_cts -out_file $build_dir/cts.rpt
 
+# Put the leaf buffers back among their registers
+if {[info exists clock_buffer_pattern]} {
+  lassign [place_buffers_among_loads $clock_buffer_pattern] moved adopted
+  detailed_placement
+  check_macros_and_cells
+  puts "cts: $moved clock buffers moved among their loads, $adopted of them inside a region"
+}
+
 # Give a tree to every clock net left with none
 # The tree builder leaves a clock of ten registers or fewer on its port net,
 # which sign-off does not accept as a built tree.

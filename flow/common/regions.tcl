@@ -147,3 +147,40 @@ proc most_nets_across {x_low x_high step} {
   }
   return [list $most $where]
 }
+
+# Move the tree builder's buffers back among their loads
+# The tree builder legalizes its buffers as cells of no group, so a leaf
+# buffer whose loads stand in a lane's region is pushed out of every region,
+# up to 57 um away into the issue strip. Each buffer named by the pattern goes
+# to the centre of its loads' bounding box, joins the region that it then
+# stands in, and is legalized there with the rest.
+proc place_buffers_among_loads {pattern} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  set adopted [adopt_into_regions]
+  return [list $moved $adopted]
+}

@@ -10,6 +10,7 @@ set clock_wire_layer M5
 set clock_skew_limit 50
 set clock_sink_slew 60
 set clock_cluster_size 20
+set clock_buffer_pattern clkbuf_*
 
 # Each register file entry's clock gate drives its eight flops alone. An
 # ICGx1 behind which the tree builder put a BUFx12f took 124 ps and put the
