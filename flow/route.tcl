@@ -35,6 +35,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+puts "route: [buffer_bare_inputs] inputs that the repair left bare buffered again"
 puts "route: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
@@ -69,6 +70,7 @@ if {[corner_slack max SS] < 0 || [corner_slack min SS] < $hold_floor || [corner_
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells
+  puts "route: [buffer_bare_inputs] inputs that the repair left bare buffered again"
   puts "route: [adopt_into_regions] new cells joined the region they stand in"
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_routed.rpt

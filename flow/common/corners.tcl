@@ -103,3 +103,46 @@ proc set_repair_slew_limit {} {
     puts "flow: design repair holds every net to $repair_max_slew ps of slew"
   }
 }
+
+# Buffer every switching input that setup repair left bare
+# Setup repair removes buffers on critical nets, port buffers among them, and
+# sign-off wants a buffer between each switching input and its logic. Clock
+# ports have their trees, and inputs held by case analysis do not switch.
+proc buffer_bare_inputs {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        incr bare
+      }
+    }
+    if {$bare > 0} {
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set label [regsub -all {[^A-Za-z0-9_]} $name _]
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -location [list [microns [$pin xMin]] [microns [$pin yMin]]] -buffer_name port_buffer_$label -net_name port_buffer_$label
+      incr buffered
+    }
+  }
+  return $buffered
+}

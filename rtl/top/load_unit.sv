@@ -27,6 +27,7 @@ module load_unit
   localparam int HELD_W = $clog2(BEATS + 1);
   localparam int GROUPS = LANES / BEAT_BYTES;
 
+  logic [HARTS-1:0]                        accept_hart;
   logic                                    accept;
   logic                                    in_valid;
   logic                                    in_load;
@@ -55,7 +56,15 @@ module load_unit
   logic                                    output_clk;
 
   // Capture the port
-  assign accept = mem_ld_valid && mem_ld_ready[mem_ld_hart];
+  // Each hart's accept takes its own ready, so the hart field reaches the beat counts through a
+  // compare and not through a select of the readies.
+  always_comb begin
+    for (int hart = 0; hart < HARTS; hart++) begin
+      accept_hart[hart] = mem_ld_valid && mem_ld_ready[hart] && (mem_ld_hart == 2'(hart));
+    end
+  end
+
+  assign accept = |accept_hart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +136,7 @@ module load_unit
       if (load_grant[hart]) begin
         held_next[hart] = '0;
       end else begin
-        held_next[hart] = held[hart] + HELD_W'(accept && (mem_ld_hart == 2'(hart)));
+        held_next[hart] = held[hart] + HELD_W'(accept_hart[hart]);
       end
     end
   end
