@@ -620,3 +620,56 @@ not covered here. These are the cases of release 3.0.1.
        interface gives it) and the reset release offsets use time, the
        offsets as a share of the period.
      - the twelve runs at ``+period_ns=1.0`` in the release-3.0.1 run record
+
+Review of release 4.0
+---------------------
+
+The plan of release 4.0, release 3.0's cluster closed at 1.000 ns, was
+reviewed together with release 3.0.1's. These are the cases of the speed
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The bounds on ``rst_n`` and ``scan_clk`` count the launch from the
+       registers' mean clock arrival and the capture from the clock's
+       source, so a bound of one period at 1.000 ns fails by about 58 and
+       50 ps with no lever that reaches the wire.
+     - serious
+     - The bound is the period plus the mean arrival at the session's
+       corner, so launch and capture count from one reference. Both
+       functional SDC files derive it, and the shift SDC the reset's bound
+       against ``scan_clk``. The specification gives the derivation under
+       Constraints and port budgets.
+     - sign-off ``slack`` setup/func/SS at both levels and the project's flat
+       timing at 1.000 ns in the release-4.0 run: ``rst_n`` +437.0 ps and
+       ``scan_clk`` +455.7 ps at sign-off
+   * - 2
+     - The tile view's minimum period (1,095.3 ps at SS) asks more than the
+       tile's own slack shows, so a tile that closes its own level with
+       less than about 23 ps fails the cluster.
+     - serious
+     - The tile's target is its view's ``minimum_period`` at most 1.000 ns.
+       Synthesis at 1.000 ns and the tile's clock buffers placed among
+       their registers brought it to 911.0 ps.
+     - the cluster's sign-off ``slack`` item ``min_period/func/SS``
+       (+89.0 ps) in the release-4.0 run, on the tile view that the hand-off
+       carries (``vis_tile_SS.lib``)
+   * - 3
+     - The power goals at 1 GHz contradict each other: a tile at 2.95 mW
+       passes a 3.00 mW goal while the cluster reaches 33.7 mW, and the
+       plan's leakage figure was wrong.
+     - serious
+     - The tile's goal is 2.80 mW and the cluster's 32.5 mW at the workload
+       at 1 GHz, with the top's own cells stated. Each lever's power was
+       estimated before any was built.
+     - sign-off ``goals`` on ``power_mw`` at both levels in the release-4.0
+       run (tile 2.656 mW, cluster 31.889 mW, top's own cells 10.641 mW), and
+       the power report's groups

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``vis_cluster`` is a hard block of 319.680 x 177.660 um in ASAP7, clocked at
-850 MHz. It holds eight instances of the hardened lane tile ``vis_tile`` and no
+1 GHz. It holds eight instances of the hardened lane tile ``vis_tile`` and no
 memory macros. The accelerator places it 32 times. You connect it to four
 adjacent RV32 cores on its west edge and to shared memory on its east edge, and
 you feed its supply from the bumps directly above it. What it does at its ports
@@ -15,12 +15,13 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 3.0, a low-power
-derivative of release 2.1 that you can put in release 2.1's place (see
-Release 3.0 against release 2.1). Release 3.0.1 changes only the testbench,
-and its views are bit for bit release 3.0's.
+if any piece is missing. The views are those of release 4.0, the 1 GHz
+grade of release 3.0, which you can put in release 3.0's place (see Release
+4.0 against release 3.0). Release 3.0 (commit aa0674c) stays the 850 MHz
+grade, a low-power derivative of release 2.1, and release 3.0.1 changed only
+its testbench.
 
-Against release 2.1, the outlines, pins, pin order, ports, bump map and power
+Against release 2.1 and 3.0, the outlines, pins, pin order, ports, bump map and power
 grid of both levels are unchanged, so the LEF footprints and the chip's
 routing to the cluster stand. Both levels are laid out anew, so every mask,
 the netlists, SPEF, Liberty views, scan descriptions, spare lists and the
@@ -182,53 +183,53 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 409.2 to 533.1
-     - 311.5 to 412.5
-     - 255.9 to 346.8
+     - 420.5 to 528.1
+     - 320.6 to 401.5
+     - 264.2 to 331.4
    * - ``cmdN_`` inputs, setup / hold
-     - -121.4 / 394.0
-     - -125.6 / 309.6
-     - -118.4 / 260.6
+     - -139.9 / 398.3
+     - -132.3 / 308.8
+     - -115.2 / 256.8
    * - ``cmdN_ready``, output delay
-     - 612.5 to 784.4
-     - 454.6 to 576.9
-     - 363.2 to 456.3
+     - 576.5 to 750.8
+     - 429.6 to 556.6
+     - 343.6 to 443.4
    * - ``rspN_ready``, setup / hold
-     - -125.7 / 383.9
-     - -122.3 / 303.2
-     - -115.6 / 254.5
+     - -141.1 / 392.1
+     - -133.2 / 306.0
+     - -114.3 / 255.4
    * - ``rspN_`` outputs, output delay
-     - 536.1 to 744.0
-     - 402.4 to 547.8
-     - 325.5 to 434.9
+     - 535.1 to 731.9
+     - 400.9 to 538.2
+     - 323.6 to 427.8
    * - ``mem_ld_`` inputs, setup / hold
-     - -152.4 / 428.7
-     - -129.2 / 327.9
-     - -110.3 / 267.7
+     - -167.9 / 416.5
+     - -143.0 / 319.5
+     - -119.2 / 263.5
    * - ``mem_ld_ready``, output delay
-     - 646.0 to 814.9
-     - 486.5 to 616.7
-     - 393.6 to 499.7
+     - 614.5 to 737.9
+     - 465.7 to 563.1
+     - 380.0 to 461.2
    * - ``mem_st_ready``, setup / hold
-     - -107.7 / 397.4
-     - -96.1 / 311.0
-     - -85.0 / 257.9
+     - -199.9 / 422.8
+     - -158.1 / 321.5
+     - -129.0 / 262.8
    * - ``mem_st_`` outputs, output delay
-     - 554.4 to 899.6
-     - 415.0 to 676.5
-     - 335.2 to 551.5
+     - 557.1 to 751.2
+     - 419.1 to 567.2
+     - 338.8 to 461.6
 
-The figures are release 3.0's and come from the release-3.0 run (``make
-handoff`` in a fresh clone of commit aa0674c, on the views that the clone
-built). In that run every port arc of the views was within 5.7 ps of flat
-timing of the routed cluster at SS, 4.3 ps at TT and 4.1 ps at FF, each
-largest difference on the pessimistic side, and no arc was more than the
-check's 1 ps on the optimistic side. Against release 2.1 the clock insertion at SS is
-409.2 to 533.1 ps (436.6 to 546.8 before), and every budget moves with the
-new layouts, so time the cluster again with the new views. The Liberty views time
-the functional mode alone, with ``scan_en`` and ``test_mode`` at 0. ``rst_n``
-and ``scan_clk`` carry only the bounds of the functional constraints, and the
-unread command bits carry no arc.
+The figures are release 4.0's and come from the release-4.0 run (``make
+handoff`` in a fresh clone of commit 5c6ca03, on the views that the clone
+built, timed at 1.000 ns). In that run every port arc of the views was within
+8.8 ps of flat timing of the routed cluster at SS, 8.0 ps at TT and 6.5 ps at
+FF, each largest difference on the pessimistic side, and no arc was more than
+the check's 1 ps on the optimistic side. Against release 3.0 the clock
+insertion at SS is 420.5 to 528.1 ps (409.2 to 533.1 before), and every arc
+moves with the new layouts, so time the cluster again with the new views. The
+Liberty views time the functional mode alone, with ``scan_en`` and
+``test_mode`` at 0. ``rst_n`` and ``scan_clk`` carry only the bounds of the
+functional constraints, and the unread command bits carry no arc.
 
 Reset
 -----
@@ -298,25 +299,39 @@ it must take it off the tie cell and may keep it on its chain. The lists
 and group; a tile's spares stand in each of its eight instances under the
 instance's path.
 
-Every spare of release 3.0 is free. A metal-only change lists the spares
+Every spare of release 4.0 is free. A metal-only change lists the spares
 that it uses in the changed layout's list, with their function and the net on
 each pin, as release 2.1 did.
+
+Release 4.0 against release 3.0
+-------------------------------
+
+Release 4.0 has release 3.0's function at every port, ``PARAMS`` included
+(``REV`` reads 1), and release 3.0's outlines, pins, pin order, LEF
+footprints, bump map and grid. It runs at 1.000 ns, where release 3.0 runs at
+1.176 ns, with the same port budgets in absolute time (470 ps on the links,
+590 ps on the memory port, outside the cluster). What changes for you:
+
+- The Liberty views and the port timing above, from the new layouts, timed
+  at 1.000 ns.
+- The workload power at SS at 1 GHz: the tile takes 2.656 mW (2.274 mW at
+  850 MHz in release 3.0) and the cluster 31.889 mW (26.809 mW), of which the
+  top's own cells 10.641 mW.
+- The static drop at that power: 0.16% in a tile and 0.67% at the top, 1.05%
+  of the supply together at 1.25 times the power (0.96% in release 3.0).
+- The GDS, netlists, SPEF, scan descriptions and spare lists of both levels.
+
+The reset still needs 16 cycles of ``clk``, now 16 ns.
 
 Release 3.0 against release 2.1
 -------------------------------
 
 Release 3.0 has release 2.1's function at every port, ``PARAMS`` included
 (``REV`` reads 1), and release 2.1's outlines, pins, pin order, bump map and
-grid. What changes for you:
-
-- The Liberty views and the port timing below (see Port timing), from the new
-  layouts.
-- The workload power and the static drop: the tile takes 2.27 mW at SS
-  (3.99 mW in release 2.1) and the cluster 26.8 mW (40.6 mW), and the
-  static drop of both levels added is 0.96% of the supply at 1.25 times
-  that power (1.33%).
-- The GDS, netlists, SPEF, scan descriptions and spare lists of both levels.
-
+grid. Against release 2.1 its Liberty views, port timing, workload power
+(the tile 2.27 mW at SS and 850 MHz, against 3.99 mW; the cluster 26.8 mW,
+against 40.6 mW), static drop (0.96% at 1.25 times that power, against
+1.33%), GDS, netlists, SPEF, scan descriptions and spare lists changed.
 Release 2.1 made its change of function (an unlisted configuration address
 returns ``error``, ``PARAMS`` bits 23:16 read ``REV`` = 1) in the metal
 layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
@@ -324,9 +339,10 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 3.0 is signed off: one ``make signoff`` from a fresh clone of commit
-aa0674c gave SIGNOFF PASS on ``vis_tile`` and ``vis_cluster`` with the power
-goals met, as the README states with the run, and nothing is open among the
-sign-off's pending items. Its function at the ports is release 2.1's, and its
-outlines, pins, pin order, bump map and grid are release 2.1's. The port
-timing, power and static drop are given above.
+Release 4.0 is signed off at 1 GHz: one ``make signoff`` from a fresh clone
+of commit 5c6ca03 gave SIGNOFF PASS on ``vis_tile`` and ``vis_cluster`` with
+the period and power goals met, as the README states with the run, and
+nothing is open among the sign-off's pending items. Its function at the
+ports, outlines, pins, pin order, bump map and grid are release 3.0's. The
+port timing, power and static drop are given above. Release 3.0 (commit
+aa0674c) stays signed off as the 850 MHz grade.

@@ -30,7 +30,7 @@ driven from a register, or from a register gated by the reset state.
    * - ``clk``
      - in
      - 1
-     - core clock ``core_clk``, 1.176 ns
+     - core clock ``core_clk``, 1.000 ns (1.176 ns in release 3.0, the 850 MHz grade)
    * - ``scan_clk``
      - in
      - 1

@@ -4,7 +4,7 @@ Gilgit-VIS specification
 Gilgit-VIS is the shared vector issue and lane cluster of an inference
 accelerator. Four scalar RV32 cores send it decoded element-wise integer RVV
 instructions with 8-bit elements, and the cluster executes them on ``L`` lanes
-of 8 bits. It is built in ASAP7 at 850 MHz as two levels: the lane tile
+of 8 bits. It is built in ASAP7 at 1 GHz as two levels: the lane tile
 ``vis_tile``, hardened once and placed eight times, and the cluster top
 ``vis_cluster``, which holds the issue logic, the memory interface and the
 tiles. What the cluster does at its ports and in its configuration registers
@@ -353,7 +353,7 @@ beside the pins.
    name and the logic that only they drive, have the lane's colour. The cells
    of no lane are dark grey: the issue strip along the north edge, and repair
    buffers between the lanes. Drawn by ``make figures`` from the layouts of
-   release 3.0's record run, commit 9db7445.
+   release 4.0's record run, commit 199b21c.
 
 Cluster
 ~~~~~~~
@@ -507,7 +507,7 @@ Clocking
      - use
    * - ``core_clk``
      - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
      - every register in the functional mode
    * - ``scan_clk``
      - ``scan_clk``
@@ -531,7 +531,7 @@ that it feeds are clocked together.
    The cluster's clock tree after clock tree synthesis, over the placed cells.
    Clock cells are drawn as squares larger than the cells, and each clock net
    as straight lines from its driver to its sinks. Drawn by ``make figures``
-   from the layouts of release 3.0's record run, commit 9db7445, after the
+   from the layouts of release 4.0's record run, commit 199b21c, after the
    clock tree's timing repair (the cts stage).
 
 .. list-table::
@@ -558,6 +558,12 @@ of slack, so its leakage (about 27 nW at SS in LVT, 3 nW in RVT) counts for
 more than its clock-to-output delay. Clock gates are the kit's ICG behind the
 ``clock_gate`` wrapper, with the test enable on ``scan_en`` straight from its
 port, at both levels of the register file's gating.
+
+The tree builder legalizes its buffers as cells of no region, and the
+legalizer keeps such cells out of the lanes' regions, which put half of the
+tile's leaf buffers in the issue strip, up to 57 um from their registers. The
+tile's tree stage therefore moves each of its buffers to the centre of its
+loads, into the region that they stand in, and legalizes again.
 
 In the tile, each register file entry gate (ICGx2) drives its eight flops
 directly, and each group gate (ICGx8DC) drives its sixteen entry gates
@@ -641,7 +647,8 @@ clock mux select, the scan flops and the clock gates through buffers only, so
 the case value reaches every one of them. Only one clock reaches the registers
 in each mode, so there is no crossing between ``core_clk`` and ``scan_clk`` to
 constrain. ``rst_n`` is the only asynchronous input, and its path to the
-synchronizer's first stage keeps a maximum-delay bound in place of a hold check.
+synchronizer's first stage keeps a maximum-delay bound in place of setup and
+hold checks (see Constraints and port budgets).
 
 A capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own. It
 clocks the functional paths from ``scan_clk`` at 10 ns, more than eight times
@@ -651,8 +658,8 @@ mode's setup and hold checks cover it.
 Timing budgets
 --------------
 
-The core clock period is 1,176 ps. Setup uncertainty is 35 ps, which leaves
-1,141 ps for a register-to-register path, and hold uncertainty is 8 ps.
+The core clock period is 1,000 ps. Setup uncertainty is 35 ps, which leaves
+965 ps for a register-to-register path, and hold uncertainty is 8 ps.
 Sign-off adds 5% derates on cells and nets.
 
 .. list-table::
@@ -738,10 +745,10 @@ uncertainty.
      - inside budget
    * - ``cmd*``, ``rsp*`` (the cores are adjacent)
      - 470 ps
-     - 671 ps
+     - 495 ps
    * - ``mem_ld_*``, ``mem_st_*`` (shared memory is across the cluster row)
      - 590 ps
-     - 551 ps
+     - 375 ps
 
 The inside budget holds the port buffer, the wire and the port register's setup
 or clock-to-output, and the port register's own offset from the mean (up to
@@ -762,7 +769,7 @@ minimum delay is 0.
 =====  ==========================================================  ================================
 mode   clock                                                       case analysis
 =====  ==========================================================  ================================
-func   ``core_clk``, 1,176 ps, on ``clk``                          ``test_mode`` 0, ``scan_en`` 0
+func   ``core_clk``, 1,000 ps, on ``clk``                          ``test_mode`` 0, ``scan_en`` 0
 shift  ``scan_clk``, 10,000 ps, on ``scan_clk`` (tile: ``clk``)    ``test_mode`` 1, ``scan_en`` 1
 =====  ==========================================================  ================================
 
@@ -774,9 +781,22 @@ cluster ports                                     func (ps)  shift (ps)  load
 ``rst_n``, test control, scan ends, idle clock    470        4,000       4 fF
 ================================================  =========  ==========  ======
 
-``rst_n`` is the only exception. Its path to the synchronizer's first stage is
-bounded to one period of the mode's clock, outside delay included, in place of
-a setup check, and has no hold check.
+``rst_n`` is the only exception, with the idle ``scan_clk`` in the functional
+mode. Its path to the synchronizer's first stage must take at most one period
+of the mode's clock, outside delay included, so that the reset's length in
+cycles holds to within one. The constraint is ``set_max_delay`` with
+``-ignore_clock_latency`` and no hold check. Its launch is the input delay,
+which counts from the registers' mean clock arrival ``M``, and the first
+stage is a register of the same tree, clocked within the skew of ``M``. The
+option drops only the capture's latency, so the bound is the period plus
+``M``, both counted from the clock's source. Each SDC derives ``M`` from the
+layout at the session's corner (0 before the tree), so the bound reads the
+same one period at every corner. ``scan_clk`` reaches only the test clock mux
+in the functional mode and takes the same bound.
+
+On release 3.0's layout at SS, ``M`` is 504 ps and the bound 1,504 ps. A
+bound of the period alone, 1,000 ps, counted the launch from ``M`` and the
+capture from the source, and would have left 504 ps less than one period.
 
 The tile's budgets are the top's share of each boundary path at SS, with
 100 ps of margin, rounded up to 10 ps:
@@ -794,7 +814,7 @@ bank setup                                                      23
 sum, with margin                            290, **390**        161, **270**
 ==========================================  ==================  ==================
 
-The tile keeps 751 ps from its input pins to its registers, and 871 ps from its
+The tile keeps 575 ps from its input pins to its registers, and 695 ps from its
 output registers to its pins. Scan ends take the top's 470 ps outside delay
 and about 100 ps of M7 over the tile (600 ps in func), or 4,000 ps and 200 ps
 (4,200 ps in shift, for every tile port). The minimum of 0 holds because the
@@ -1144,6 +1164,21 @@ The testbench limits (``tests/weaknesses.rst``) list every surviving mutant
 of the draws made for this release with its cause. The bench counts clock
 edges of ``clk``, or of ``scan_clk`` while ``test_mode`` is 1, and passes at
 a 1.000 ns clock as well as at 1.176 ns.
+
+Release 4.0 is the 1 GHz grade. It keeps release 3.0's function at every
+port, ``PARAMS`` included, the same outlines, pins, pin order, bump map and
+grid, and release 3.0.1's locked testbench and model. The load unit forms each
+hart's accept from that hart's own ready, so that the hart field reaches the
+beat counts through a compare and not through a select of the readies; the
+unit was proved equal to release 3.0's. The tile's clock tree stage places
+each buffer among its loads inside their region. ``core_clk`` is
+1.000 ns in the design descriptions and in both levels' functional
+constraints, the bound on ``rst_n`` and ``scan_clk`` is restated as above, and
+both levels are synthesized and laid out anew at that period. The sign-off
+configurations carry the release's own goals: a period of at most 1.000 ns,
+and workload power at SS at 1 GHz of at most 2.80 mW for the tile and
+32.5 mW for the cluster, so that eight tiles and the top's own cells (about
+10.1 mW) fit. Release 3.0 stays the 850 MHz grade.
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

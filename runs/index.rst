@@ -543,3 +543,131 @@ an upper bound.
      - 0
      - 30,594 (own logic)
      - 5,136 um2 (own logic)
+   * - speed-grade
+     - 2026-12-24
+     - 57a04e0
+     - vis_tile
+     - release 3.0's layout timed at 1.000 ns, sign-off ``--only slack``
+     - -72.3 ps (sign-off)
+     - -2,200 ps (83 endpoints)
+     - +9.2 ps (FF, sign-off)
+     - release 3.0's
+     - 0
+     - 14,100
+     - 2,920 um2
+   * - speed-grade
+     - 2026-12-24
+     - 57a04e0
+     - vis_cluster
+     - release 3.0's layout timed at 1.000 ns, sign-off ``--only slack``;
+       tile view's minimum period -95.3 ps
+     - -71.9 ps (sign-off)
+     - -301 ps (13 endpoints)
+     - +7.5 ps (FF, sign-off)
+     - release 3.0's
+     - 0
+     - 30,594 (own logic)
+     - 5,136 um2 (own logic)
+   * - speed-grade
+     - 2026-12-24
+     - 92eb642
+     - vis_tile
+     - first layout at 1.000 ns; whole sign-off failed ``clocks`` (leaf slew
+       62.7 ps at TT)
+     - +64.0 ps (sign-off)
+     - 0 ps
+     - +9.8 ps (FF, sign-off)
+     - not read
+     - 0
+     - 14,042
+     - 2,962 um2
+   * - speed-grade
+     - 2026-12-24
+     - 92eb642
+     - vis_cluster
+     - first layout at 1.000 ns, sign-off ``--only slack,electrical,power``,
+       ``clocks``; own checks passed
+     - +10.9 ps (sign-off)
+     - 0 ps
+     - +6.9 ps (FF, sign-off)
+     - not read
+     - 0
+     - 30,681 (own logic)
+     - 5,188 um2 (own logic)
+   * - speed-grade
+     - 2026-12-24
+     - 9a962ba
+     - vis_tile
+     - tile clock buffers among their loads; whole sign-off, SIGNOFF PASS,
+       2.656 mW
+     - +99.2 ps (sign-off)
+     - 0 ps
+     - +9.3 ps (FF, sign-off)
+     - 0 tracks before detailed routing
+     - 0
+     - 13,868
+     - 2,934 um2
+   * - speed-grade
+     - 2026-12-24
+     - 9a962ba
+     - vis_cluster
+     - on the new tile; whole sign-off failed ``electrical`` (``mem_st_ready``
+       bare), own flat timing failed hold (-3.3 ps at FF)
+     - +8.3 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off)
+     - not read
+     - 0
+     - not read
+     - 5,130 um2 (own logic)
+   * - speed-grade
+     - 2026-12-24
+     - 199b21c
+     - vis_tile
+     - whole sign-off with ``--record``, SIGNOFF PASS, 2.656 mW
+     - +99.2 ps (sign-off)
+     - 0 ps
+     - +9.3 ps (FF, sign-off)
+     - 0 tracks before detailed routing
+     - 0
+     - 13,868
+     - 2,934 um2
+   * - speed-grade
+     - 2026-12-24
+     - 199b21c
+     - vis_cluster
+     - load port accept per hart; whole sign-off with ``--record``, SIGNOFF
+       PASS, 31.889 mW; own checks passed
+     - +8.9 ps (sign-off)
+     - 0 ps
+     - +6.6 ps (FF, sign-off)
+     - 3 tracks before detailed routing
+     - 0
+     - 30,823 (own logic)
+     - 5,224 um2 (own logic)
+   * - release-4.0
+     - 2026-12-24
+     - 5c6ca03
+     - vis_tile
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       2.656 mW at 1 GHz
+     - +99.2 ps (sign-off)
+     - 0 ps
+     - +9.3 ps (FF, sign-off, both modes)
+     - 0 tracks before detailed routing
+     - 0
+     - 13,868
+     - 2,934 um2
+   * - release-4.0
+     - 2026-12-24
+     - 5c6ca03
+     - vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       31.889 mW at 1 GHz
+     - +8.9 ps (sign-off)
+     - 0 ps
+     - +6.6 ps (FF, sign-off, both modes)
+     - 3 tracks before detailed routing
+     - 0
+     - 30,823 (own logic)
+     - 5,224 um2 (own logic)
