@@ -80,8 +80,9 @@ counts from the registers' mean clock arrival (504.3 ps at SS on release
 therefore measured one period from the outside register's edge to a capture
 504 ps before the first synchronizer stage is clocked. Both functional SDC
 files now give the bound as the period plus the mean arrival at the session's
-corner, taken from the layout by the sign-off helper's
-``mean_clock_arrival``, so launch and capture count from the same reference.
+corner, taken from the layout by ``mean_clock_arrival`` of the sign-off
+command's SDC procedures, so launch and capture count from the same
+reference.
 In the shift mode the reset's bound is restated the same way against
 ``scan_clk``. The specification derives it under Constraints and port
 budgets.
