@@ -9,8 +9,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "row"}]
 if {$level eq "vis_cluster"} {
-  read_lef [file join [file dirname $build_dir] vis_tile vis_tile.lef]
+  read_lef [file join [file dirname $build_dir] vis_tile[expr {$variant eq "row" ? "" : "-$variant"}] vis_tile.lef]
 }
 read_def $build_dir/$stage.def
 

@@ -2,37 +2,68 @@
 
 OPENROAD ?= openroad
 STAGES := floorplan power scan placed
+
+# Variants
+# Each level is laid out in the row variant (release 4.0's floorplan, the
+# default) and in the column variant (the derivative for the second die).
+# A layout's name is the level's with the variant as a suffix, as in
+# vis_tile-column; it names the build folder and the sign-off run. Both take
+# the level's settings, and a variant other than row then its own file
+# beside them, flow/LEVEL/VARIANT.tcl.
+VARIANT ?= row
+VARIANTS := row column
+variant_suffix = $(if $(filter row,$(1)),,-$(1))
+layout_name = $(1)$(call variant_suffix,$(2))
+level_of = $(word 1,$(subst -, ,$(1)))
+variant_of = $(or $(word 2,$(subst -, ,$(1))),row)
+variant_settings = flow/$(call level_of,$(1))/settings.tcl \
+  $(if $(filter-out row,$(call variant_of,$(1))),flow/$(call level_of,$(1))/$(call variant_of,$(1)).tcl)
+tile_of = $(BUILD)/vis_tile$(call variant_suffix,$(call variant_of,$(1)))
+LAYOUTS := $(foreach variant,$(VARIANTS),$(foreach level,$(LEVELS),$(call layout_name,$(level),$(variant))))
+NAME := $(call layout_name,$(LEVEL),$(VARIANT))
+
+# The column variant's levels take the row variant's synthesized netlists:
+# the RTL and constraints are the same.
+$(BUILD)/%-column/synth.v: $(BUILD)/%/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(BUILD)/$*/synth.sdc $(BUILD)/$*/rtl.f $(@D)/
 VIEW_CORNERS := SS TT FF
 MODES := func shift
-view_files = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+view_files = $(BUILD)/$(1)/$(call level_of,$(1)).lef $(BUILD)/$(1)/$(call level_of,$(1)).v \
+  $(foreach mode,$(MODES),$(BUILD)/$(1)/$(call level_of,$(1)).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(call level_of,$(1))_$(corner).lib)
 
 .PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan test-check-floorplan-cluster test-tile-outline-stop FORCE
 
-floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
-power: $(BUILD)/$(LEVEL)/power.odb
-scan: $(BUILD)/$(LEVEL)/scan.odb
-place: $(BUILD)/$(LEVEL)/placed.odb
-views: $(call view_files,$(LEVEL)) $(BUILD)/$(LEVEL)/final.gds
-picture: $(BUILD)/$(LEVEL)/placed.png
+floorplan: $(BUILD)/$(NAME)/floorplan.odb
+power: $(BUILD)/$(NAME)/power.odb
+scan: $(BUILD)/$(NAME)/scan.odb
+place: $(BUILD)/$(NAME)/placed.odb
+views: $(call view_files,$(NAME)) $(BUILD)/$(NAME)/final.gds
+picture: $(BUILD)/$(NAME)/placed.png
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 TILE_VIEWS := $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib
 BUMP_MAP := flow/bumps/vis_cluster.bumps
 
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  SDC_FILE=constraints/$(1).func.sdc SHIFT_SDC_FILE=constraints/$(1).shift.sdc
+stage_env = LEVEL=$(call level_of,$(1)) VARIANT=$(call variant_of,$(1)) BUILD_DIR=$(BUILD)/$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SDC_FILE=constraints/$(call level_of,$(1)).func.sdc SHIFT_SDC_FILE=constraints/$(call level_of,$(1)).shift.sdc
 
-# Inputs of each stage, by level
-floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
-  $(if $(filter vis_cluster,$(1)),$(TILE_VIEWS))
-power_inputs = $(BUILD)/$(1)/floorplan.odb flow/$(1)/power.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
-  $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
-scan_inputs = $(BUILD)/$(1)/power.odb flow/scan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON)
-placed_inputs = $(BUILD)/$(1)/scan.odb flow/place.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) \
-  constraints/$(1).func.sdc $(if $(filter vis_cluster,$(1)),$(TILE_VIEWS))
-floorplan_script = flow/$(1)/floorplan.tcl
-power_script = flow/$(1)/power.tcl
+# Inputs of each stage, by layout
+is_cluster = $(filter vis_cluster,$(call level_of,$(1)))
+tile_views_of = $(call tile_of,$(1))/vis_tile.lef $(call tile_of,$(1))/vis_tile_SS.lib
+bump_map_of = flow/bumps/vis_cluster$(call variant_suffix,$(call variant_of,$(1))).bumps
+floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(call level_of,$(1))/floorplan.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) \
+  $(if $(call is_cluster,$(1)),$(call tile_views_of,$(1)))
+power_inputs = $(BUILD)/$(1)/floorplan.odb flow/$(call level_of,$(1))/power.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) \
+  $(if $(call is_cluster,$(1)),$(call bump_map_of,$(1)))
+scan_inputs = $(BUILD)/$(1)/power.odb flow/scan.tcl $(call variant_settings,$(1)) $(FLOW_COMMON)
+placed_inputs = $(BUILD)/$(1)/scan.odb flow/place.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) \
+  constraints/$(call level_of,$(1)).func.sdc $(if $(call is_cluster,$(1)),$(call tile_views_of,$(1)))
+floorplan_script = flow/$(call level_of,$(1))/floorplan.tcl
+power_script = flow/$(call level_of,$(1))/power.tcl
 scan_script = flow/scan.tcl
 placed_script = flow/place.tcl
 
@@ -56,7 +87,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	  || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }; echo "stage: $(2) of $(1) took $$$$(($$$$(date +%s) - start)) s"
 	@grep -E '^(floorplan|power|scan|place|checks):' $(BUILD)/$(1)/$(2).log || true
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach name,$(LAYOUTS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(name),$(stage)))))
 
 # The placement stage writes its DEF, netlist and chain report with its database
 $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/chains.rpt: $(BUILD)/%/placed.odb ;
@@ -64,34 +95,34 @@ $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/chains.rpt: $(BUILD)/%/plac
 # Abstract and timing views of each level, one corner a session
 # The cluster's views are written with the tiles' views of the same corner,
 # and each mode's constraints as timed on the routed layout.
-views_inputs = $(BUILD)/$(1)/final.odb flow/views.tcl flow/$(1)/settings.tcl flow/$(1)/view_settings.tcl $(FLOW_COMMON) \
-  $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
-  $(if $(filter vis_cluster,$(1)),$(BUILD)/vis_tile/vis_tile.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/vis_tile/vis_tile_$(corner).lib))
+views_inputs = $(BUILD)/$(1)/final.odb flow/views.tcl $(call variant_settings,$(1)) flow/$(call level_of,$(1))/view_settings.tcl \
+  $(FLOW_COMMON) $(foreach mode,$(MODES),constraints/$(call level_of,$(1)).$(mode).sdc) \
+  $(if $(call is_cluster,$(1)),$(call tile_of,$(1))/vis_tile.lef $(foreach corner,$(VIEW_CORNERS),$(call tile_of,$(1))/vis_tile_$(corner).lib))
 
 define view_rules
 $(BUILD)/$(1)/views.key: $(call views_inputs,$(1)) FORCE
 	$$(call content_key,$(call views_inputs,$(1)))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v &: $(BUILD)/$(1)/views.key
+$(BUILD)/$(1)/$(2).lef $(BUILD)/$(1)/$(2).v &: $(BUILD)/$(1)/views.key
 	@echo "stage: abstract of $(1)"
 	$(call stage_env,$(1)) VIEW=abstract $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/abstract.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/abstract.log; exit 1; }
 
-$(BUILD)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/views.key
+$(BUILD)/$(1)/$(2).%.sdc: $(BUILD)/$(1)/views.key
 	@echo "stage: $$* constraints of $(1)"
 	$(call stage_env,$(1)) VIEW=$$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/constraints_$$*.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/constraints_$$*.log; exit 1; }
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
+$(BUILD)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views.key
 	@echo "stage: $$* timing view of $(1)"
 	$(call stage_env,$(1)) VIEW=$$* $(PNR) $(PNR_FLAGS) flow/views.tcl > $(BUILD)/$(1)/view_$$*.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/view_$$*.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach name,$(LAYOUTS),$(eval $(call view_rules,$(name),$(call level_of,$(name)))))
 
 # Picture of a placed level
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(call level_of,$*) VARIANT=$(call variant_of,$*) BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 
@@ -164,19 +195,21 @@ KLAYOUT ?= klayout
 
 .PHONY: cts route finish gds final-picture
 
-cts: $(BUILD)/$(LEVEL)/cts.odb
-route: $(BUILD)/$(LEVEL)/route.odb
-finish: $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.gds $(if $(filter vis_cluster,$(LEVEL)),$(call view_files,vis_tile))
-gds: $(BUILD)/$(LEVEL)/final.gds
-final-picture: $(BUILD)/$(LEVEL)/final.png
+cts: $(BUILD)/$(NAME)/cts.odb
+route: $(BUILD)/$(NAME)/route.odb
+finish: $(BUILD)/$(NAME)/final.odb $(BUILD)/$(NAME)/final.gds \
+  $(if $(filter vis_cluster,$(LEVEL)),$(call view_files,$(call layout_name,vis_tile,$(VARIANT))))
+gds: $(BUILD)/$(NAME)/final.gds
+final-picture: $(BUILD)/$(NAME)/final.png
 
-layout_inputs = flow/$(1)/settings.tcl flow/$(1)/route_settings.tcl $(FLOW_COMMON) constraints/$(1).func.sdc \
-  $(if $(filter vis_cluster,$(1)),$(LAYOUT_TILE_VIEWS))
+layout_inputs = $(call variant_settings,$(1)) flow/$(call level_of,$(1))/route_settings.tcl $(FLOW_COMMON) \
+  constraints/$(call level_of,$(1)).func.sdc \
+  $(if $(call is_cluster,$(1)),$(call tile_views_of,$(1)) $(call tile_of,$(1))/vis_tile_FF.lib)
 tree_inputs = $(BUILD)/$(1)/placed.odb flow/tree.tcl $(call layout_inputs,$(1)) \
-  $(if $(filter vis_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl)
+  $(if $(call is_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl)
 chains_inputs = $(BUILD)/$(1)/tree.odb flow/chains.tcl $(call layout_inputs,$(1))
 cts_inputs = $(BUILD)/$(1)/chains.odb flow/cts.tcl $(call layout_inputs,$(1))
-hold_inputs = $(BUILD)/$(1)/cts.odb flow/hold.tcl $(call layout_inputs,$(1)) constraints/$(1).shift.sdc
+hold_inputs = $(BUILD)/$(1)/cts.odb flow/hold.tcl $(call layout_inputs,$(1)) constraints/$(call level_of,$(1)).shift.sdc
 route_inputs = $(BUILD)/$(1)/hold.odb flow/route.tcl $(call layout_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/route.odb flow/finish.tcl $(call layout_inputs,$(1))
 tree_script = flow/tree.tcl
@@ -197,7 +230,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@grep -E '^(cts|cts_tree|cts_chains|chains|hold|shift_cts|shift_hold|global_route|global_route_repaired|detailed_route|detailed_route_repaired|route|finish|final|checks):' \
 	  $(BUILD)/$(1)/$(2).log || true
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(level),$(stage)))))
+$(foreach name,$(LAYOUTS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(name),$(stage)))))
 
 # The final stage writes its DEF, netlist and parasitics with its database,
 # and every stage its DEF
@@ -210,23 +243,20 @@ $(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
 
 # GDS from the final DEF, with the kit's cells kept as instances
 # The cluster takes each tile from the tile's own GDS.
-$(BUILD)/vis_tile/final.gds: $(BUILD)/vis_tile/final.odb flow/gds.py
-	@echo "stage: GDS of vis_tile"
-	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/vis_tile/final.def -rd out=$@ -rd top=vis_tile \
-	  -rd platform=$(PLATFORM_DIR) > $(BUILD)/vis_tile/gds.log 2>&1 || { tail -n 20 $(BUILD)/vis_tile/gds.log; exit 1; }
-	@grep '^gds:' $(BUILD)/vis_tile/gds.log
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(if $(call is_cluster,$(1)),$(call tile_of,$(1))/final.gds $(call tile_of,$(1))/vis_tile.lef)
+	@echo "stage: GDS of $(1)$(if $(call is_cluster,$(1)), with the tiles merged)"
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ -rd top=$(call level_of,$(1)) \
+	  -rd platform=$(PLATFORM_DIR) $(if $(call is_cluster,$(1)),-rd blocks=vis_tile=$(call tile_of,$(1))/final.gds \
+	  -rd block_lefs=$(call tile_of,$(1))/vis_tile.lef) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/gds.log
 
-$(BUILD)/vis_cluster/final.gds: $(BUILD)/vis_cluster/final.odb flow/gds.py $(BUILD)/vis_tile/final.gds $(BUILD)/vis_tile/vis_tile.lef
-	@echo "stage: GDS of vis_cluster with the tiles merged"
-	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/vis_cluster/final.def -rd out=$@ -rd top=vis_cluster \
-	  -rd platform=$(PLATFORM_DIR) -rd blocks=vis_tile=$(BUILD)/vis_tile/final.gds \
-	  -rd block_lefs=$(BUILD)/vis_tile/vis_tile.lef > $(BUILD)/vis_cluster/gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/vis_cluster/gds.log; exit 1; }
-	@grep '^gds:' $(BUILD)/vis_cluster/gds.log
+endef
+$(foreach name,$(LAYOUTS),$(eval $(call gds_rules,$(name))))
 
 # Picture of a finished level
 $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(call level_of,$*) VARIANT=$(call variant_of,$*) BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/final_picture.log; exit 1; }
 

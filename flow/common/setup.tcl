@@ -4,13 +4,25 @@ set level $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-set tile_dir [file join [file dirname $build_dir] vis_tile]
+# The row variant is release 4.0's floorplan; another variant's layouts sit
+# in folders named with its suffix, beside the row variant's
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "row"}]
+set variant_suffix [expr {$variant eq "row" ? "" : "-$variant"}]
+set tile_dir [file join [file dirname $build_dir] vis_tile$variant_suffix]
 file mkdir $build_dir
 
 # Pin the thread count so that runs repeat
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $flow_dir/$level/settings.tcl
+if {$variant ne "row"} {
+  if {![file exists $flow_dir/$level/$variant.tcl]} {
+    puts "flow: FAIL no settings of the $variant variant in $flow_dir/$level/$variant.tcl"
+    exit 1
+  }
+  puts "flow: $variant variant, settings from $flow_dir/$level/$variant.tcl"
+  source $flow_dir/$level/$variant.tcl
+}
 if {[info exists ::env(FLOW_SETTINGS)]} {
   puts "flow: settings from $::env(FLOW_SETTINGS)"
   source $::env(FLOW_SETTINGS)

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 
 # Read the bump array, which must match this outline
-set bump_file $flow_dir/bumps/vis_cluster.bumps
+set bump_file $flow_dir/bumps/vis_cluster$variant_suffix.bumps
 set bump_map [open $bump_file]
 set bump_text [read $bump_map]
 close $bump_map
