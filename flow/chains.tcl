@@ -5,7 +5,7 @@ source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/regions.tcl
-source $flow_dir/$level/route_settings.tcl
+read_settings route_settings
 
 # Time the tree at FF alone, where hold is decided
 # With two corners in one session, the clock pins carry only the first

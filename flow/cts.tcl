@@ -5,7 +5,7 @@ source $flow_dir/common/checks.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/regions.tcl
 source $flow_dir/common/scan.tcl
-source $flow_dir/$level/route_settings.tcl
+read_settings route_settings
 
 read_corners {SS FF}
 read_checkpoint chains

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common setup.tcl]
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/regions.tcl
-source $flow_dir/$level/route_settings.tcl
+read_settings route_settings
 
 read_corners {SS FF}
 read_checkpoint cts

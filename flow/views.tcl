@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common setup.tcl]
 source $flow_dir/common/checks.tcl
-source $flow_dir/$level/view_settings.tcl
+read_settings view_settings
 
 set view $::env(VIEW)
 set constraints_dir [file join [file dirname $flow_dir] constraints]

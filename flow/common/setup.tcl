@@ -28,6 +28,15 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
 
+# Read a later stage's settings, then the variant's over them
+proc read_settings {name} {
+  global flow_dir level variant
+  uplevel #0 [list source $flow_dir/$level/$name.tcl]
+  if {$variant ne "row"} {
+    uplevel #0 [list source $flow_dir/$level/$variant.tcl]
+  }
+}
+
 # Read the technology and cell views
 proc read_kit {corner} {
   global platform_dir
