@@ -1,15 +1,15 @@
 # vis_cluster: sign-off configuration
-include = ["signoff/vis_cluster.limits.toml", "flow/bumps/vis_cluster_sources.toml"]
+include = ["signoff/vis_cluster.limits.toml", "signoff/vis_cluster${suffix}.outline.toml", "flow/bumps/vis_cluster${suffix}_sources.toml"]
 design = "designs/vis_cluster.json"
+name = "vis_cluster$suffix"
+
+[vars]                             # -D suffix=-column signs off the column variant's layout
+suffix = ""
 
 [files]
-synth = "build/vis_cluster/synth.v"
-def = "build/vis_cluster/final.def"
-gds = "build/vis_cluster/final.gds"
-
-[[goal]]                           # the project's own: 319.680 x 177.660 um, an eight-pitch slot of the chip's 40 um bump grid
-figure = "die_area_um2"
-max = 56800
+synth = "build/vis_cluster$suffix/synth.v"
+def = "build/vis_cluster$suffix/final.def"
+gds = "build/vis_cluster$suffix/final.gds"
 
 [[goal]]                           # the project's own: the 1 GHz grade, so that a run at a longer period fails
 figure = "period_ns"
@@ -29,9 +29,9 @@ sdc = ["constraints/vis_cluster.shift.sdc"]
 
 [[macro]]
 name = "vis_tile"
-lef = "build/vis_tile/vis_tile.lef"
-gds = "build/vis_tile/final.gds"
-lib = { slow = "build/vis_tile/vis_tile_SS.lib", fast = "build/vis_tile/vis_tile_FF.lib", typical = "build/vis_tile/vis_tile_TT.lib" }
+lef = "build/vis_tile$suffix/vis_tile.lef"
+gds = "build/vis_tile$suffix/final.gds"
+lib = { slow = "build/vis_tile$suffix/vis_tile_SS.lib", fast = "build/vis_tile$suffix/vis_tile_FF.lib", typical = "build/vis_tile$suffix/vis_tile_TT.lib" }
 
 [[crossing]]                       # the reset pin is asynchronous to core_clk
 scheme = "synchroniser"

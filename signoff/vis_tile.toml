@@ -1,11 +1,15 @@
 # vis_tile: sign-off configuration
 include = "signoff/vis_tile.limits.toml"
 design = "designs/vis_tile.json"
+name = "vis_tile$suffix"
+
+[vars]                             # -D suffix=-column signs off the column variant's layout
+suffix = ""
 
 [files]
-synth = "build/vis_tile/synth.v"
-def = "build/vis_tile/final.def"
-gds = "build/vis_tile/final.gds"
+synth = "build/vis_tile$suffix/synth.v"
+def = "build/vis_tile$suffix/final.def"
+gds = "build/vis_tile$suffix/final.gds"
 
 [[goal]]                           # the project's own: the 1 GHz grade, so that a run at a longer period fails
 figure = "period_ns"
