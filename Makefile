@@ -24,6 +24,7 @@ help:
 	@echo "make trial                              cell counts at 1, 2 and 4 lanes a tile"
 	@echo "make clean-synth                        remove synthesis results"
 	@echo "make figures                            pictures of the documents, from the placed and clock tree layouts"
+	@echo "VARIANT=column                          the column variant's layouts (default row), as in make finish LEVEL=vis_tile VARIANT=column"
 
 # File lists
 # A level's design description gives its files where it exists, in its
@@ -100,9 +101,10 @@ clean-synth:
 
 # Continuous integration
 # The README's test command. Both levels run the bench with coverage
-# and mutants, the tile is laid out through placement and proved equal to
-# the RTL, the cluster is synthesized, the early sign-off holds each level's
-# constraints and the floorplan check holds the placed tile to its targets.
+# and mutants, the tile of each variant is laid out through placement, the
+# row variant's placed tile is proved equal to the RTL, the cluster is
+# synthesized, the early sign-off holds each level of each variant to its
+# constraints and the floorplan check holds both placed tiles to their targets.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI := $(BUILD)/ci
 
@@ -117,7 +119,8 @@ ci-bench:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI)/bench_$$level || exit 1; \
 	done
 
-ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
+ci-flow: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v $(BUILD)/vis_tile-column/placed.odb \
+  $(BUILD)/vis_cluster-column/synth.v
 
 ci-equiv: equiv-placed
 
@@ -126,35 +129,47 @@ equiv-placed: $(BUILD)/vis_tile/placed.odb
 	  $(EQUIV) vis_tile $(BUILD)/vis_tile/rtl.f $(BUILD)/vis_tile/placed.v \
 	  $(BUILD)/vis_tile/hints $(BUILD)/vis_tile/equiv_placed
 
-ci-early: $(BUILD)/vis_tile/placed.odb $(BUILD)/vis_cluster/synth.v
+ci-early: ci-flow
 	signoff run signoff/vis_tile.toml --early $(BUILD)/vis_tile/placed.def
 	signoff run signoff/vis_cluster.toml --early $(BUILD)/vis_cluster/synth.v
+	signoff run signoff/vis_tile.toml -D suffix=-column --early $(BUILD)/vis_tile-column/placed.def
+	signoff run signoff/vis_cluster.toml -D suffix=-column --early $(BUILD)/vis_cluster-column/synth.v
 
 ci-floorplan:
 	$(MAKE) check-floorplan LEVEL=vis_tile
+	$(MAKE) check-floorplan LEVEL=vis_tile VARIANT=column
 	$(MAKE) test-check-floorplan
 
 # Whole sign-off
-# Builds both levels to GDS, runs the sign-off command on each, whose record
-# checks show that the rebuild did not move, and runs the project's own
-# checks on the two layouts. Every step runs; the target fails at the end if
-# any of them failed.
+# Builds both levels of each variant to GDS, runs the sign-off command on
+# each, whose record checks show that the rebuild did not move, and runs the
+# project's own checks on each variant's two layouts. Every step runs; the
+# target fails at the end if any of them failed.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --release or
 # --record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-variant
 
 signoff:
 	@status=0; \
-	$(MAKE) finish LEVEL=vis_tile || status=1; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/vis_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) finish LEVEL=vis_cluster || status=1; \
-	signoff run signoff/vis_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	for variant in $(VARIANTS); do \
+	  $(MAKE) signoff-variant VARIANT=$$variant || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+signoff-variant:
+	@status=0; suffix=$(call variant_suffix,$(VARIANT)); \
+	echo "signoff: the $(VARIANT) variant"; \
+	$(MAKE) finish LEVEL=vis_tile || status=1; \
+	$(MAKE) views LEVEL=vis_tile || status=1; \
+	signoff run signoff/vis_tile.toml -D suffix=$$suffix $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) finish LEVEL=vis_cluster || status=1; \
+	signoff run signoff/vis_cluster.toml -D suffix=$$suffix $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some step of the $(VARIANT) variant failed"; exit 1; fi; \
+	echo "signoff: every step of the $(VARIANT) variant passed"
 
 -include flow/stages.mk
 -include flow/figures.mk
@@ -171,12 +186,12 @@ signoff:
 # description, the spare cells' list, the bump map, and the workload's power and IR reports with a
 # summary of each level. make does not rebuild those reports, so the last
 # sign-off run must have left them.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(call variant_suffix,$(VARIANT))
 release_dir = $(if $(filter vis_tile,$(1)),$(FINAL_TILE),$(FINAL_CLUSTER))
 release_views = $(call release_dir,$(1))/$(1).lef $(call release_dir,$(1))/$(1).v \
   $(foreach mode,$(MODES),$(call release_dir,$(1))/$(1).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(call release_dir,$(1))/$(1)_$(corner).lib)
-spare_list_of = $(SPARE_LIST_DIR)/$(1).spares
+spare_list_of = $(SPARE_LIST_DIR)/$(call layout_name,$(1),$(VARIANT)).spares
 handoff_files = $(call release_dir,$(1))/final.gds $(call release_dir,$(1))/final.spef $(call release_views,$(1)) \
   $(SCAN_DIR)/$(1).scan $(call spare_list_of,$(1)) $(if $(filter vis_cluster,$(1)),$(BUMP_MAP))
 handoff_names = $(1).gds $(1).spef $(notdir $(call release_views,$(1))) $(1).scan $(1).spares \
@@ -193,9 +208,14 @@ define handoff_copy
 
 endef
 
-.PHONY: handoff handoff-reports
+.PHONY: handoff handoff-product handoff-reports
 
-handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views check-spare-lists
+handoff:
+	@for variant in $(VARIANTS); do \
+	  $(MAKE) handoff-product VARIANT=$$variant || exit 1; \
+	done
+
+handoff-product: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-views check-spare-lists
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),$(call handoff_copy,$(level)))
 	$(MAKE) power-report
@@ -203,13 +223,13 @@ handoff: handoff-reports $(foreach level,$(LEVELS),$(call handoff_files,$(level)
 	  test -s $$file || { echo "handoff: FAIL $$file is missing or empty"; exit 1; }; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: views of $(LEVELS) from $(FINAL_TILE) and $(FINAL_CLUSTER) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
+	@echo "handoff: views of the $(VARIANT) variant from $(FINAL_TILE) and $(FINAL_CLUSTER) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
 
 # Stop before any view is built when the sign-off reports are missing
 handoff-reports:
 	@for level in $(LEVELS); do \
 	  for part in power ir; do \
-	    run=$(SIGNOFF_RUNS)/$$( [ $$level = vis_cluster ] && echo $(CLUSTER_RUN) || echo $$level ); \
+	    run=$(SIGNOFF_RUNS)/$$level$(call variant_suffix,$(VARIANT)); \
 	    if [ -z "$$(ls -A $$run/$$part 2>/dev/null)" ]; then \
 	      echo "handoff: FAIL no $$part report of $$level in $$run/$$part, run make signoff"; exit 1; \
 	    fi; \

@@ -45,7 +45,7 @@ picture: $(BUILD)/$(NAME)/placed.png
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 TILE_VIEWS := $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib
-BUMP_MAP := flow/bumps/vis_cluster.bumps
+BUMP_MAP = flow/bumps/vis_cluster$(call variant_suffix,$(VARIANT)).bumps
 
 stage_env = LEVEL=$(call level_of,$(1)) VARIANT=$(call variant_of,$(1)) BUILD_DIR=$(BUILD)/$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
@@ -131,8 +131,8 @@ bumps: $(BUILD)/vis_cluster/floorplan.odb
 	python3 flow/bumps/make_bumps.py $(BUILD)/vis_cluster/floorplan.def flow/bumps
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/$(LEVEL)/placed.odb
-	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) \
+check-floorplan: $(BUILD)/$(NAME)/placed.odb
+	LEVEL=$(LEVEL) VARIANT=$(VARIANT) BUILD_DIR=$(BUILD)/$(NAME) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Show that the check refuses tile settings that route signals on M7

@@ -1,9 +1,12 @@
 # Floorplan and scan targets of a placed or routed level
 
 set level $::env(LEVEL)
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "row"}]
+set name [expr {$variant eq "row" ? $level : "$level-$variant"}]
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
-set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : [file join [file dirname $build_dir] vis_tile]}]
+set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR)
+  : [file join [file dirname $build_dir] [expr {$variant eq "row" ? "vis_tile" : "vis_tile-$variant"}]]}]
 
 # Targets of the specification
 set tile_utilization 52.0
@@ -11,8 +14,10 @@ set utilization_tolerance 3.0
 set chain_limit_target 350
 set chain_balance_target 0.10
 set channel_limit 10.0
-set outline_target [dict create vis_tile {71.712 71.820} vis_cluster {319.680 177.660}]
+set outline_target [dict create vis_tile {71.712 71.820} vis_cluster {319.680 177.660} \
+  vis_tile-column {71.712 71.820} vis_cluster-column {177.444 319.680}]
 set top_layer [dict create vis_tile M6 vis_cluster M7]
+set tile_pin_side [dict create row north column east]
 
 set failures 0
 proc fail {message} {
@@ -26,6 +31,9 @@ proc pass {message} {
 
 # Read the flow's settings, and any file named by SETTINGS after them
 source flow/$level/settings.tcl
+if {$variant ne "row"} {
+  source flow/$level/$variant.tcl
+}
 if {[info exists ::env(SETTINGS)]} {
   puts "check_floorplan: settings from $::env(SETTINGS)"
   source $::env(SETTINGS)
@@ -56,7 +64,7 @@ set tech [[ord::get_db] getTech]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "check_floorplan: $level at $stage, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
+puts "check_floorplan: $name at $stage, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
 
 proc um {value} {
   global unit
@@ -90,7 +98,7 @@ if {$stage ne "placed"} {
 }
 
 # Outline: the specification's, at every stage, and in the flow's settings
-lassign [dict get $outline_target $level] target_width target_height
+lassign [dict get $outline_target $name] target_width target_height
 set measured_width [um [$die dx]]
 set measured_height [um [$die dy]]
 if {abs($measured_width - $target_width) > 0.0005 || abs($measured_height - $target_height) > 0.0005
@@ -190,16 +198,17 @@ if {$level eq "vis_tile"} {
     fail "utilization: the flow sizes the outline for [expr {100.0 * $utilization}]%"
   }
 
-  # Pins: every signal pin on the north edge
+  # Pins: every signal pin on the variant's edge
+  set side [dict get $tile_pin_side $variant]
   set off_edge 0
   foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL" && [pin_edge $bterm] ne "north"} {
+    if {[$bterm getSigType] eq "SIGNAL" && [pin_edge $bterm] ne $side} {
       fail "pin sides: [$bterm getName] is on the [pin_edge $bterm] edge"
       incr off_edge
     }
   }
   if {$off_edge == 0} {
-    pass "pin sides: every signal pin on the north edge"
+    pass "pin sides: every signal pin on the $side edge"
   }
 
   # Keep-outs: each lane's cells inside its column
@@ -448,7 +457,7 @@ if {[llength $lengths] == 0} {
 }
 
 if {$failures > 0} {
-  puts "check_floorplan: $level FAILED, $failures faults"
+  puts "check_floorplan: $name FAILED, $failures faults"
   exit 1
 }
-puts "check_floorplan: $level PASSED"
+puts "check_floorplan: $name PASSED"

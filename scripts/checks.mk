@@ -4,10 +4,10 @@ STA ?= sta
 OPENROAD ?= openroad
 CHECK_TIMEOUT ?= 1800
 
-# Final layouts of both levels, and where the checks write
-FINAL_CLUSTER ?= $(BUILD)/vis_cluster
-FINAL_TILE ?= $(BUILD)/vis_tile
-OWN_DIR := $(BUILD)/own
+# Final layouts of both levels of a variant, and where the checks write
+FINAL_CLUSTER ?= $(BUILD)/$(call layout_name,vis_cluster,$(VARIANT))
+FINAL_TILE ?= $(BUILD)/$(call layout_name,vis_tile,$(VARIANT))
+OWN_DIR := $(BUILD)/own$(call variant_suffix,$(VARIANT))
 SIM_DIR := $(OWN_DIR)/sim
 TEST_DIR := $(OWN_DIR)/tests
 
@@ -88,12 +88,12 @@ check-vt-share: $(FINAL_NETLISTS) scripts/vt_share.py scripts/netlist.py
 	  --tile $(FINAL_TILE)/final.v,$(OWN_DIR)/vt_share.log,vt_share,^vt_share: PASS)
 
 # Floorplan and scan targets on the routed levels
-floorplan_env = LEVEL=$(1) BUILD_DIR=$(2) TILE_DIR=$(FINAL_TILE) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final
+floorplan_env = LEVEL=$(1) VARIANT=$(VARIANT) BUILD_DIR=$(2) TILE_DIR=$(FINAL_TILE) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=final
 floorplan_run = timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan-final: $(FINAL_TILE)/final.def $(FINAL_CLUSTER)/final.def scripts/check_floorplan.tcl
-	$(call run_check,$(call floorplan_env,vis_tile,$(FINAL_TILE)) $(floorplan_run),$(OWN_DIR)/floorplan_vis_tile.log,check_floorplan,^check_floorplan: vis_tile PASSED)
-	$(call run_check,$(call floorplan_env,vis_cluster,$(FINAL_CLUSTER)) $(floorplan_run),$(OWN_DIR)/floorplan_vis_cluster.log,check_floorplan,^check_floorplan: vis_cluster PASSED)
+	$(call run_check,$(call floorplan_env,vis_tile,$(FINAL_TILE)) $(floorplan_run),$(OWN_DIR)/floorplan_vis_tile.log,check_floorplan,^check_floorplan: $(call layout_name,vis_tile,$(VARIANT)) PASSED)
+	$(call run_check,$(call floorplan_env,vis_cluster,$(FINAL_CLUSTER)) $(floorplan_run),$(OWN_DIR)/floorplan_vis_cluster.log,check_floorplan,^check_floorplan: $(call layout_name,vis_cluster,$(VARIANT)) PASSED)
 
 # Cell models and chain table of the final netlists
 $(SIM_DIR)/cells.v: $(FINAL_NETLISTS) scripts/cell_models.py scripts/netlist.py tb/cells/ICGx1_ASAP7_75t_L.v
@@ -107,7 +107,7 @@ $(SIM_DIR)/scan_chains.svh $(SIM_DIR)/scan_chains.txt &: $(FINAL_NETLISTS) scrip
 	  --liberty $(REPEATER_LIBERTY) --table $(SIM_DIR)/scan_chains.txt --include $(SIM_DIR)/scan_chains.svh
 
 # Scan descriptions of both levels for the hand-off
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(BUILD)/scan$(call variant_suffix,$(VARIANT))
 
 $(SCAN_DIR)/vis_tile.scan $(SCAN_DIR)/vis_cluster.scan &: $(FINAL_NETLISTS) scripts/scan_chains.py scripts/netlist.py
 	@mkdir -p $(@D)

@@ -2,15 +2,15 @@
 
 # Sign-off runs that the reports read, and the tile's abstract for the cluster
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-CLUSTER_RUN ?= vis_cluster
-run_name = $(if $(filter vis_cluster,$(1)),$(CLUSTER_RUN),$(1))
+CLUSTER_RUN ?= $(call layout_name,vis_cluster,$(VARIANT))
+run_name = $(if $(filter vis_cluster,$(1)),$(CLUSTER_RUN),$(call layout_name,$(1),$(VARIANT)))
 TILE_LEF ?= $(FINAL_TILE)/vis_tile.lef
 KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 IR_MAP := doc/figures/vis_cluster_ir.png
 POWER_CASES := tests/cases/power_report
 
 power_report_args = --run $(1)/$(call run_name,$(2)) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
-  $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/vis_tile)
+  $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/$(call run_name,vis_tile))
 
 .PHONY: power-report ir-map test-power-report
 

@@ -13,32 +13,34 @@ OWN_TESTS += test-check-spares test-spare-list test-check-spare-lists
 
 # Both levels, the tile first
 check-spares-levels:
-	$(MAKE) --no-print-directory check-spares LEVEL=vis_tile
-	$(MAKE) --no-print-directory check-spares LEVEL=vis_cluster
+	$(MAKE) --no-print-directory check-spares LEVEL=vis_tile VARIANT=$(VARIANT)
+	$(MAKE) --no-print-directory check-spares LEVEL=vis_cluster VARIANT=$(VARIANT)
 
 # Hold the level's spares to their placed cells, locations and orientations
-check-spares: $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(LEVEL)/$(stage).def) $(SPARE_SCRIPTS)
+check-spares: $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(NAME)/$(stage).def) $(SPARE_SCRIPTS)
 	$(call run_check,timeout $(CHECK_TIMEOUT) python3 scripts/check_spares.py --level $(LEVEL) \
-	  $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(LEVEL)/$(stage).def),$(OWN_DIR)/spares_$(LEVEL).log,check_spares,^check_spares: PASS)
+	  $(foreach stage,$(SPARE_STAGES),$(BUILD)/$(NAME)/$(stage).def),$(OWN_DIR)/spares_$(LEVEL).log,check_spares,^check_spares: PASS)
 
-# Write the level's spare list from its final DEF
-spare-list: $(BUILD)/$(LEVEL)/final.def scripts/spare_list.py
+# Write the layout's spare list from its final DEF
+spare-list: $(BUILD)/$(NAME)/final.def scripts/spare_list.py
 	@mkdir -p $(SPARE_LIST_DIR)
-	python3 scripts/spare_list.py --def $(BUILD)/$(LEVEL)/final.def --level $(LEVEL) --out $(SPARE_LIST_DIR)/$(LEVEL).spares
+	python3 scripts/spare_list.py --def $(BUILD)/$(NAME)/final.def --level $(LEVEL) --out $(SPARE_LIST_DIR)/$(NAME).spares
 
 # The committed lists must be those of the layouts just built; after a new
 # layout, write them anew with make spare-list for each level
 SPARE_LIST_CHECK_DIR ?= $(SPARE_LIST_DIR)
-check-spare-lists: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) scripts/spare_list.py
+VARIANT_LAYOUTS = $(foreach level,$(LEVELS),$(call layout_name,$(level),$(VARIANT)))
+check-spare-lists: $(foreach name,$(VARIANT_LAYOUTS),$(BUILD)/$(name)/final.def) scripts/spare_list.py
 	@mkdir -p $(OWN_DIR)/spares
-	@for level in $(LEVELS); do \
-	  python3 scripts/spare_list.py --def $(BUILD)/$$level/final.def --level $$level --out $(OWN_DIR)/spares/$$level.spares \
-	    > $(OWN_DIR)/spares/$$level.log 2>&1 || { cat $(OWN_DIR)/spares/$$level.log; echo "check_spare_lists: FAIL no list of $$level"; exit 1; }; \
-	  if ! cmp -s $(OWN_DIR)/spares/$$level.spares $(SPARE_LIST_CHECK_DIR)/$$level.spares; then \
-	    diff $(SPARE_LIST_CHECK_DIR)/$$level.spares $(OWN_DIR)/spares/$$level.spares | head -n 6; \
-	    echo "check_spare_lists: FAIL $(SPARE_LIST_CHECK_DIR)/$$level.spares differs from the list of $(BUILD)/$$level/final.def"; exit 1; \
+	@for name in $(VARIANT_LAYOUTS); do \
+	  level=$${name%%-*}; \
+	  python3 scripts/spare_list.py --def $(BUILD)/$$name/final.def --level $$level --out $(OWN_DIR)/spares/$$name.spares \
+	    > $(OWN_DIR)/spares/$$name.log 2>&1 || { cat $(OWN_DIR)/spares/$$name.log; echo "check_spare_lists: FAIL no list of $$name"; exit 1; }; \
+	  if ! cmp -s $(OWN_DIR)/spares/$$name.spares $(SPARE_LIST_CHECK_DIR)/$$name.spares; then \
+	    diff $(SPARE_LIST_CHECK_DIR)/$$name.spares $(OWN_DIR)/spares/$$name.spares | head -n 6; \
+	    echo "check_spare_lists: FAIL $(SPARE_LIST_CHECK_DIR)/$$name.spares differs from the list of $(BUILD)/$$name/final.def"; exit 1; \
 	  fi; \
-	  echo "check_spare_lists: ok $$level, $$(grep -c '^spare_' $(OWN_DIR)/spares/$$level.spares) spares as committed"; \
+	  echo "check_spare_lists: ok $$name, $$(grep -c '^spare_' $(OWN_DIR)/spares/$$name.spares) spares as committed"; \
 	done; \
 	echo "check_spare_lists: PASS"
 
