@@ -32,12 +32,15 @@ dict for {name grid} $spare_grid {
 set points [spare_points $boxes]
 
 # Keep the spine's groups off its busiest cut, where one group's wires took
-# the global route one track over
+# the global route one track over. A spine between two tile columns is cut
+# across at y positions.
 if {$level eq "vis_cluster"} {
-  lassign [most_nets_across 0 [microns [$die dx]] 5.0] most busiest
-  set points [spare_clear_of_cut $points [spare_box spine] $busiest $spare_cut_clearance]
-  puts [format "place: %d nets cross the spine's busiest cut at x %.0f um before the spares, which keep %.1f um off it" \
-    $most $busiest $spare_cut_clearance]
+  set axis [expr {$tile_arrangement eq "rows" ? "x" : "y"}]
+  set length [microns [expr {$axis eq "x" ? [$die dx] : [$die dy]}]]
+  lassign [most_nets_across 0 $length 5.0 $axis] most busiest
+  set points [spare_clear_of_cut $points [spare_box spine] $busiest $spare_cut_clearance $axis]
+  puts [format "place: %d nets cross the spine's busiest cut at %s %.0f um before the spares, which keep %.1f um off it" \
+    $most $axis $busiest $spare_cut_clearance]
 }
 insert_spares $points $spare_gates $spare_tie $spare_flop
 puts "place: [llength $points] spare groups, [llength [spare_insts]] spare cells"
@@ -51,7 +54,8 @@ foreach inst [$block getInsts] {
 }
 if {$chain_style eq "strips"} {
   set orders {}
-  foreach group [chain_groups $flops [llength $chain_ports]] {
+  set axis [expr {$chain_edge in {east west} ? "y" : "x"}]
+  foreach group [chain_groups $flops [llength $chain_ports] $axis] {
     set order [chain_loop $group $chain_edge]
 
     # Keep a synchronizer's first stage off the end of a chain
@@ -83,6 +87,26 @@ if {$longest > $chain_limit} {
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -buffer_cell $port_buffer
+
+# Give each tile pin that the settings name a buffer of its own at the pin
+# Case analysis holds scan_en constant in both modes, so design repair sees
+# no slew on its nets.
+if {[info exists tile_pin_buffers]} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $tile_pin_buffers {
+      set iterm [$inst findITerm $name]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $tile_pin_buffer_cell -load_pins [sta::db_to_sta_pin $iterm] \
+        -location [list [microns $x] [microns $y]] -buffer_name tile_pin_buffer_$count -net_name tile_pin_net_$count
+      incr count
+    }
+  }
+  puts "place: $count tile pins buffered at the pin"
+}
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
@@ -99,8 +123,13 @@ check_buffer_tree scan_en $max_fanout
 # Report the wires that the spine carries
 if {$level eq "vis_cluster"} {
   set die [$block getDieArea]
-  lassign [most_nets_across 0 [microns [$die dx]] 5.0] most where
-  puts [format "place: at most %d nets cross a vertical cut of the spine, at x %.0f um" $most $where]
+  if {$tile_arrangement eq "rows"} {
+    lassign [most_nets_across 0 [microns [$die dx]] 5.0] most where
+    puts [format "place: at most %d nets cross a vertical cut of the spine, at x %.0f um" $most $where]
+  } else {
+    lassign [most_nets_across 0 [microns [$die dy]] 5.0 y] most where
+    puts [format "place: at most %d nets cross a horizontal cut of the spine, at y %.0f um" $most $where]
+  }
 }
 
 # Report timing with ideal clocks

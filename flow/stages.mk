@@ -34,7 +34,8 @@ view_files = $(BUILD)/$(1)/$(call level_of,$(1)).lef $(BUILD)/$(1)/$(call level_
   $(foreach mode,$(MODES),$(BUILD)/$(1)/$(call level_of,$(1)).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(call level_of,$(1))_$(corner).lib)
 
-.PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan test-check-floorplan-cluster test-tile-outline-stop FORCE
+.PHONY: floorplan power scan place views picture bumps check-floorplan test-check-floorplan test-check-floorplan-cluster \
+  test-check-floorplan-cluster-column test-tile-outline-stop FORCE
 
 floorplan: $(BUILD)/$(NAME)/floorplan.odb
 power: $(BUILD)/$(NAME)/power.odb
@@ -126,9 +127,10 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 
-# Bump map from the cluster outline
-bumps: $(BUILD)/vis_cluster/floorplan.odb
-	python3 flow/bumps/make_bumps.py $(BUILD)/vis_cluster/floorplan.def flow/bumps
+# Bump map from the cluster outline of the variant
+BUMP_LAYOUT = $(call layout_name,vis_cluster,$(VARIANT))
+bumps: $(BUILD)/$(BUMP_LAYOUT)/floorplan.odb
+	python3 flow/bumps/make_bumps.py $(BUILD)/$(BUMP_LAYOUT)/floorplan.def flow/bumps$(if $(filter-out row,$(VARIANT)), --variant $(VARIANT))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/$(NAME)/placed.odb
@@ -182,6 +184,27 @@ test-check-floorplan-cluster: $(BUILD)/vis_cluster/placed.def $(BUILD)/vis_clust
 	  grep 'check_floorplan: FAIL' $(BUILD)/tests/cluster_outline.log; echo "test-check-floorplan-cluster: PASS, the other outline was refused"; \
 	else \
 	  cat $(BUILD)/tests/cluster_outline.log; echo "test-check-floorplan-cluster: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
+# Show that the check refuses a column cluster with a tile off the track grid
+COLUMN_CHECK_CASE := tests/cases/check_floorplan/cluster_column_channel_2160.sed
+COLUMN_CLUSTER := $(BUILD)/vis_cluster-column
+test-check-floorplan-cluster-column: $(COLUMN_CLUSTER)/placed.def $(COLUMN_CLUSTER)/chains.rpt $(BUILD)/vis_tile-column/vis_tile.lef
+	@mkdir -p $(BUILD)/tests/cluster_column_grid
+	sed -f $(COLUMN_CHECK_CASE) $(COLUMN_CLUSTER)/placed.def > $(BUILD)/tests/cluster_column_grid/placed.def
+	@! cmp -s $(COLUMN_CLUSTER)/placed.def $(BUILD)/tests/cluster_column_grid/placed.def \
+	  || { echo "test-check-floorplan-cluster-column: FAIL, $(COLUMN_CHECK_CASE) changed nothing"; exit 1; }
+	cp $(COLUMN_CLUSTER)/chains.rpt $(BUILD)/tests/cluster_column_grid/
+	@echo "test-check-floorplan-cluster-column: placed column cluster with $(COLUMN_CHECK_CASE)"
+	@if LEVEL=vis_cluster VARIANT=column BUILD_DIR=$(BUILD)/tests/cluster_column_grid TILE_DIR=$(BUILD)/vis_tile-column \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/cluster_column_grid.log 2>&1; then \
+	  cat $(BUILD)/tests/cluster_column_grid.log; echo "test-check-floorplan-cluster-column: FAIL, the tile off the grid passed"; exit 1; \
+	elif grep -q 'FAIL track grid: .*1.*u_tile stands 73.980 um above tile 0, not a multiple of 0.192 um' $(BUILD)/tests/cluster_column_grid.log; then \
+	  grep 'check_floorplan: FAIL' $(BUILD)/tests/cluster_column_grid.log; \
+	  echo "test-check-floorplan-cluster-column: PASS, the tile off the grid was refused"; \
+	else \
+	  cat $(BUILD)/tests/cluster_column_grid.log; echo "test-check-floorplan-cluster-column: FAIL, the check stopped for another reason"; exit 1; \
 	fi
 
 # Physical stages after placement

@@ -35,12 +35,14 @@ if {$view eq "abstract"} {
 
   # Open the pin layer in a band along the pin edge
   # The upper level's wires come straight down onto the pins there, which an
-  # obstruction over the whole die would cover.
+  # obstruction over the whole die would cover. The obstruction stops short
+  # of the north edge, or of the east edge where the pins lie there.
   if {[info exists abstract_pin_band]} {
     set file [open $build_dir/$level.lef]
     set lines [split [read $file] \n]
     close $file
-    set obstruction_top [format %.3f [expr {[microns [$die yMax]] - $abstract_pin_band}]]
+    set east [expr {[info exists pin_edge] && $pin_edge eq "east"}]
+    set obstruction_end [format %.3f [expr {[microns [expr {$east ? [$die xMax] : [$die yMax]}]] - $abstract_pin_band}]]
     set layer ""
     set opened 0
     set file [open $build_dir/$level.lef w]
@@ -51,8 +53,12 @@ if {$view eq "abstract"} {
       if {$layer ne ""} {
         regexp {^\s*LAYER (\S+) ;} $line -> layer
       }
-      if {$layer eq $pin_layer && [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)\S+( ;.*)$} $line -> head tail]} {
-        set line "$head$obstruction_top$tail"
+      if {$layer eq $pin_layer && !$east && [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)\S+( ;.*)$} $line -> head tail]} {
+        set line "$head$obstruction_end$tail"
+        incr opened
+      }
+      if {$layer eq $pin_layer && $east && [regexp {^(\s*RECT\s+\S+\s+\S+\s+)\S+(\s+\S+ ;.*)$} $line -> head tail]} {
+        set line "$head$obstruction_end$tail"
         incr opened
       }
       if {[regexp {^\s*END\s*$} $line]} {

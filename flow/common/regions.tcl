@@ -105,8 +105,10 @@ proc adopt_into_regions {} {
   return $adopted
 }
 
-# Most signal nets across one vertical cut between two x positions
-proc most_nets_across {x_low x_high step} {
+# Most signal nets across one cut between two positions
+# Cuts are vertical lines at x positions, or horizontal ones at y positions
+# when the axis is y.
+proc most_nets_across {x_low x_high step {axis x}} {
   set cuts {}
   for {set x [expr {$x_low + $step}]} {$x < $x_high} {set x [expr {$x + $step}]} {
     lappend cuts $x
@@ -118,13 +120,13 @@ proc most_nets_across {x_low x_high step} {
     }
     set xs {}
     foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x
+      lassign [$iterm getAvgXY] found x y
       if {$found} {
-        lappend xs $x
+        lappend xs [expr {$axis eq "x" ? $x : $y}]
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend xs [[$bterm getBBox] xMin]
+      lappend xs [expr {$axis eq "x" ? [[$bterm getBBox] xMin] : [[$bterm getBBox] yMin]}]
     }
     if {[llength $xs] < 2} {
       continue

@@ -56,14 +56,19 @@ proc inst_center {inst} {
                [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Split the flops into equal groups from west to east
-proc chain_groups {flops count} {
+# Split the flops into equal groups from west to east, or along the y axis
+# from south to north
+proc chain_groups {flops count {axis x}} {
   set keyed {}
   foreach inst $flops {
     lassign [inst_center $inst] x y
     lappend keyed [list $x $y $inst]
   }
-  set keyed [lsort -real -index 0 [lsort -real -index 1 $keyed]]
+  if {$axis eq "y"} {
+    set keyed [lsort -real -index 1 [lsort -real -index 0 $keyed]]
+  } else {
+    set keyed [lsort -real -index 0 [lsort -real -index 1 $keyed]]
+  }
   set groups {}
   set total [llength $keyed]
   for {set chain 0} {$chain < $count} {incr chain} {

@@ -12,18 +12,28 @@ proc spare_box {name} {
   set die [$block getDieArea]
   set width [microns [$die dx]]
   set height [microns [$die dy]]
-  # The tile's lanes lie under their fences' tops, the issue strip above them
+  # The tile's lanes lie within their fences, the issue strip beyond them
+  # on its side, north or east
   if {$name in {lanes strip}} {
-    set lane_top 0
+    global issue_side
+    set side [expr {[info exists issue_side] ? $issue_side : "north"}]
+    set lane_end 0
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
-        set lane_top [expr {max($lane_top, [microns [$box yMax]])}]
+        set lane_end [expr {max($lane_end, [microns [expr {$side eq "east" ? [$box xMax] : [$box yMax]}]])}]
       }
     }
-    if {$lane_top == 0} {
+    if {$lane_end == 0} {
       fail "no lane fences for the spare region $name"
     }
-    return [expr {$name eq "lanes" ? [list 0 0 $width $lane_top] : [list 0 $lane_top $width $height]}]
+    if {$side eq "east"} {
+      return [expr {$name eq "lanes" ? [list 0 0 $lane_end $height] : [list $lane_end 0 $width $height]}]
+    }
+    return [expr {$name eq "lanes" ? [list 0 0 $width $lane_end] : [list 0 $lane_end $width $height]}]
+  }
+  global tile_arrangement
+  if {$tile_arrangement eq "columns"} {
+    return [spare_box_columns $name $width $height]
   }
   set low_row_top 0
   set high_row_bottom $height
@@ -57,6 +67,36 @@ proc spare_box {name} {
   fail "no spare region $name"
 }
 
+# Box of a spare region of a cluster whose tiles stand in two columns
+# The spine runs north between the columns, with a row of the top's own
+# logic south and north of the tiles.
+proc spare_box_columns {name width height} {
+  global tile_halo
+  set west_right 0
+  set east_left $width
+  set tiles_low $height
+  set tiles_high 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == 0} {
+      set west_right [expr {max($west_right, [microns [$box xMax]])}]
+    } else {
+      set east_left [expr {min($east_left, [microns [$box xMin]])}]
+    }
+    set tiles_low [expr {min($tiles_low, [microns [$box yMin]])}]
+    set tiles_high [expr {max($tiles_high, [microns [$box yMax]])}]
+  }
+  switch $name {
+    south { return [list 0 0 $width [expr {$tiles_low - $tile_halo}]] }
+    north { return [list 0 [expr {$tiles_high + $tile_halo}] $width $height] }
+    spine { return [list [expr {$west_right + $tile_halo}] $tiles_low [expr {$east_left - $tile_halo}] $tiles_high] }
+  }
+  fail "no spare region $name"
+}
+
 # Centres of a cols x rows grid in each box {x_low y_low x_high y_high}, in um
 proc spare_points {boxes} {
   set points {}
@@ -74,14 +114,19 @@ proc spare_points {boxes} {
   return $points
 }
 
-# Move the points in a box that lie within clearance of a vertical cut at x
-proc spare_clear_of_cut {points box x clearance} {
+# Move the points in a box that lie within clearance of a cut
+# The cut is vertical at x, or horizontal at that position when the axis is y.
+proc spare_clear_of_cut {points box x clearance {axis x}} {
   lassign $box x_low y_low x_high y_high
   set moved {}
   foreach point $points {
     lassign $point px py
-    if {$px >= $x_low && $px <= $x_high && $py >= $y_low && $py <= $y_high && abs($px - $x) < $clearance} {
-      set px [expr {$px < $x ? $x - $clearance : $x + $clearance}]
+    if {$px >= $x_low && $px <= $x_high && $py >= $y_low && $py <= $y_high} {
+      if {$axis eq "x" && abs($px - $x) < $clearance} {
+        set px [expr {$px < $x ? $x - $clearance : $x + $clearance}]
+      } elseif {$axis eq "y" && abs($py - $x) < $clearance} {
+        set py [expr {$py < $x ? $x - $clearance : $x + $clearance}]
+      }
     }
     lappend moved [list $px $py]
   }

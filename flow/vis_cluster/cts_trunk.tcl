@@ -38,35 +38,59 @@ set tile_height [microns [$tile_master getHeight]]
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set west_width [microns [lindex [[lindex $tiles 0 1] getLocation] 0]]
-set east_low [expr {[microns [lindex [[lindex $tiles [expr {$columns - 1}] 1] getLocation] 0]] + $tile_width}]
-set spine_y [expr {$die_height / 2}]
-set tap_x [dict create west [expr {$west_width / 2}] east [expr {($east_low + $die_width) / 2}]]
+
+# Measure places along the spine and across it
+# The spine runs east in rows and north in columns. A tile line is a column
+# of two tiles in rows and a row of two in columns, and the link end is the
+# west column or the south row.
+if {$tile_arrangement eq "rows"} {
+  set ends {west east}
+  set axis 0
+  set link_limit [microns [lindex [[lindex $tiles 0 1] getLocation] 0]]
+  set memory_limit [expr {[microns [lindex [[lindex $tiles [expr {$columns - 1}] 1] getLocation] 0]] + $tile_width}]
+  set spine_length $die_width
+  set spine_across [expr {$die_height / 2}]
+} else {
+  set ends {south north}
+  set axis 1
+  set link_limit [microns [lindex [[lindex $tiles 0 1] getLocation] 1]]
+  set memory_limit [expr {[microns [lindex [[lindex $tiles [expr {$columns - 1}] 1] getLocation] 1]] + $tile_height}]
+  set spine_length $die_height
+  set spine_across [expr {$die_width / 2}]
+}
+lassign $ends link_end memory_end
+
+# Place of a point at a distance along the spine and across it
+proc at {along across} {
+  global axis
+  return [expr {$axis == 0 ? [list $along $across] : [list $across $along]}]
+}
+
+set tap_along [dict create $link_end [expr {$link_limit / 2}] $memory_end [expr {($memory_limit + $spine_length) / 2}]]
 for {set column 0} {$column < $columns} {incr column} {
-  lassign [[[lindex $tiles $column 1] findITerm clk] getAvgXY] found pin_x
-  dict set tap_x column_$column [microns $pin_x]
+  set place [lrange [[[lindex $tiles $column 1] findITerm clk] getAvgXY] 1 2]
+  dict set tap_along column_$column [microns [lindex $place $axis]]
 }
 
 # Sort the sinks into taps by place
-# Each tile column has a tap for the two tiles' clk pins, one for its spine
+# Each tile line has a tap for the two tiles' clk pins, one for its spine
 # registers, which a tree of their own delays to the tiles' registers, and
 # one for the clock gates that have trees below them, each of which is
-# delayed on its own. Top registers and gates go to the west or east column
-# or to the nearest tile column along the spine.
+# delayed on its own. Top registers and gates go to the link or memory end
+# or to the nearest tile line along the spine.
 set groups [dict create]
 foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found x
-  set x [microns $x]
-  if {$x < $west_width} {
-    set region west
-  } elseif {$x >= $east_low} {
-    set region east
+  set x [microns [lindex [$iterm getAvgXY] [expr {$axis + 1}]]]
+  if {$x < $link_limit} {
+    set region $link_end
+  } elseif {$x >= $memory_limit} {
+    set region $memory_end
   } else {
     set nearest 1e9
     for {set column 0} {$column < $columns} {incr column} {
-      set distance [expr {abs($x - [dict get $tap_x column_$column])}]
+      set distance [expr {abs($x - [dict get $tap_along column_$column])}]
       if {$distance < $nearest} {
         set nearest $distance
         set region $column
@@ -86,22 +110,22 @@ foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == in
   }
   dict lappend groups $group $pin
 }
-dict set tap_x gates_west [dict get $tap_x west]
-dict set tap_x gates_east [dict get $tap_x east]
+dict set tap_along gates_$link_end [dict get $tap_along $link_end]
+dict set tap_along gates_$memory_end [dict get $tap_along $memory_end]
 for {set column 0} {$column < $columns} {incr column} {
   if {![dict exists $groups tiles_$column]} {
-    fail "the tiles of column $column are not on the clock net $root_name"
+    fail "the tiles of line $column are not on the clock net $root_name"
   }
   foreach kind {tiles spine gates} {
-    dict set tap_x ${kind}_$column [dict get $tap_x column_$column]
+    dict set tap_along ${kind}_$column [dict get $tap_along column_$column]
   }
 }
 
 # Put a tap buffer at each station, driving its group
-# A group without sinks of its own gets no tap. The east column's registers,
+# A group without sinks of its own gets no tap. The memory end's registers,
 # for one, may all sit behind clock gates that are placed along the spine.
 set order {}
-foreach group [list west gates_west {*}[lsort -dictionary [dict keys $tap_x]] east gates_east] {
+foreach group [list $link_end gates_$link_end {*}[lsort -dictionary [dict keys $tap_along]] $memory_end gates_$memory_end] {
   if {[dict exists $groups $group] && $group ni $order} {
     lappend order $group
   }
@@ -109,7 +133,7 @@ foreach group [list west gates_west {*}[lsort -dictionary [dict keys $tap_x]] ea
 set tree_nets {}
 foreach group $order {
   set tap [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups $group] \
-    -location [list [dict get $tap_x $group] $spine_y] -buffer_name clock_tap_$group -net_name clock_tap_$group]
+    -location [at [dict get $tap_along $group] $spine_across] -buffer_name clock_tap_$group -net_name clock_tap_$group]
   dict set taps $group $tap
   if {![string match tiles_* $group]} {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]]
@@ -122,21 +146,21 @@ proc input_pin {inst} {
   return [get_pins -of_objects $inst -filter "direction == input"]
 }
 
-# Put a trunk buffer at a place, driving the given pins
+# Put a trunk buffer at a place along and across the spine, driving the given pins
 proc trunk_buffer {name loads x y} {
   global trunk_buffer
-  set station [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
+  set station [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [at $x $y] \
     -buffer_name clock_trunk_$name -net_name clock_trunk_$name]
   return [input_pin $station]
 }
 
-# Branch the spine part of the trunk in two, each half feeding two columns
-# The halves are fed from the middle of the spine, so the four columns are
-# reached at the same time and need no delay of their own. The east column
-# hangs off the east half's end.
+# Branch the spine part of the trunk in two, each half feeding two lines
+# The halves are fed from the middle of the spine, so the four lines are
+# reached at the same time and need no delay of their own. The memory end
+# hangs off the memory half's end.
 set half [expr {$columns / 2}]
 set branches {}
-foreach side {west east} first [list 0 $half] {
+foreach side $ends first [list 0 $half] {
   set loads {}
   set xs {}
   for {set column $first} {$column < $first + $half} {incr column} {
@@ -145,59 +169,63 @@ foreach side {west east} first [list 0 $half] {
         lappend loads [input_pin [dict get $taps $group]]
       }
     }
-    lappend xs [dict get $tap_x column_$column]
+    lappend xs [dict get $tap_along column_$column]
   }
-  foreach group {east gates_east} {
-    if {$side eq "east" && [dict exists $taps $group]} {
+  foreach group [list $memory_end gates_$memory_end] {
+    if {$side eq $memory_end && [dict exists $taps $group]} {
       lappend loads [input_pin [dict get $taps $group]]
     }
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  lappend branches [trunk_buffer branch_$side $loads $x $spine_y]
-  dict set tap_x branch_$side $x
+  lappend branches [trunk_buffer branch_$side $loads $x $spine_across]
+  dict set tap_along branch_$side $x
 }
-set middle_x [expr {([dict get $tap_x branch_west] + [dict get $tap_x branch_east]) / 2}]
-set west_x [dict get $tap_x west]
-set hops [expr {int(ceil(($middle_x - $west_x) / $trunk_step)) - 1}]
+set middle [expr {([dict get $tap_along branch_$link_end] + [dict get $tap_along branch_$memory_end]) / 2}]
+set link_along [dict get $tap_along $link_end]
+set hops [expr {int(ceil(($middle - $link_along) / $trunk_step)) - 1}]
 
-# Return a branch from the middle to the west column's taps
-# The west column is reached first on the way in, and its registers waited
+# Return a branch from the middle to the link end's taps
+# The link end is reached first on the way in, and its registers waited
 # up to 390 ps at SS behind delay buffers for the spine's. Those speed up at
 # FF more than the trunk does, and left the west column's port registers
 # 72 ps late at FF. A branch back along the spine is built of the
 # trunk's own stages, so it keeps step at every corner.
 set returns {}
-foreach group {west gates_west} {
+foreach group [list $link_end gates_$link_end] {
   if {[dict exists $taps $group]} {
     lappend returns [input_pin [dict get $taps $group]]
   }
 }
 if {[llength $returns] > 0} {
-  set back [trunk_buffer return_0 $returns $west_x $spine_y]
+  set back [trunk_buffer return_0 $returns $link_along $spine_across]
   for {set hop 1} {$hop <= $hops} {incr hop} {
-    set x [expr {$west_x + $hop * ($middle_x - $west_x) / ($hops + 1)}]
-    set back [trunk_buffer return_$hop [list $back] $x $spine_y]
+    set x [expr {$link_along + $hop * ($middle - $link_along) / ($hops + 1)}]
+    set back [trunk_buffer return_$hop [list $back] $x $spine_across]
   }
   lappend branches $back
 }
-set next [list [trunk_buffer middle $branches $middle_x $spine_y]]
+set next [list [trunk_buffer middle $branches $middle $spine_across]]
 
-# Run the trunk from the west column to the middle in steps of trunk_step
+# Run the trunk from the link end to the middle in steps of trunk_step
 for {set hop $hops} {$hop > 0} {incr hop -1} {
-  set x [expr {$west_x + $hop * ($middle_x - $west_x) / ($hops + 1)}]
-  set next [list [trunk_buffer spine_$hop $next $x $spine_y]]
+  set x [expr {$link_along + $hop * ($middle - $link_along) / ($hops + 1)}]
+  set next [list [trunk_buffer spine_$hop $next $x $spine_across]]
 }
-set next [list [trunk_buffer west $next $west_x $spine_y]]
+set next [list [trunk_buffer $link_end $next $link_along $spine_across]]
 
-# Run the trunk north from the mux to the spine, in steps of trunk_step
-set hops [expr {int(ceil(($spine_y - [microns $mux_y]) / $trunk_step)) - 1}]
+# Run the trunk from the mux to the spine, in steps of trunk_step
+# It runs north in the west column, or east in the south row.
+set mux_across [microns [expr {$axis == 0 ? $mux_y : $mux_x}]]
+set feed [expr {$axis == 0 ? "north" : "east"}]
+set hops [expr {int(ceil(($spine_across - $mux_across) / $trunk_step)) - 1}]
 for {set hop $hops} {$hop > 0} {incr hop -1} {
-  set y [expr {[microns $mux_y] + $hop * ($spine_y - [microns $mux_y]) / ($hops + 1)}]
-  set next [list [trunk_buffer north_$hop $next $west_x $y]]
+  set y [expr {$mux_across + $hop * ($spine_across - $mux_across) / ($hops + 1)}]
+  set next [list [trunk_buffer ${feed}_$hop $next $link_along $y]]
 }
 
 # Drive the first step from beside the mux, which is too weak for the wire
-trunk_buffer root $next [expr {[microns $mux_x] + 1.0}] [microns $mux_y]
+set root_place [list [expr {[microns $mux_x] + 1.0}] [microns $mux_y]]
+trunk_buffer root $next {*}[expr {$axis == 0 ? $root_place : [lreverse $root_place]}]
 puts "trunk: [llength [get_cells clock_trunk_*]] trunk buffers, [llength $order] taps"
 
 # Build the trees below the register taps and the large clock gates alone
@@ -262,7 +290,7 @@ dict for {group pins} $groups {
     }
   }
   if {![string match gates_* $group]} {
-    dict set items $group [list [input_pin [dict get $taps $group]] [dict get $tap_x $group] $spine_y $measured]
+    dict set items $group [list [input_pin [dict get $taps $group]] {*}[at [dict get $tap_along $group] $spine_across] $measured]
   }
 }
 

@@ -52,8 +52,14 @@ set m9_offset [expr {fmod($bump_x - $strap_shift, $strap_pitch)}]
 set pair_spacing [expr {2 * $strap_shift - $strap_width}]
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
   -offset $m8_offset -starts_with POWER
+
+# Start M9 with VSS where a VSS pad's west strap lies nearer the west edge
+# than the first VDD strap, or that strap and its feed points are lost
+if {$m9_first eq "GROUND"} {
+  set m9_offset [expr {fmod($bump_x + $strap_shift, $strap_pitch)}]
+}
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
-  -offset $m9_offset -starts_with POWER
+  -offset $m9_offset -starts_with $m9_first
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,6 +1,9 @@
 # vis_cluster flow settings
 
 # Floorplan
+# Tiles stand in two rows about a horizontal spine.
+set tile_arrangement rows
+
 # The chip's bump array is one 40 um grid, so a cluster takes a slot of whole
 # pitches. The outline is the widest whole number of 0.432 um sites within
 # eight pitches (320 um), and five pitches high: 56,794 um2.
@@ -46,6 +49,7 @@ set east_units {^(u_load|u_store)\.}
 set edge_pin_layer M4
 set tile_pin_layer M7
 set pin_gap_tracks 2
+set edge_pins_off_straps 0
 
 # Power grid
 set rail_width 0.018
@@ -60,6 +64,7 @@ set m7_pitch 10.8
 set m7_offset 2.0
 set m8_width 1.6
 set m9_width 1.6
+set m9_first POWER
 set upper_pitch 8.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

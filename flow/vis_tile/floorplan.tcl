@@ -51,27 +51,69 @@ if {$lanes == 0} {
 }
 set owners [assign_by_connectivity $owners $wide_net]
 set areas [group_areas $owners]
-set lane_width [expr {$width / $lanes}]
 
-# Give the issue logic a strip along the north edge, at the same density
+# Give the issue logic a strip along its side, at the same density
 set row_height 0.27
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set issue_area [dict get $areas rest]
-set issue_height [expr {max($issue_strip_min, ceil($issue_area / $utilization / $width / $row_height) * $row_height)}]
-set lane_top [expr {$height - $issue_height}]
-puts [format "floorplan: %d lanes of %.3f um, issue strip %.2f um high (%.1f um2 of cells)" \
-  $lanes $lane_width $issue_height $issue_area]
-
-# Fence each lane as a column under the issue strip
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set x_low [expr {$lane * $lane_width}]
-  set x_high [expr {$x_low + $lane_width}]
-  set count [fence lane_$lane $owners $lane [list $x_low 0 $x_high $lane_top]]
-  puts [format "floorplan: lane %d column x %.2f to %.2f, %d cells at %.1f%%" $lane $x_low $x_high $count \
-    [expr {100.0 * [dict get $areas $lane] / ($lane_width * $lane_top)}]]
+switch $issue_side {
+  north {
+    set issue_height [expr {max($issue_strip_min, ceil($issue_area / $utilization / $width / $row_height) * $row_height)}]
+    set lane_box [list 0 0 $width [expr {$height - $issue_height}]]
+    puts [format "floorplan: %d lanes of %.3f um, issue strip %.2f um high (%.1f um2 of cells)" \
+      $lanes [expr {$width / $lanes}] $issue_height $issue_area]
+  }
+  east {
+    set issue_width [expr {max($issue_strip_min, ceil($issue_area / $utilization / $height / $site_width) * $site_width)}]
+    set lane_box [list 0 0 [expr {$width - $issue_width}] $height]
+    puts [format "floorplan: %d lanes, issue strip %.2f um wide (%.1f um2 of cells)" $lanes $issue_width $issue_area]
+  }
 }
 
-# Place every pin on the north edge, each lane's pins above its column
+# Fence each lane as a column or as a stripe in the rest of the tile
+# Stripes run east to west and end on row edges.
+lassign $lane_box box_x_low box_y_low box_x_high box_y_high
+set lane_width [expr {($box_x_high - $box_x_low) / $lanes}]
+set rows [expr {round(($box_y_high - $box_y_low) / $row_height)}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  switch $lane_shape {
+    columns {
+      set x_low [expr {$box_x_low + $lane * $lane_width}]
+      set x_high [expr {$x_low + $lane_width}]
+      set box [list $x_low $box_y_low $x_high $box_y_high]
+      set label [format "column x %.2f to %.2f" $x_low $x_high]
+    }
+    stripes {
+      set y_low [expr {$box_y_low + round($lane * $rows / double($lanes)) * $row_height}]
+      set y_high [expr {$box_y_low + round(($lane + 1) * $rows / double($lanes)) * $row_height}]
+      set box [list $box_x_low $y_low $box_x_high $y_high]
+      set label [format "stripe y %.2f to %.2f" $y_low $y_high]
+    }
+  }
+  set count [fence lane_$lane $owners $lane $box]
+  lassign $box x_low y_low x_high y_high
+  puts [format "floorplan: lane %d %s, %d cells at %.1f%%" $lane $label $count \
+    [expr {100.0 * [dict get $areas $lane] / (($x_high - $x_low) * ($y_high - $y_low))}]]
+}
+
+# Place every pin on the pin edge, each lane's pins beside its lane
+# Along the north edge positions run west to east, along the east edge south
+# to north.
+set length [expr {$pin_edge in {north south} ? $width : $height}]
+set lane_pitch [expr {$length / $lanes}]
 set chains [llength [get_ports scan_in*]]
+
+# Rank each lane's pins in the given bus order, where the level gives one
+set ranks {}
+foreach bus $pin_buses {
+  set ports [get_ports $bus\[*\]]
+  set bus_width [llength $ports]
+  for {set bit 0} {$bit < $bus_width} {incr bit} {
+    set lane [expr {$bit * $lanes / $bus_width}]
+    dict lappend ranks $lane $bus\[$bit\]
+  }
+}
+
 set targets {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -84,27 +126,37 @@ foreach port [get_ports *] {
   }
   switch $bus {
     scan_in {
-      set x [expr {($bit + 0.3) * $width / $chains}]
+      set x [expr {($bit + 0.3) * $length / $chains}]
     }
     scan_out {
-      set x [expr {($bit + 0.7) * $width / $chains}]
+      set x [expr {($bit + 0.7) * $length / $chains}]
     }
     clk - rst_n - scan_en {
-      set x [expr {$width / 2}]
+      set x [expr {$length / 2}]
     }
     default {
-      # Spread each bus over the lanes in bit order, so a lane's bits sit over it
       set lane [expr {$bit * $lanes / $bus_width}]
-      set per_lane [expr {double($bus_width) / $lanes}]
-      set slot [expr {$bit - $lane * $per_lane}]
-      set x [expr {($lane + ($slot + 0.5) / $per_lane) * $lane_width}]
+      if {$bus in $pin_buses} {
+        # Space the lane's pins evenly in bus order
+        set order [dict get $ranks $lane]
+        set rank [lsearch -exact $order $name]
+        set x [expr {($lane + ($rank + 0.5) / [llength $order]) * $lane_pitch}]
+      } else {
+        # Spread each bus over the lanes in bit order, so a lane's bits sit beside it
+        set per_lane [expr {double($bus_width) / $lanes}]
+        set slot [expr {$bit - $lane * $per_lane}]
+        set x [expr {($lane + ($slot + 0.5) / $per_lane) * $lane_pitch}]
+      }
     }
   }
   lappend targets [list $x $name]
 }
 
-# Keep the pins clear of the power straps
-set straps [strap_spans $m5_offset $m5_width $m5_spacing $m5_pitch $width 0.1]
-place_edge_pins $targets north $pin_layer $pin_gap_tracks $straps
+# Keep the pins clear of the power straps on their layer
+set straps {}
+if {$pin_layer eq "M5"} {
+  set straps [strap_spans $m5_offset $m5_width $m5_spacing $m5_pitch $width 0.1]
+}
+place_edge_pins $targets $pin_edge $pin_layer $pin_gap_tracks $straps
 
 write_checkpoint floorplan

@@ -14,9 +14,14 @@ set outline_grid_y 0.54
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set pin_edge north
 set pin_layer M5
 set pin_gap_tracks 2
 set pin_band 0.5
+# An empty bus order spreads each bus over the lanes on its own
+set pin_buses {}
+set issue_side north
+set lane_shape columns
 set lane_pattern {^gen_lane\[([0-9]+)\]\.}
 set issue_strip_min 5.4
 set wide_net 64

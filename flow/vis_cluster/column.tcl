@@ -1,0 +1,55 @@
+# vis_cluster column variant settings
+
+# Floorplan
+# The second die gives each cluster a slot of five by eight bump pitches
+# (200 x 320 um), links on the south edge and memory on the north. Tiles
+# 0 to 3 stand in the west column from south to north, tiles 4 to 7 mirrored
+# in the east column, and the spine runs north between them.
+set tile_arrangement columns
+set die_height 319.680
+
+# A channel of 2.292 um puts the tiles 74.112 um apart, a whole number of
+# M4 and M6 pitches, so that the tiles' east-edge pins stay on the top's
+# horizontal tracks. The south row is 90 such steps high and is also a
+# whole number of cell rows; the north row takes what is left.
+set channel_width 2.292
+set south_height 17.280
+set north_height 8.244
+
+# The spine's buses run on M3, M5 and M7, where the M5 and M7 straps run
+# beside them and take their tracks. Each entry is a layer, its pitch, the
+# share of its tracks left by the spine's own cell wiring, and the width and
+# pitch of its strap pairs. The width is derived in the specification.
+set spine_width 34.992
+set die_width 178.416
+set spine_layers [list {M3 0.036 0.5 0 0} [list M5 0.048 1.0 $m5_width $m5_pitch] [list M7 0.064 1.0 $m7_width $m7_pitch]]
+set south_units $west_units
+set north_units $east_units
+
+# Links and memory pins stand on the south and north edges, whose vertical
+# M3 tracks carry no straps. They keep off the M5 straps, because a pin on
+# M3 under one took the place of the via stack to the edge row's VSS rail,
+# and the south row's bottom rail then saw 20.5 mV of drop (3.26%). Tile
+# chain ends stand over their own tile next to the spine, from this far in
+# and this far apart.
+set edge_pin_layer M3
+set edge_pins_off_straps 1
+set chain_pin_offset 0.6
+set chain_pin_step 0.15
+
+# Power grid
+# The first bump column stands 9.208 um from the west edge, so the west M9
+# strap of its VSS pads lies at 3.208 um, ahead of the first VDD strap.
+set m9_first GROUND
+
+# Placement
+# Every tile's scan_en pin gets a buffer beside it. Tile 7's pin shared a
+# BUFx2 leaf with 19 scan flops, and sign-off read 314.8 ps of slew there
+# against the tile view's 309.3 ps.
+set tile_pin_buffers {scan_en}
+set tile_pin_buffer_cell BUFx4_ASAP7_75t_R
+
+# Spare cells
+# Two columns of 18 groups along the spine, six in the south row and five in
+# the north: 47 groups, as in the row variant.
+set spare_grid {spine {2 18} south {6 1} north {5 1}}
