@@ -15,6 +15,10 @@ ORIGIN = (13664, 8830)
 FEED_OFFSETS = (-6000, 0, 6000)
 NETS = ("VDD", "VSS")
 
+# The second die repeats one slot's array in every slot, centred in the slot
+# with the cluster centred there too
+SLOTS = {"column": (5, 8)}
+
 NUMBER = r"(\d+(?:\.\d+)?)"
 DIE_LINE = re.compile(rf"^# die {NUMBER} {NUMBER}$")
 GRID_LINE = re.compile(rf"^# pitch {NUMBER} pad {NUMBER} origin {NUMBER} {NUMBER}$")
@@ -127,15 +131,27 @@ def rail(column, row):
     return "VDD" if (column + row) % 2 == 0 else "VSS"
 
 
-def expected_sources(columns, rows, straps):
+def slot_origin(width, height, slot):
+    # First bump of an array centred on the die
+    columns, rows = slot
+    origin = []
+    for length, count in ((width, columns), (height, rows)):
+        twice = length - PITCH * (count - 1)
+        if twice % 2:
+            raise BumpError(f"the {count}-bump array has no whole-nanometre centre on {microns(length)} um")
+        origin.append(twice // 2)
+    return tuple(origin)
+
+
+def expected_sources(columns, rows, straps, origin=ORIGIN):
     # Feed points on the M9 straps of each pad's own net that lie wholly within it
     strap_pitch, strap_shift, strap_width = straps
     points = {net: Counter() for net in NETS}
     for row in rows:
         for column in columns:
             net = rail(column, row)
-            x = ORIGIN[0] + column * PITCH
-            y = ORIGIN[1] + row * PITCH
+            x = origin[0] + column * PITCH
+            y = origin[1] + row * PITCH
             shift = -strap_shift if net == "VDD" else strap_shift
             reach = PAD // 2 // strap_pitch + 1
             for step in range(-reach, reach + 1):
@@ -162,6 +178,8 @@ def main():
     outline = parser.add_mutually_exclusive_group(required=True)
     outline.add_argument("--die", nargs=2, metavar=("WIDTH", "HEIGHT"), help="cluster outline in um")
     outline.add_argument("--settings", help="flow settings holding die_width and die_height")
+    parser.add_argument("--variant", default="row", choices=["row", *SLOTS],
+                        help="layout variant, whose package plan sets the array")
     arguments = parser.parse_args()
 
     faults = []
@@ -177,6 +195,7 @@ def main():
             width, height = read_settings(arguments.settings)
         else:
             width, height = (nanometres(value) for value in arguments.die)
+        origin = ORIGIN if arguments.variant == "row" else slot_origin(width, height, SLOTS[arguments.variant])
         print(f"check_bumps: reading {arguments.map}", flush=True)
         header, bumps = read_map(arguments.map)
         print(f"check_bumps: reading {arguments.sources}", flush=True)
@@ -193,26 +212,35 @@ def main():
         print(f"check_bumps: ok header die {outline}")
     else:
         fail(f"header die {microns(die[0])} x {microns(die[1])} um differs from the outline {outline}")
-    grid = (PITCH, PAD) + ORIGIN
+    grid = (PITCH, PAD) + origin
     if header["grid"] == grid:
         print(f"check_bumps: ok header pitch {microns(PITCH)} pad {microns(PAD)} origin "
-              f"{microns(ORIGIN[0])} {microns(ORIGIN[1])}")
+              f"{microns(origin[0])} {microns(origin[1])}")
     else:
         pitch, pad, x, y = header["grid"]
         fail(f"header pitch {microns(pitch)} pad {microns(pad)} origin {microns(x)} {microns(y)} off the package grid "
-             f"(pitch {microns(PITCH)} pad {microns(PAD)} origin {microns(ORIGIN[0])} {microns(ORIGIN[1])})")
+             f"(pitch {microns(PITCH)} pad {microns(PAD)} origin {microns(origin[0])} {microns(origin[1])})")
 
     # Check each bump against its index
-    columns = fitting(ORIGIN[0], width)
-    rows = fitting(ORIGIN[1], height)
+    columns = fitting(origin[0], width)
+    rows = fitting(origin[1], height)
+    if arguments.variant != "row":
+        slot = SLOTS[arguments.variant]
+        if (len(columns), len(rows)) != slot:
+            fail(f"{len(columns)} x {len(rows)} bumps fit the {outline} die, the slot holds {slot[0]} x {slot[1]}")
+        elif slot[0] % 2:
+            print(f"check_bumps: ok {slot[0]} x {slot[1]} bumps a slot, so at each slot edge the last column "
+                  "and the next slot's first carry one rail in every row")
+        else:
+            fail(f"{slot[0]} columns a slot give the next slot's first column the other rail")
     wanted = {(column, row) for column in columns for row in rows}
     seen = Counter((column, row) for _, column, row, _, _, _ in bumps)
     misplaced = wrong_rail = outside = 0
     for name, column, row, net, x, y in bumps:
         if name != f"bump_{column}_{row}":
             fail(f"{name} has leading zeros in its index")
-        grid_x = ORIGIN[0] + column * PITCH
-        grid_y = ORIGIN[1] + row * PITCH
+        grid_x = origin[0] + column * PITCH
+        grid_y = origin[1] + row * PITCH
         if (x, y) != (grid_x, grid_y):
             misplaced += 1
             fail(f"{name} at {microns(x)} {microns(y)} off the package grid ({microns(grid_x)} {microns(grid_y)})")
@@ -228,9 +256,9 @@ def main():
     missing = sorted(wanted - set(seen))
     for column, row in missing:
         fail(f"bump_{column}_{row} is missing, its pad fits at "
-             f"{microns(ORIGIN[0] + column * PITCH)} {microns(ORIGIN[1] + row * PITCH)}")
+             f"{microns(origin[0] + column * PITCH)} {microns(origin[1] + row * PITCH)}")
     if not misplaced:
-        print(f"check_bumps: ok every bump at {microns(ORIGIN[0])} {microns(ORIGIN[1])} plus {microns(PITCH)} um "
+        print(f"check_bumps: ok every bump at {microns(origin[0])} {microns(origin[1])} plus {microns(PITCH)} um "
               "times its index")
     if not wrong_rail:
         print("check_bumps: ok VDD where the index sum is even and VSS where it is odd")
@@ -240,7 +268,7 @@ def main():
         print(f"check_bumps: ok all {len(columns)} x {len(rows)} bumps that fit are present")
 
     # Compare the feed points with those of the rule's array
-    expected = expected_sources(columns, rows, header["straps"])
+    expected = expected_sources(columns, rows, header["straps"], origin)
     for net in NETS:
         lacking = expected[net] - sources[net]
         extra = sources[net] - expected[net]
