@@ -2,7 +2,7 @@
 
 set level $::env(LEVEL)
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "row"}]
-set name [expr {$variant eq "row" ? $level : "$level-$variant"}]
+set layout [expr {$variant eq "row" ? $level : "$level-$variant"}]
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR)
@@ -14,8 +14,9 @@ set utilization_tolerance 3.0
 set chain_limit_target 350
 set chain_balance_target 0.10
 set channel_limit 10.0
+set track_grid 0.192
 set outline_target [dict create vis_tile {71.712 71.820} vis_cluster {319.680 177.660} \
-  vis_tile-column {71.712 71.820} vis_cluster-column {177.444 319.680}]
+  vis_tile-column {71.712 71.820} vis_cluster-column {178.416 319.680}]
 set top_layer [dict create vis_tile M6 vis_cluster M7]
 set tile_pin_side [dict create row north column east]
 
@@ -64,7 +65,7 @@ set tech [[ord::get_db] getTech]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "check_floorplan: $name at $stage, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
+puts "check_floorplan: $layout at $stage, die [expr {[$die dx] / double($unit)}] x [expr {[$die dy] / double($unit)}] um"
 
 proc um {value} {
   global unit
@@ -98,7 +99,7 @@ if {$stage ne "placed"} {
 }
 
 # Outline: the specification's, at every stage, and in the flow's settings
-lassign [dict get $outline_target $name] target_width target_height
+lassign [dict get $outline_target $layout] target_width target_height
 set measured_width [um [$die dx]]
 set measured_height [um [$die dy]]
 if {abs($measured_width - $target_width) > 0.0005 || abs($measured_height - $target_height) > 0.0005
@@ -247,25 +248,39 @@ if {$level eq "vis_cluster"} {
     }
   }
 
-  # Tile orientation: pins of both rows face the spine
+  # Tile orientation: pins of both rows, or both columns, face the spine
+  set width [$die dx]
   foreach tile $tiles {
     set box [$tile getBBox]
-    set want [expr {([$box yMin] + [$box yMax]) / 2 < $height / 2 ? "R0" : "MX"}]
+    if {$variant eq "column"} {
+      set want [expr {([$box xMin] + [$box xMax]) / 2 < $width / 2 ? "R0" : "MY"}]
+    } else {
+      set want [expr {([$box yMin] + [$box yMax]) / 2 < $height / 2 ? "R0" : "MX"}]
+    }
     if {[$tile getOrient] ne $want} {
-      fail "orientation: [$tile getName] is [$tile getOrient], its row needs $want"
+      fail "orientation: [$tile getName] is [$tile getOrient], its [expr {$variant eq "column" ? "column" : "row"}] needs $want"
     }
     if {[$tile getPlacementStatus] ne "FIRM"} {
       fail "orientation: [$tile getName] is [$tile getPlacementStatus], not fixed"
     }
   }
-  pass "orientation: [llength $tiles] tiles checked, R0 below the spine and MX above"
+  if {$variant eq "column"} {
+    pass "orientation: [llength $tiles] tiles checked, R0 west of the spine and MY east of it"
+  } else {
+    pass "orientation: [llength $tiles] tiles checked, R0 below the spine and MX above"
+  }
 
   # Tile places: columns, channels and spine as the settings plan them
   set columns [expr {[llength $tiles] / 2}]
   set tile_width [um [[[lindex $tiles 0] getMaster] getWidth]]
   set tile_height [um [[[lindex $tiles 0] getMaster] getHeight]]
-  set planned_width [expr {$west_width + $columns * $tile_width + ($columns - 1) * $channel_width + $east_width}]
-  set planned_height [expr {2 * $tile_height + $spine_height}]
+  if {$variant eq "column"} {
+    set planned_width [expr {2 * $tile_width + $spine_width}]
+    set planned_height [expr {$south_height + $columns * $tile_height + ($columns - 1) * $channel_width + $north_height}]
+  } else {
+    set planned_width [expr {$west_width + $columns * $tile_width + ($columns - 1) * $channel_width + $east_width}]
+    set planned_height [expr {2 * $tile_height + $spine_height}]
+  }
   if {abs($planned_width - $target_width) > 0.0005 || abs($planned_height - $target_height) > 0.0005} {
     fail [format "tile places: columns, tiles, channels and spine of the settings make %.3f x %.3f um" \
       $planned_width $planned_height]
@@ -278,8 +293,13 @@ if {$level eq "vis_cluster"} {
       continue
     }
     set column [expr {$index % $columns}]
-    set x [expr {$west_width + $column * ($tile_width + $channel_width)}]
-    set y [expr {$index < $columns ? 0.0 : $tile_height + $spine_height}]
+    if {$variant eq "column"} {
+      set x [expr {$index < $columns ? 0.0 : $tile_width + $spine_width}]
+      set y [expr {$south_height + $column * ($tile_height + $channel_width)}]
+    } else {
+      set x [expr {$west_width + $column * ($tile_width + $channel_width)}]
+      set y [expr {$index < $columns ? 0.0 : $tile_height + $spine_height}]
+    }
     set box [$tile getBBox]
     if {abs([um [$box xMin]] - $x) > 0.0005 || abs([um [$box yMin]] - $y) > 0.0005} {
       fail [format "tile places: %s at %.3f %.3f, the plan puts it at %.3f %.3f" [$tile getName] \
@@ -287,32 +307,57 @@ if {$level eq "vis_cluster"} {
       incr misplaced
     }
   }
-  if {$misplaced == 0} {
+  if {$misplaced == 0 && $variant eq "column"} {
+    pass [format "tile places: %d tiles where the plan puts them (south row %.3f, channels %.3f, spine %.3f, north row %.3f um)" \
+      [llength $tiles] $south_height $channel_width $spine_width $north_height]
+  } elseif {$misplaced == 0} {
     pass [format "tile places: %d tiles where the plan puts them (west column %.3f, channels %.3f, spine %.3f, east column %.3f um)" \
       [llength $tiles] $west_width $channel_width $spine_height $east_width]
   }
 
-  # Channels between neighbouring tiles of a row
+  # Track grid: stacked tiles keep their east-edge pins on the top's M4 and M6 tracks
+  if {$variant eq "column"} {
+    set track_step [expr {round($track_grid * $unit)}]
+    set first [lindex [lsort -integer [lmap tile $tiles {expr {[[$tile getBBox] yMin]}}]] 0]
+    set off_grid 0
+    foreach tile $tiles {
+      if {([[$tile getBBox] yMin] - $first) % $track_step != 0} {
+        fail [format "track grid: %s stands %.3f um above tile 0, not a multiple of %.3f um" [$tile getName] \
+          [um [expr {[[$tile getBBox] yMin] - $first}]] $track_grid]
+        incr off_grid
+      }
+    }
+    if {$off_grid == 0} {
+      pass [format "track grid: every tile origin a multiple of %.3f um above tile 0" $track_grid]
+    }
+  }
+
+  # Channels between neighbouring tiles of a row, or of a column
+  set side [expr {$variant eq "column" ? "north" : "east"}]
   set widest 0.0
   foreach tile $tiles {
     set box [$tile getBBox]
     set nearest ""
     foreach other $tiles {
       set other_box [$other getBBox]
-      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMin]} {
+      if {$variant eq "column" && [$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMin]} {
+        set gap [um [expr {[$other_box yMin] - [$box yMax]}]]
+      } elseif {$variant ne "column" && [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMin]} {
         set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
-        if {$nearest eq "" || $gap < $nearest} {
-          set nearest $gap
-        }
+      } else {
+        continue
+      }
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
       }
     }
     if {$nearest ne ""} {
       set widest [expr {max($widest, $nearest)}]
       if {$nearest > $channel_limit} {
-        fail [format "channels: %.3f um east of %s, over %.1f" $nearest [$tile getName] $channel_limit]
+        fail [format "channels: %.3f um %s of %s, over %.1f" $nearest $side [$tile getName] $channel_limit]
       }
       if {$nearest < 2 * $tile_halo - 0.0005} {
-        fail [format "channels: %.3f um east of %s, under the two tiles' halos of %.2f um" $nearest [$tile getName] $tile_halo]
+        fail [format "channels: %.3f um %s of %s, under the two tiles' halos of %.2f um" $nearest $side [$tile getName] $tile_halo]
       }
     }
   }
@@ -367,6 +412,8 @@ if {$level eq "vis_cluster"} {
     }
     return ""
   }
+  set link_side [expr {$variant eq "column" ? "south" : "west"}]
+  set memory_side [expr {$variant eq "column" ? "north" : "east"}]
   set misplaced 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {
@@ -377,9 +424,9 @@ if {$level eq "vis_cluster"} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set want ""
     if {[regexp {^(cmd|rsp)[0-9]_} $name]} {
-      set want west
+      set want $link_side
     } elseif {[regexp {^mem_} $name]} {
-      set want east
+      set want $memory_side
     } elseif {$name in {clk scan_clk}} {
       if {!($edge eq "west" && [$box yMin] < 10 * $unit) && !($edge eq "south" && [$box xMin] < 10 * $unit)} {
         fail "pin sides: $name is not at the southwest corner"
@@ -387,15 +434,26 @@ if {$level eq "vis_cluster"} {
       }
       continue
     } elseif {$name in {rst_n test_mode scan_en}} {
-      set want west
-      if {[$box yMin] > $height / 4} {
+      set want $link_side
+      if {$variant ne "column" && [$box yMin] > $height / 4} {
         fail "pin sides: $name is not at the south end of the west edge"
+        incr misplaced
+      }
+      if {$variant eq "column" && [$box xMin] > $width / 4} {
+        fail "pin sides: $name is not at the west end of the south edge"
         incr misplaced
       }
     } elseif {[regexp {^scan_(in|out)} $name]} {
       set tile [tile_behind $bterm]
       if {$tile eq ""} {
-        set want west
+        set want $link_side
+      } elseif {$variant eq "column"} {
+        set want [expr {[[$tile getBBox] yMin] < $height / 2 ? "south" : "north"}]
+        set tile_box [$tile getBBox]
+        if {[$box xMin] < [$tile_box xMin] || [$box xMax] > [$tile_box xMax]} {
+          fail "pin sides: $name is not over its tile's column"
+          incr misplaced
+        }
       } else {
         set want [expr {[$tile getOrient] eq "R0" ? "south" : "north"}]
         set tile_box [$tile getBBox]
@@ -411,7 +469,7 @@ if {$level eq "vis_cluster"} {
     }
   }
   if {$misplaced == 0} {
-    pass "pin sides: links west, memory east, clocks at the southwest corner, chain ends over their tiles or west"
+    pass "pin sides: links $link_side, memory $memory_side, clocks at the southwest corner, chain ends over their tiles or $link_side"
   }
 }
 
@@ -457,7 +515,7 @@ if {[llength $lengths] == 0} {
 }
 
 if {$failures > 0} {
-  puts "check_floorplan: $name FAILED, $failures faults"
+  puts "check_floorplan: $layout FAILED, $failures faults"
   exit 1
 }
-puts "check_floorplan: $name PASSED"
+puts "check_floorplan: $layout PASSED"

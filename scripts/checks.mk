@@ -19,7 +19,7 @@ REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state check-stall
 OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
-  test-power-report test-stall test-view-timing test-scan-chains test-check-floorplan-cluster test-tile-outline-stop
+  test-power-report test-stall test-view-timing test-scan-chains test-check-floorplan-cluster test-check-floorplan-cluster-column test-tile-outline-stop
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
 
