@@ -279,7 +279,14 @@ keeps the package grid's phase: bump (i, j) stands at
 (13.664 + 40 i, 8.830 + 40 j) um from the cluster's southwest corner, VDD
 where i + j is even, eight columns by five rows. Clusters placed at a 320 um
 pitch therefore share one bump array, and every bump keeps the rail that it
-had in release 1.1's map. M8 and M9
+had in release 1.1's map. The rule holds for clusters side by side along a
+row. Clusters stacked north to south at a 200 um pitch stand five bump
+pitches apart, an odd number, so a single checkerboard over the die would
+give every second cluster row the opposite rail at each bump. Such a
+package plan must either repeat the cluster's own eight by five pattern in
+every cluster row, so that two bump rows of one rail meet at each seam
+between rows, or stack the clusters at an even number of pitches (240 um,
+for example). M8 and M9
 carry power only. The cluster's static drop is measured from the bumps as ideal
 sources, so the drop in the package and the bumps comes on top of it. The limit
 is 3% on each rail at 1.25 times the peak workload's power, shared as 0.8% in

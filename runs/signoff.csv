@@ -32,3 +32,19 @@ vis_tile,setup_slack_ns,0.099241
 vis_tile,synth_cells,12235
 vis_tile,timed_endpoints,20096
 vis_tile,wire_length_um,118556
+vis_tile-column,bench_cycles,742
+vis_tile-column,bench_ops_per_cycle,32
+vis_tile-column,bench_window_end_ns,529
+vis_tile-column,bench_window_start_ns,209
+vis_tile-column,cell_area_um2,2917.69
+vis_tile-column,core_area_um2,5150.36
+vis_tile-column,die_area_um2,5150.36
+vis_tile-column,excepted_endpoints,0
+vis_tile-column,exceptions,2
+vis_tile-column,hold_slack_ns,0.008957
+vis_tile-column,period_ns,1
+vis_tile-column,power_mw,2.66372
+vis_tile-column,setup_slack_ns,0.123273
+vis_tile-column,synth_cells,12235
+vis_tile-column,timed_endpoints,19996
+vis_tile-column,wire_length_um,120549
