@@ -39,6 +39,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+repair_held_inputs cts
 puts "cts: [buffer_bare_inputs] inputs that the repair left bare buffered again"
 foreach inst $latches {
   $inst setPlacementStatus PLACED

@@ -5,6 +5,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/regions.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/corners.tcl
 
 read_kit SS
 if {$level eq "vis_cluster"} {
@@ -110,6 +111,8 @@ if {[info exists tile_pin_buffers]} {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+
+repair_held_inputs place
 global_connect
 puts "place: [adopt_into_regions] new cells joined the region they stand in"
 detailed_placement

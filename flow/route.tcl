@@ -64,8 +64,13 @@ read_spef $build_dir/route.spef
 read_constraints_after_tree $::env(SDC_FILE)
 report_corners detailed_route
 set hold_floor [expr {$hold_margin / 1000.0}]
-if {[corner_slack max SS] < 0 || [corner_slack min SS] < $hold_floor || [corner_slack min FF] < $hold_floor} {
+set slew_pins [held_slew_violators]
+if {[llength $slew_pins] > 0 || [corner_slack max SS] < 0 || [corner_slack min SS] < $hold_floor
+    || [corner_slack min FF] < $hold_floor} {
   global_route -start_incremental
+  if {[llength $slew_pins] > 0} {
+    puts "route: [size_slew_drivers $slew_pins $slew_driver_cell] buffers sized up for [llength $slew_pins] pins over their slew limit"
+  }
   repair_timing -setup -setup_margin 0
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent

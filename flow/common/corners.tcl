@@ -104,6 +104,69 @@ proc set_repair_slew_limit {} {
   }
 }
 
+# Repair the nets of the test inputs that the settings name
+# Case analysis holds them constant, so design repair sees no slew on their
+# nets. Lift it for one more repair, then hold them again.
+proc repair_held_inputs {stage} {
+  global repair_held_inputs
+  if {![info exists repair_held_inputs]} {
+    return
+  }
+  foreach port $repair_held_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $repair_held_inputs {
+    set_case_analysis 0 [get_ports $port]
+  }
+  puts "$stage: repaired the nets of $repair_held_inputs with their case analysis lifted"
+}
+
+# Find the pins over their slew limit with the held test inputs switching
+# The timer sees no slew on a net that case analysis holds, so the case
+# analysis is lifted for the report.
+proc held_slew_violators {} {
+  global repair_held_inputs
+  if {![info exists repair_held_inputs]} {
+    return {}
+  }
+  foreach port $repair_held_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach port $repair_held_inputs {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Size up the buffer that drives each of the pins
+proc size_slew_drivers {pins cell} {
+  set count 0
+  foreach pin $pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {![string match BUF* $master]} {
+        puts "flow: $pin is driven by [get_full_name $inst] ($master), which is not a buffer and stays"
+      } elseif {$master ne $cell} {
+        replace_cell [get_full_name $inst] $cell
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Buffer every switching input that setup repair left bare
 # Setup repair removes buffers on critical nets, port buffers among them, and
 # sign-off wants a buffer between each switching input and its logic. Clock

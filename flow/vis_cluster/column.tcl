@@ -49,6 +49,16 @@ set m9_first GROUND
 set tile_pin_buffers {scan_en}
 set tile_pin_buffer_cell BUFx4_ASAP7_75t_R
 
+# The test inputs reach the north row 300 um from their pins, and case
+# analysis hides their slew from the repair. One layout left the memory
+# port's input clock gate at 376 ps of slew on its SE pin (limit 320 ps).
+set repair_held_inputs {scan_en test_mode}
+
+# The estimates before routing still kept that pin under the limit, where
+# the extracted net read 347 ps. The route stage finds such pins on the
+# extracted nets and sizes up the buffers that drive them.
+set slew_driver_cell BUFx12f_ASAP7_75t_R
+
 # Spare cells
 # Two columns of 18 groups along the spine, six in the south row and five in
 # the north: 47 groups, as in the row variant.
