@@ -673,3 +673,57 @@ grade.
      - sign-off ``goals`` on ``power_mw`` at both levels in the release-4.0
        run (tile 2.656 mW, cluster 31.889 mW, top's own cells 10.641 mW), and
        the power report's groups
+
+Review of release 5.0
+---------------------
+
+The plan of release 5.0, the column derivative for the second die, was
+reviewed by one reviewer who had no part in it. These are its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The second die sets its clusters side by side at a 200 um slot pitch,
+       five bump pitches, so a single checkerboard over the band gives
+       every second slot the opposite rail at each bump, and no placement of
+       one layout cures it.
+     - serious
+     - The second die's package plan repeats the slot's own 5 x 8 pattern in
+       every slot, with two bump columns of one rail meeting at each seam.
+       The specification gives the phase, and the integration notes give
+       the rule and the seam, for the row variant's clusters stacked north
+       to south as well.
+     - the own bump check ``check-bumps-column`` on the column map, its test
+       ``test-check-bumps-column`` (refuses a map with one bump's rail
+       swapped), and sign-off ``ir`` on ``vis_cluster-column`` in the
+       column derivative's record run: 0.73% on VDD and 0.75% on VSS at the
+       top, against 1.6%
+   * - 2
+     - Tiles stacked at 71.82 + 2.16 um stand 12 to 36 nm off the top's M4
+       grid and 52 to 60 nm off its M6 grid, on six of eight tiles, where
+       their east-edge pins need horizontal access.
+     - minor
+     - Channels of 2.292 um put every tile origin a multiple of 0.192 um
+       above tile 0 (a tile pitch of 74.112 um). The floorplan stage stops
+       on an origin off that grid.
+     - the own floorplan check on ``vis_cluster-column`` (track grid item),
+       its test ``test-check-floorplan-cluster-column`` (refuses tile 1 on a
+       2.160 um channel), and sign-off ``routing`` and ``drc`` on
+       ``vis_cluster-column`` in the column derivative's record run
+   * - 3
+     - The cluster's own area goal of 56,800 um2 caps a 319.68 um high
+       column cluster's spine at 34.25 um.
+     - minor
+     - The column variant's own goal is at most 57,040 um2, from its derived
+       outline of 178.416 x 319.680 um (a 34.992 um spine), in
+       ``signoff/vis_cluster-column.outline.toml``; the row variant keeps
+       56,800 um2.
+     - sign-off ``goals`` on ``die_area_um2`` for ``vis_cluster-column``
+       (57,036.0 um2) in the column derivative's record run

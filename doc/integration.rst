@@ -310,6 +310,56 @@ Every spare of release 4.0 is free. A metal-only change lists the spares
 that it uses in the changed layout's list, with their function and the net on
 each pin, as release 2.1 did.
 
+Column derivative
+-----------------
+
+The column variant is the same cluster laid out for the accelerator's
+second die, which stacks the cores, the clusters and shared memory from south
+to north and sets its 32 clusters side by side in one band at a 200 um slot
+pitch. It is a hard block of 178.416 x 319.680 um with the same ports, the
+same function at every port, the same constraints and the same port budgets
+as the row variant. ``make handoff`` collects its views into
+``build/handoff-column/vis_tile`` and ``build/handoff-column/vis_cluster``,
+under the same file names as the row variant's, with its own
+``SHA256SUMS``. Its tile is a different layout of ``vis_tile`` with its pins
+on the east edge, so a column cluster takes the column tile's views, and the
+two products' views never mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins of the column cluster
+   * - south
+     - ``cmd0_`` to ``cmd3_``, ``rsp0_`` to ``rsp3_``, the top's scan chain
+       ends, and ``rst_n``, ``test_mode`` and ``scan_en`` at its west end,
+       all on M3
+   * - southwest corner
+     - ``clk``, ``scan_clk``
+   * - north
+     - ``mem_ld_``, ``mem_st_``, on M3
+   * - south and north
+     - scan chain ends of the tiles on M7, over each tile beside the spine
+       (south for tile rows 0 and 1, north for rows 2 and 3)
+
+Place the cluster with its links facing the cores to the south and its
+memory port facing shared memory to the north, unmirrored. The clock
+distribution delivers ``clk`` to the southwest corner, as for the row
+variant, and the insertion delay stays within 600 ps at SS.
+
+The package plan of the second die repeats the slot's own bump pattern in
+every 200 x 320 um slot. Within a slot the bumps stand on a 40 um grid, five
+columns by eight rows, centred in the slot, with VDD where ``i + j`` is even.
+With the cluster centred in its slot, bump (i, j) stands at
+(9.208 + 40 i, 19.840 + 40 j) um from the cluster's southwest corner, and
+``vis_cluster.bumps`` of the column hand-off gives every position and rail.
+Because the slot pitch is five bump pitches, an odd number, the pattern is
+not one checkerboard over the band: at each seam between two slots the last
+bump column of one slot and the first of the next carry the same rail, 40 um
+apart. One layout then serves every slot. A package plan with a single
+checkerboard over the band would give every second cluster the opposite rail
+at each bump, which no placement of this layout can cure.
+
 Release 4.0 against release 3.0
 -------------------------------
 

@@ -1073,6 +1073,169 @@ Vector register contents are unspecified after it. There is no functional
 transfer between ``core_clk`` and ``scan_clk``, so the only reset to test
 alone and together is ``rst_n``.
 
+Column derivative
+-----------------
+
+The column variant lays out the same RTL, constraints and targets for the
+accelerator's second die, which stacks the cores, the clusters and shared
+memory from south to north. There a cluster takes a slot of five by eight
+bump pitches (200 x 320 um), its core and result links on the south edge,
+its memory port on the north edge and its clock pin at the southwest corner.
+The row variant, release 4.0's floorplan, stays the default product. Both are
+built from one checkout: a variant's settings stand in
+``flow/LEVEL/column.tcl`` beside the level's own, and its layouts in
+``build/vis_tile-column`` and ``build/vis_cluster-column``
+(``make ... VARIANT=column``).
+
+Tile of the column variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 71.712 x 71.820 um. Every signal pin stands on the east
+edge, which faces the vertical spine in the west column (R0) and, mirrored,
+in the east column (MY). The pins lie on M4, the one horizontal layer that
+carries no power (M2 holds the rails, M6 the straps and power pins). Its
+1,496 tracks along the edge give the 247 pins about six tracks each, so the
+pins keep the row variant's gap of two tracks. Each lane's pins stand beside
+its stripe in the spine bank's order from south to north: its slot
+(``slot_data[34j+33:34j]``), ``lane_sel``, ``load_data``, ``out_data`` and
+``out_valid``. ``clk``, ``rst_n`` and ``scan_en`` stand at mid-height, facing
+the spine's tap for the tile row. A mirrored tile keeps every pin's height,
+so tiles ``k`` and ``k+4`` offer their shared bank the same pin rows.
+
+``tile_issue`` runs as a 5.40 um strip along the east edge, and the four
+lanes lie beside it as stripes running east to west, lane 0 in the south.
+Each lane then meets the strip and its own pins over its whole height, and
+its read multiplexers' wiring runs on the horizontal layers. Lane columns
+beside the strip were also laid out, and the stripes gave the lower global
+route congestion and better slack (see the column derivative's record in
+``runs/``).
+
+The grid keeps the rails on M1 and M2, the M6 straps and the M6 power pins.
+On M5, single VDD and VSS straps alternate at 1.35 um (each net at 2.7 um),
+symmetric about the tile's vertical centre line, so that an MY copy shows the
+top the same straps and pins. Each scan chain takes an east to west band of
+the tile and starts and ends on the east edge.
+
+.. figure:: figures/vis_tile-column.png
+   :alt: The placed column tile: four lane stripes beside the issue strip
+
+   The placed tile of the column variant, north up. A lane's cells have the
+   lane's colour, the issue strip along the east edge and repair buffers are
+   dark grey.
+
+Cluster of the column variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles 0 to 3 stand in the west column from south to north, as drawn (R0),
+and tiles 4 to 7 in the east column, mirrored about their vertical axis
+(MY), so that tiles ``k`` and ``k+4`` face each other across the spine and
+share its bank at each tile row. The outline is 178.416 x 319.680 um, within
+the slot's 200 x 320 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+   * - west and east tile columns
+     - 71.712 um each
+   * - spine
+     - 34.992 um wide
+   * - south row (links, control, arbiter, results, clock root)
+     - 17.280 um high
+   * - four tile rows and three channels
+     - 4 x 71.820 + 3 x 2.292 um
+   * - north row (memory port)
+     - 8.244 um high
+
+The spine's width comes from the wires that cross its busiest cut. Its buses
+run north on M3, M5 and M7, where the M5 and M7 straps run beside them and
+take their tracks. The first column placement put 902 nets across the busiest
+cut (928 after repair), as many as the row variant's spine carries, so the
+spine is sized for the row variant's 920 wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks per um
+     - share for the buses
+     - bus tracks per um
+   * - M3 (36 nm)
+     - 27.8
+     - 0.5, the rest for the spine's own cells
+     - 13.9
+   * - M5 (48 nm)
+     - 20.8
+     - 0.929, after 0.12 um strap pairs at 5.4 um
+     - 19.35
+   * - M7 (64 nm)
+     - 15.6
+     - 0.881, after 0.544 um strap pairs at 10.8 um
+     - 13.77
+   * - total
+     - 64.2
+     -
+     - 47.0
+
+At 60% of those tracks, 920 wires need 920 / 47.0 / 0.6 = 32.6 um, and the
+two tiles' halos of 1.08 um bring it to 34.78 um. The spine takes 34.992 um,
+81 sites of 0.432 um. The height is four tiles, three channels and the two
+rows. Every stacked tile has its pins on the horizontal layers M4 (48 nm)
+and M6 (64 nm), so each tile's origin must lie a multiple of 0.192 um above
+tile 0 to keep those pins on the top's tracks. A 2.160 um channel (the row
+variant's) would put tile 1 73.980 um above tile 0, off that grid; a 2.292 um
+channel gives a tile pitch of 74.112 um (386 steps). The south row is then
+17.280 um (90 steps) and the north row takes the remaining 8.244 um, 1,184
+cell rows in all. The outline's area is 57,036.0 um2, and the column
+variant's own goal is at most 57,040 um2, under the locked 61,706.3 um2. The
+row variant's goal of 56,800 um2 would cap the spine at 34.25 um.
+
+The links, ``rst_n``, ``test_mode``, ``scan_en`` and the top's own scan
+ends stand on the south edge on M3, with ``clk`` and ``scan_clk`` at the
+southwest corner, and the memory port on the north edge on M3, loads before
+stores. Pins on both edges keep clear of the M5 straps, so that each edge
+row's rail keeps its via stacks. Each tile chain's ends stand on M7 over
+their own tile beside the spine, on the south edge for the two southern tile
+rows and on the north edge for the others. The arbiter, the hart queues, the
+configuration, the results and the reset synchronizer are placed in the
+south row, where the grant loop closes on registers of the south row and the
+spine's south end. The memory port's logic is placed in the north row at the
+spine's north end. Notices and returns run about 300 um along the spine and
+are registered at both ends, as in the row variant.
+
+.. figure:: figures/vis_cluster-column.png
+   :alt: The placed column cluster: two tile columns about a vertical spine
+
+   The placed cluster of the column variant, north up, coloured by unit as
+   the row variant's picture.
+
+The clock root and the test clock mux stand at the southwest corner. The
+trunk runs east along the south row to the spine's south end and north up
+the spine to its middle, where two branches feed the midpoints of tile rows
+0 and 1 and of rows 2 and 3. Each branch feeds a tap for its two tile rows'
+four tiles and their banks, the north row hangs off the northern branch and
+a return branch feeds the south row. Each tile's ``scan_en`` pin has a
+buffer of its own beside the pin, because case analysis holds ``scan_en``
+constant in both modes and the repair never sees the slew on its nets.
+
+Power grid and bumps of the column variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the row variant's layers, widths and pitches. Its M8 and M9
+straps follow the column variant's own bump map. The second die sets its 32
+clusters side by side in one band at a 200 um pitch, five bump pitches, so a
+single checkerboard over the band would give every second slot the opposite
+rail at each bump. Its package plan therefore repeats the slot's own pattern
+in every slot, and the bump map holds it: within the 200 x 320 um slot the
+bumps stand on a 40 um grid, five columns by eight rows, centred in the slot,
+with VDD where ``i + j`` is even. The cluster is centred in its slot, so bump
+(i, j) stands at (9.208 + 40 i, 19.840 + 40 j) um from the cluster's
+southwest corner, and every 16 um pad lies within the die. At each slot edge
+two bump columns of one rail meet. M9 starts with a VSS strap, so that the
+west strap under each VSS pad of the first column lies on the die. The tiles
+of both columns connect to the same M7 straps through their M6 pins.
+
 Verification and sign-off
 -------------------------
 
@@ -1179,6 +1342,14 @@ configurations carry the release's own goals: a period of at most 1.000 ns,
 and workload power at SS at 1 GHz of at most 2.80 mW for the tile and
 32.5 mW for the cluster, so that eight tiles and the top's own cells (about
 10.1 mW) fit. Release 3.0 stays the 850 MHz grade.
+
+Release 5.0 adds the column variant, release 4.0's cluster laid out for the
+second die (see Column derivative). Its RTL, function, constraints, targets,
+testbench and model are release 4.0's. The row variant stays release 4.0's
+product bit for bit, and one ``make signoff`` builds and signs off both
+variants' four layouts. The column variant's sign-off configuration is the
+same file with ``-D suffix=-column``, so the same locked limits bind it, and
+its own outline goal is at most 57,040 um2.
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

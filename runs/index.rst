@@ -671,3 +671,41 @@ an upper bound.
      - 0
      - 30,823 (own logic)
      - 5,224 um2 (own logic)
+   * - column-derivative
+     - 2026-12-24
+     - 34cf2ef
+     - vis_tile-column
+     - whole sign-off, SIGNOFF PASS, 2.664 mW at 1 GHz
+     - +123.3 ps (sign-off)
+     - 0 ps
+     - +9.0 ps (FF, sign-off, both modes)
+     - 4 tracks at the end of the first global route
+     - 0
+     - 13,735
+     - 2,918 um2
+   * - column-derivative
+     - 2026-12-24
+     - 34cf2ef
+     - vis_cluster-column
+     - layout A on the column tile, whole sign-off, SIGNOFF PASS; own
+       floorplan check failed on 42 chain ends in the spine
+     - +6.6 ps (sign-off)
+     - 0 ps
+     - +8.3 ps (FF, sign-off)
+     - not recorded
+     - 0
+     - 30,905 (own logic)
+     - not recorded
+   * - column-derivative
+     - 2026-12-24
+     - ae99e4d
+     - vis_cluster-column
+     - layout G, whole sign-off with --record, SIGNOFF PASS, 31.923 mW at
+       1 GHz; every own check passed with its spare list written
+     - +8.4 ps (sign-off)
+     - 0 ps
+     - +7.7 ps (FF, sign-off, both modes)
+     - 1 track at the end of the first global route
+     - 0
+     - 31,284 (own logic)
+     - 5,255 um2 (own logic)
