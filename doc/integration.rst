@@ -343,7 +343,11 @@ two products' views never mix.
        (south for tile rows 0 and 1, north for rows 2 and 3)
 
 Place the cluster with its links facing the cores to the south and its
-memory port facing shared memory to the north, unmirrored. The clock
+memory port facing shared memory to the north, unmirrored. Its Liberty views
+were checked against flat timing of the routed column cluster by ``make
+handoff``: every port's arcs lay within 8.9, 7.1 and 6.1 ps of flat timing
+at SS, TT and FF, on the pessimistic side (the column derivative's record
+run). The clock
 distribution delivers ``clk`` to the southwest corner, as for the row
 variant, and the insertion delay stays within 600 ps at SS.
 

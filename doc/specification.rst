@@ -1199,9 +1199,10 @@ row's rail keeps its via stacks. Each tile chain's ends stand on M7 over
 their own tile beside the spine, on the south edge for the two southern tile
 rows and on the north edge for the others. The arbiter, the hart queues, the
 configuration, the results and the reset synchronizer are placed in the
-south row, where the grant loop closes on registers of the south row and the
-spine's south end. The memory port's logic is placed in the north row at the
-spine's north end. Notices and returns run about 300 um along the spine and
+south row and the spine's southern half, where the grant loop closes on
+registers of the south row and the spine's south end. The load and store
+units are placed in the spine's northern half, next to the north row and
+the memory port's pins. Notices and returns run about 300 um along the spine and
 are registered at both ends, as in the row variant.
 
 .. figure:: figures/vis_cluster-column.png
