@@ -249,9 +249,11 @@ VARIANT=column``):
      - 1.61%
      - 1.44%
 
-The memory port keeps the least setup margin in both variants. Its inputs
-are padded with hold cells at FF (five on ``mem_ld_data[8]`` in the column
-variant's flow report), and about 8 ps of setup remain at SS.
+The memory port keeps the least setup margin in both variants, +8.9 ps in
+the row variant and +8.4 ps in the column variant at SS. Its load inputs are
+padded for hold at FF: counted from each final DEF along the buffers behind
+the 135 ``mem_ld_`` inputs, the row variant has 228 hold cells there and the
+column variant 176, at most four on one input in both.
 
 The column's insertion delay, 593.6 ps against the limit of 600 ps, leaves
 the least margin of its clock targets. The placer put the memory port's input
