@@ -703,8 +703,8 @@ reviewed by one reviewer who had no part in it. These are its cases.
      - the own bump check ``check-bumps-column`` on the column map, its test
        ``test-check-bumps-column`` (refuses a map with one bump's rail
        swapped), and sign-off ``ir`` on ``vis_cluster-column`` in the
-       column derivative's record run: 0.73% on VDD and 0.75% on VSS at the
-       top, against 1.6%
+       column derivative's record run and the release-5.0 run: 0.73% on VDD
+       and 0.75% on VSS at the top, against 1.6%
    * - 2
      - Tiles stacked at 71.82 + 2.16 um stand 12 to 36 nm off the top's M4
        grid and 52 to 60 nm off its M6 grid, on six of eight tiles, where
@@ -716,7 +716,8 @@ reviewed by one reviewer who had no part in it. These are its cases.
      - the own floorplan check on ``vis_cluster-column`` (track grid item),
        its test ``test-check-floorplan-cluster-column`` (refuses tile 1 on a
        2.160 um channel), and sign-off ``routing`` and ``drc`` on
-       ``vis_cluster-column`` in the column derivative's record run
+       ``vis_cluster-column`` in the column derivative's record run and the
+       release-5.0 run
    * - 3
      - The cluster's own area goal of 56,800 um2 caps a 319.68 um high
        column cluster's spine at 34.25 um.
@@ -726,4 +727,5 @@ reviewed by one reviewer who had no part in it. These are its cases.
        ``signoff/vis_cluster-column.outline.toml``; the row variant keeps
        56,800 um2.
      - sign-off ``goals`` on ``die_area_um2`` for ``vis_cluster-column``
-       (57,036.0 um2) in the column derivative's record run
+       (57,036.0 um2) in the column derivative's record run and the
+       release-5.0 run

@@ -400,10 +400,13 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 4.0 is signed off at 1 GHz: one ``make signoff`` from a fresh clone
-of commit 5c6ca03 gave SIGNOFF PASS on ``vis_tile`` and ``vis_cluster`` with
-the period and power goals met, as the README states with the run, and
-nothing is open among the sign-off's pending items. Its function at the
-ports, outlines, pins, pin order, bump map and grid are release 3.0's. The
-port timing, power and static drop are given above. Release 3.0 (commit
-aa0674c) stays signed off as the 850 MHz grade.
+Release 5.0 is signed off at 1 GHz in both products: one ``make signoff``
+from a fresh clone of commit 67808b8 gave SIGNOFF PASS on ``vis_tile``,
+``vis_cluster``, ``vis_tile-column`` and ``vis_cluster-column`` with the
+period, power and outline goals met, as the README states with the run, and
+nothing is open among the sign-off's pending items. The row variant is
+release 4.0's layout bit for bit, with its function at the ports, outlines,
+pins, pin order, bump map and grid. The column variant has the same ports,
+function and port budgets in its own outline, pins, grid and bump map, as
+given above. Release 3.0 (commit aa0674c) stays signed off as the 850 MHz
+grade.

@@ -709,3 +709,42 @@ an upper bound.
      - 0
      - 31,284 (own logic)
      - 5,255 um2 (own logic)
+   * - release-5.0
+     - 2026-12-25
+     - 67808b8
+     - vis_tile, vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, layouts equal to release 4.0's
+     - +99.2 ps, +8.9 ps (sign-off)
+     - 0 ps
+     - +9.3 ps, +6.6 ps (FF, sign-off, both modes)
+     - as release 4.0
+     - 0
+     - 13,868; 30,823 (own logic)
+     - 2,934 um2; 5,224 um2 (own logic)
+   * - release-5.0
+     - 2026-12-25
+     - 67808b8
+     - vis_tile-column
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       2.664 mW at 1 GHz
+     - +123.3 ps (sign-off)
+     - 0 ps
+     - +9.0 ps (FF, sign-off, both modes)
+     - as the column record
+     - 0
+     - 13,735
+     - 2,918 um2
+   * - release-5.0
+     - 2026-12-25
+     - 67808b8
+     - vis_cluster-column
+     - release sign-off from a fresh clone; faults failed on a full disk,
+       the rerun in the same clone gave SIGNOFF PASS, 31.923 mW at 1 GHz
+     - +8.4 ps (sign-off)
+     - 0 ps
+     - +7.7 ps (FF, sign-off, both modes)
+     - as the column record
+     - 0
+     - 31,284 (own logic)
+     - 5,255 um2 (own logic)
