@@ -179,8 +179,8 @@ signoff-variant:
 -include scripts/reports.mk
 
 # Hand-off views
-# Collects into build/handoff/LEVEL what chip integration takes from each
-# level: the GDS (the cluster's with the tiles merged in), the
+# Collects into build/handoff/LEVEL, and for the column variant into
+# build/handoff-column/LEVEL, what chip integration takes from each level: the GDS (the cluster's with the tiles merged in), the
 # abstract, the timing views at SS, TT and FF, the netlist with scan, the
 # parasitics, each mode's constraints as timed on the layout, the scan
 # description, the spare cells' list, the bump map, and the workload's power and IR reports with a
