@@ -180,12 +180,13 @@ signoff-variant:
 
 # Hand-off views
 # Collects into build/handoff/LEVEL, and for the column variant into
-# build/handoff-column/LEVEL, what chip integration takes from each level: the GDS (the cluster's with the tiles merged in), the
-# abstract, the timing views at SS, TT and FF, the netlist with scan, the
-# parasitics, each mode's constraints as timed on the layout, the scan
-# description, the spare cells' list, the bump map, and the workload's power and IR reports with a
-# summary of each level. make does not rebuild those reports, so the last
-# sign-off run must have left them.
+# build/handoff-column/LEVEL, what chip integration takes from each level:
+# the GDS (the cluster's with the tiles merged in), the abstract, the timing
+# views at SS, TT and FF, the netlist with scan, the parasitics, each mode's
+# constraints as timed on the layout, the scan description, the spare cells'
+# list, the bump map, and the workload's power and IR reports with a summary
+# of each level. make does not rebuild those reports, so the last sign-off
+# run must have left them.
 HANDOFF := $(BUILD)/handoff$(call variant_suffix,$(VARIANT))
 release_dir = $(if $(filter vis_tile,$(1)),$(FINAL_TILE),$(FINAL_CLUSTER))
 release_views = $(call release_dir,$(1))/$(1).lef $(call release_dir,$(1))/$(1).v \
