@@ -9,6 +9,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 # Place and route
 PNR := laypnr
 PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
+# Procedures that call the router's own commands, for the layout scripts
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
 SIM := poppy
