@@ -49,7 +49,7 @@ TILE_VIEWS := $(BUILD)/vis_tile/vis_tile.lef $(BUILD)/vis_tile/vis_tile_SS.lib
 BUMP_MAP = flow/bumps/vis_cluster$(call variant_suffix,$(VARIANT)).bumps
 
 stage_env = LEVEL=$(call level_of,$(1)) VARIANT=$(call variant_of,$(1)) BUILD_DIR=$(BUILD)/$(1) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   SDC_FILE=constraints/$(call level_of,$(1)).func.sdc SHIFT_SDC_FILE=constraints/$(call level_of,$(1)).shift.sdc
 
 # Inputs of each stage, by layout
@@ -229,7 +229,7 @@ layout_inputs = $(call variant_settings,$(1)) flow/$(call level_of,$(1))/route_s
   constraints/$(call level_of,$(1)).func.sdc \
   $(if $(call is_cluster,$(1)),$(call tile_views_of,$(1)) $(call tile_of,$(1))/vis_tile_FF.lib)
 tree_inputs = $(BUILD)/$(1)/placed.odb flow/tree.tcl $(call layout_inputs,$(1)) \
-  $(if $(call is_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl)
+  $(if $(call is_cluster,$(1)),flow/vis_cluster/cts_trunk.tcl $(PNR_HOOKS))
 chains_inputs = $(BUILD)/$(1)/tree.odb flow/chains.tcl $(call layout_inputs,$(1))
 cts_inputs = $(BUILD)/$(1)/chains.odb flow/cts.tcl $(call layout_inputs,$(1))
 hold_inputs = $(BUILD)/$(1)/cts.odb flow/hold.tcl $(call layout_inputs,$(1)) constraints/$(call level_of,$(1)).shift.sdc

@@ -51,6 +51,39 @@ if {[llength $gated_nets] > 0} {
 }
 puts "cts: [expr {[llength $gated_nets] - $gate_gates}] clock gates drive their registers without a tree, [llength $gated_tree_nets] through one, $gate_gates drive clock gates"
 
+# Where the level asks for it, move each gate that gets a tree of its own to
+# the middle of its registers before the tree is built. The placer leaves such
+# gates beside the logic of their enables, up to 175 um from their registers,
+# and their trees then started with a long wire and took up to four levels.
+if {[info exists place_tree_gates_among_registers] && $place_tree_gates_among_registers} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {[$net getName] ni $gated_tree_nets || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  check_macros_and_cells
+  puts "cts: $moved clock gates with trees moved to the middle of their registers"
+}
+
 # Buffer each clock port that meets logic, as sign-off asks of every port
 # Register and clock gate pins are left to the tree, which starts with a buffer.
 foreach clock [all_clocks] {

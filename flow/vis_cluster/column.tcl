@@ -59,6 +59,25 @@ set repair_held_inputs {scan_en test_mode}
 # extracted nets and sizes up the buffers that drive them.
 set slew_driver_cell BUFx12f_ASAP7_75t_R
 
+# Clock tree
+# Each clock gate with a tree of its own moves to the middle of its registers
+# before the tree is built. The placer left such gates beside the logic of
+# their enables, the store port's input gate 97 um and the load port's 175 um
+# from their registers, and the trees behind them took up to four levels. The
+# trunk's taps and gates are then balanced on wire estimates that follow the
+# extraction rules, with the trunk's own nets counted as clock nets, by the
+# latest register of each, a tile's registers counted as flat timing sees
+# them, and the four tile lines' taps take the same number of delay buffers.
+# Balanced on the kit's wire values by the mean, tile line 2 took a third
+# delay buffer where the others took two, its tiles' clk pins stood 26.6 ps
+# after the rest, and the insertion delay was 593.6 ps.
+set place_tree_gates_among_registers 1
+set balance_on_extraction_rules 1
+set balance_trunk_as_clock 1
+set balance_registers latest
+set tile_latency_as_flat 1
+set tile_taps_together 1
+
 # Spare cells
 # Two columns of 18 groups along the spine, six in the south row and five in
 # the north: 47 groups, as in the row variant.

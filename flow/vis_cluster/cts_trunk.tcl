@@ -238,10 +238,51 @@ clock_tree_synthesis -clk_nets [concat $tree_nets $gated_tree_nets] -buf_list $c
 set view [open $tile_dir/vis_tile_SS.lib]
 set text [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(\S+\)\s*\{\s*values\("([0-9.]+)} $text -> tile_latency]} {
+if {![regexp {max_clock_tree_path;\s*cell_rise\((\S+)\)\s*\{\s*values\("([0-9.,]+)} $text -> tile_template tile_latencies]} {
   fail "the tile's SS view gives no clock tree path"
 }
+set tile_latencies [split $tile_latencies ,]
+set tile_latency [lindex $tile_latencies 0]
 puts [format "trunk: tile registers %.1f ps after the tile's clk pin at SS, late" $tile_latency]
+
+# Where the level asks for it, a tile's registers count at the slew that
+# reaches its clk pin and with the constraints' late cell derate, as flat
+# timing sees them. The view's first entry is for a step without slew, and its
+# delay arcs carry no derate: the registers of a tile stood 15 ps later in
+# flat timing than that entry said.
+if {[info exists tile_latency_as_flat] && $tile_latency_as_flat} {
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([0-9.,]+)"} $tile_template]
+  if {![regexp $pattern $text -> tile_slews]} {
+    fail "the tile's SS view gives no slew index for its clock tree path"
+  }
+  set tile_slews [split $tile_slews ,]
+  if {[llength $tile_slews] != [llength $tile_latencies]} {
+    fail "the tile's clock tree path has [llength $tile_latencies] entries for [llength $tile_slews] slews"
+  }
+  set constraints [open $::env(SDC_FILE)]
+  set sdc [read $constraints]
+  close $constraints
+  if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)} $sdc -> tile_derate]} {
+    fail "the constraints set no late cell derate"
+  }
+  puts "trunk: tile registers counted at the clk pin's slew, derated by $tile_derate"
+}
+
+# Late delay from a tile's clk pin to its registers, for the slew at the pin
+proc tile_pin_latency {pin} {
+  global tile_latency tile_latency_as_flat tile_slews tile_latencies tile_derate
+  if {![info exists tile_latency_as_flat] || !$tile_latency_as_flat} {
+    return $tile_latency
+  }
+  set slew [get_property $pin slew_max]
+  set last [expr {[llength $tile_slews] - 1}]
+  for {set index 0} {$index < $last - 1 && $slew > [lindex $tile_slews [expr {$index + 1}]]} {incr index} {}
+  set low [lindex $tile_slews $index]
+  set high [lindex $tile_slews [expr {$index + 1}]]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  set latency [expr {[lindex $tile_latencies $index] + $share * ([lindex $tile_latencies [expr {$index + 1}]] - [lindex $tile_latencies $index])}]
+  return [expr {$latency * $tile_derate}]
+}
 
 # Register clock pins below a clock gate, through the tree's buffers
 proc gate_registers {inst} {
@@ -275,7 +316,7 @@ dict for {group pins} $groups {
   foreach pin $pins {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
-      lappend measured [list $pin $tile_latency]
+      lappend measured [list $pin [expr {[info exists tile_latency_as_flat] && $tile_latency_as_flat ? "tile" : $tile_latency}]]
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
       set registers [lmap register [gate_registers $inst] {list $register 0.0}]
       if {[string match gates_* $group]} {
@@ -294,15 +335,65 @@ dict for {group pins} $groups {
   }
 }
 
-# Mean late arrival of a tap's registers at SS
+# Late arrival of a tap's registers at SS: their mean, or where the level
+# balances by the latest register, the latest. A tile's offset "tile" is its
+# registers' delay after the clk pin at the pin's slew.
 proc tap_latency {measured} {
+  global balance_registers
+  if {[info exists balance_registers] && $balance_registers eq "latest"} {
+    set latest ""
+    foreach item $measured {
+      lassign $item pin offset
+      if {$offset eq "tile"} {
+        set offset [tile_pin_latency $pin]
+      }
+      set arrival [expr {[get_property $pin arrival_max_rise] + $offset}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    return $latest
+  }
   set total 0.0
   foreach item $measured {
     lassign $item pin offset
+    if {$offset eq "tile"} {
+      set offset [tile_pin_latency $pin]
+    }
     set total [expr {$total + [get_property $pin arrival_max_rise] + $offset}]
   }
   return [expr {$total / [llength $measured]}]
 }
+
+# Where the level asks for it, balance on wire estimates that follow the
+# extraction rules. The kit's wire values put the taps and gates 83 to 105 ps
+# later than extraction did, by amounts that differed by 22 ps between them,
+# so a balance on them came apart after routing. The router's hook sets the
+# rules, and the kit's values come back after the balance.
+if {[info exists balance_on_extraction_rules] && $balance_on_extraction_rules} {
+  if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
+    fail "the level balances on the extraction rules, and no router hooks are given in PNR_HOOKS"
+  }
+  source $::env(PNR_HOOKS)
+  estimates_from_extraction_rules $platform_dir/rcx_patterns.rules
+}
+
+# Where the level asks for it, the trunk's, taps' and delay buffers' nets
+# count as clock nets in the balance's estimates, as they do once the balance
+# has marked them. Estimated as signal nets they made the taps' outputs about
+# 40 ps late, and the gates' trees another 40 ps, which held tile line taps
+# a buffer early against the gates.
+proc mark_trunk_nets {} {
+  global balance_trunk_as_clock
+  if {![info exists balance_trunk_as_clock] || !$balance_trunk_as_clock} {
+    return
+  }
+  foreach inst [get_cells -quiet {clock_trunk_* clock_tap_* clock_delay_*}] {
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    [sta::sta_to_db_net $net] setSigType CLOCK
+  }
+}
+mark_trunk_nets
 
 # Report where the trunk delivers the clock and how deep each tap's tree is
 estimate_parasitics -placement
@@ -331,6 +422,7 @@ dict for {item entry} $items {
   dict set step $item $delay_step
 }
 for {set round 0} {$round <= $balance_rounds} {incr round} {
+  mark_trunk_nets
   estimate_parasitics -placement
   dict for {item entry} $items {
     set measured [tap_latency [lindex $entry 3]]
@@ -344,13 +436,26 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     [tcl::mathfunc::min {*}[dict values $latency]] $latest]
   set inserted 0
   dict for {item entry} $items {
-    lassign $entry head x y
     set late [expr {$latest - [dict get $latency $item]}]
     set unit [dict get $step $item]
     dict set count $item [expr {$late > $tap_tolerance ? min(int(($late - $unit / 4) / $unit), int(ceil($closing * $late / $unit))) : 0}]
     if {$round == $balance_rounds} {
       dict set count $item 0
     }
+  }
+  # Where the level asks for it, the tile lines' taps take the same number of
+  # buffers in each round, the number that the latest of them takes, so that
+  # the tiles' clk pins keep the spread that the trunk gives them. Balanced
+  # apart, the steps of a whole buffer put one line a buffer behind the rest.
+  if {[info exists tile_taps_together] && $tile_taps_together} {
+    set tile_items [lmap item [dict keys $items] {expr {[string match tiles_* $item] ? $item : [continue]}}]
+    set together [tcl::mathfunc::min {*}[lmap item $tile_items {dict get $count $item}]]
+    foreach item $tile_items {
+      dict set count $item $together
+    }
+  }
+  dict for {item entry} $items {
+    lassign $entry head x y
     for {set index 0} {$index < [dict get $count $item]} {incr index} {
       set number [dict get $added $item]
       set delay [insert_buffer -buffer_cell $delay_buffer -load_pins [dict get $heads $item] -location [list $x $y] \
@@ -363,6 +468,13 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
+}
+
+# Go back to the kit's wire values for the rest of the stage
+if {[info exists balance_on_extraction_rules] && $balance_on_extraction_rules} {
+  read_wire_values
+  set_wire_rc -clock -layer $clock_wire_layer
+  puts "trunk: estimates from the kit's wire values again"
 }
 
 # Keep the repairs off the trunk
