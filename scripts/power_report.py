@@ -28,12 +28,16 @@ IR_LOG_LINES = {
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_(port|root|trunk|tap|delay)_)")
 CLOCK_GATE = re.compile(r"^ICG")
 
-# Unit groups by the instance name patterns of the flow's settings
+# Unit groups by the instance name patterns of the flow's settings, by
+# level and variant
 # The cluster's columns and spine are not fenced, so a group's cells can lie
-# outside the part of the floorplan that its pattern is named after.
+# outside the part of the floorplan that its pattern is named after. The
+# column variant's settings name its south and north rows' units.
 UNIT_PATTERNS = {
-    "vis_cluster": ["west_units", "spine_units", "east_units"],
-    "vis_tile": ["lane_pattern"],
+    ("vis_cluster", "row"): ["west_units", "spine_units", "east_units"],
+    ("vis_cluster", "column"): ["south_units", "spine_units", "north_units"],
+    ("vis_tile", "row"): ["lane_pattern"],
+    ("vis_tile", "column"): ["lane_pattern"],
 }
 TILE_ISSUE_STRIP = re.compile(r"^(issue|outputs)\.")
 
@@ -215,11 +219,21 @@ def read_voltages(path, supply, ground):
     return terminals
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later one over an earlier, as the flow reads them.
+
+    A value that is another setting's name, as $name, takes that setting's value."""
     settings = {}
-    for match in re.finditer(r"^set (\w+) (\{[^\n]*\}|\S+)$", read_text(path), re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value[1:-1] if value.startswith("{") else value
+    for path in paths:
+        for match in re.finditer(r"^set (\w+) (\{[^\n]*\}|\S+)$", read_text(path), re.M):
+            value = match.group(2)
+            if value.startswith("$"):
+                if value[1:] not in settings:
+                    raise ReportError(f"{path}: {match.group(1)} takes {value}, which no earlier setting gives")
+                value = settings[value[1:]]
+            elif value.startswith("{"):
+                value = value[1:-1]
+            settings[match.group(1)] = value
     return settings
 
 
@@ -284,7 +298,7 @@ def read_placement(path, blocks):
 
 def unit_label(level, settings, name):
     """The unit group of an instance by its name, or None."""
-    for key in UNIT_PATTERNS[level]:
+    for key in settings["unit keys"]:
         match = re.match(settings[key], name)
         if match:
             unit = re.sub(r"\[[0-9]+\]", "[*]", match.group(0).rstrip("."))
@@ -455,7 +469,20 @@ def region(die, boxes, x, y):
         edges = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         edge = min(edges, key=edges.get)
         return f"{edges[edge]:.1f} um from the {edge} edge"
-    bottom = min(box[1] for box in boxes.values())
+    lefts = sorted({box[0] for box in boxes.values()})
+    bottoms = sorted({box[1] for box in boxes.values()})
+    if len(lefts) == 2 and len(bottoms) > 2:
+        # Tiles in two columns, with the spine between them running north
+        spine_low = max(box[2] for box in boxes.values() if box[0] == lefts[0])
+        spine_high = lefts[1]
+        if y < bottoms[0]:
+            return "south row"
+        if y > max(box[3] for box in boxes.values()):
+            return "north row"
+        if spine_low < x < spine_high:
+            return "spine"
+        return "channel between tiles"
+    bottom = bottoms[0]
     spine_low = max(box[3] for box in boxes.values() if box[1] == bottom)
     spine_high = min((box[1] for box in boxes.values() if box[1] > bottom), default=die[3])
     if x < min(box[0] for box in boxes.values()):
@@ -555,7 +582,7 @@ def summarize(run, level, settings, lefs):
     for owner, count in block_count.items():
         each_mw = macros_mw / sum(block_count.values())
         groups[owner] = [count, float("nan"), float("nan"), float("nan"), each_mw * count]
-    columns = UNIT_PATTERNS[level]
+    columns = settings["unit keys"]
 
     def rank(owner):
         if owner.startswith("hardened "):
@@ -590,7 +617,7 @@ def summarize(run, level, settings, lefs):
         out(f"  clock tree {groups['clock tree'][4]:.3f} mW and {len(gates)} clock gates {gates_mw:.3f} mW (counted "
             f"in their units) make {groups['clock tree'][4] + gates_mw:.3f} mW, the sign-off's clock power "
             f"{figures['clock_power_mw']:.3f} mW")
-    for key in UNIT_PATTERNS[level]:
+    for key in settings["unit keys"]:
         alternatives = re.fullmatch(r"\^\((.*)\)\\\.", settings[key])
         for unit in alternatives.group(1).split("|") if alternatives else []:
             if not any(re.match(rf"^{unit}\.", name) for name in owners):
@@ -691,19 +718,22 @@ def main():
     parser = argparse.ArgumentParser(description="Workload power and IR summary of a sign-off run")
     parser.add_argument("--run", required=True, type=Path, help="the level's sign-off folder")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--settings", required=True, nargs="+", type=Path,
+                        help="the level's settings, then its variant's")
+    parser.add_argument("--variant", default="row", help="the layout's variant, row or column")
     parser.add_argument("--lef", required=True, nargs="+", type=Path)
     parser.add_argument("--tile-run", type=Path, help="the tile's sign-off folder, to add the levels' drops")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
     try:
-        if arguments.level not in UNIT_PATTERNS:
-            raise ReportError(f"no unit groups for level {arguments.level}")
+        if (arguments.level, arguments.variant) not in UNIT_PATTERNS:
+            raise ReportError(f"no unit groups for level {arguments.level} in the {arguments.variant} variant")
         settings = read_settings(arguments.settings)
-        for key in UNIT_PATTERNS[arguments.level] + ["wide_net"]:
+        settings["unit keys"] = UNIT_PATTERNS[(arguments.level, arguments.variant)]
+        for key in settings["unit keys"] + ["wide_net"]:
             if key not in settings:
-                raise ReportError(f"{arguments.settings}: no {key}")
+                raise ReportError(f"{' '.join(str(path) for path in arguments.settings)}: no {key}")
         report, worst, count, lines = summarize(arguments.run, arguments.level, settings, arguments.lef)
 
         # Add the tile's own drops under the top's

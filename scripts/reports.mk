@@ -9,7 +9,8 @@ KIT_LEF = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 IR_MAP := doc/figures/vis_cluster_ir.png
 POWER_CASES := tests/cases/power_report
 
-power_report_args = --run $(1)/$(call run_name,$(2)) --level $(2) --settings flow/$(2)/settings.tcl --lef $(KIT_LEF) \
+power_report_args = --run $(1)/$(call run_name,$(2)) --level $(2) --variant $(VARIANT) \
+  --settings $(call variant_settings,$(call layout_name,$(2),$(VARIANT))) --lef $(KIT_LEF) \
   $(if $(filter vis_cluster,$(2)),$(TILE_LEF) --tile-run $(1)/$(call run_name,vis_tile))
 
 .PHONY: power-report ir-map test-power-report
@@ -39,7 +40,7 @@ case_run = $(call run_name,$(call case_level,$(1)))
 define power_case
 	@rm -rf $(TEST_DIR)/power_report/$(1)
 	@mkdir -p $(TEST_DIR)/power_report/$(1)
-	cp -rs $(abspath $(SIGNOFF_RUNS)/vis_tile) $(TEST_DIR)/power_report/$(1)/vis_tile
+	cp -rs $(abspath $(SIGNOFF_RUNS)/$(call run_name,vis_tile)) $(TEST_DIR)/power_report/$(1)/$(call run_name,vis_tile)
 	$(if $(filter vis_cluster,$(5)),cp -rs $(abspath $(SIGNOFF_RUNS)/$(CLUSTER_RUN)) $(TEST_DIR)/power_report/$(1)/$(CLUSTER_RUN))
 	rm $(TEST_DIR)/power_report/$(1)/$(call case_run,$(5))/$(2)
 	sed -f $(POWER_CASES)/$(1).sed $(SIGNOFF_RUNS)/$(call case_run,$(5))/$(2) > $(TEST_DIR)/power_report/$(1)/$(call case_run,$(5))/$(2)
@@ -55,6 +56,9 @@ test-power-report:
 	$(call power_case,filler_with_power,power/instances.tsv,the instance table with power on a filler,^power_report: FAIL the cell kinds give [0-9.]+ mW. and the instance table [0-9.]+ mW)
 	$(call power_case,renamed_entry_flops,power/instances.tsv,the instance table with the register file entries renamed,^power_report: FAIL no cell is of kind register file entry flops)
 	$(call power_case,renamed_spine_registers,power/instances.tsv,the cluster's instance table with the spine renamed,^power_report: FAIL no cell is of kind spine registers,vis_cluster)
+	$(call expect_failure,test-power-report,the column variant's unit groups read from the row variant's settings alone,\
+	  python3 scripts/power_report.py $(call power_report_args,$(SIGNOFF_RUNS),vis_cluster) --variant column \
+	  --settings flow/vis_cluster/settings.tcl --out $(TEST_DIR)/power_report/column_groups.txt,^power_report: FAIL .*settings.tcl: no south_units)
 
 # Cluster cells by floorplan region, from the final layout
 .PHONY: region-usage
