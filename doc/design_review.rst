@@ -534,7 +534,7 @@ cases came out of it.
      - The top's 471 delay buffers cannot be trimmed one by one: the
        cluster's worst hold (+6.0 ps) runs between two of their chains.
      - serious
-     - No chain was trimmed by hand. The top is laid out anew and its tree
+     - No chain was trimmed on its own. The top is laid out anew and its tree
        stage balances every tap against the new tile's views, as before.
        Moving the delay of mostly idle gates behind them (at most about
        0.5 mW) was not built, because the cluster meets its power goal
@@ -729,3 +729,81 @@ reviewed by one reviewer who had no part in it. These are its cases.
      - sign-off ``goals`` on ``die_area_um2`` for ``vis_cluster-column``
        (57,036.0 um2) in the column derivative's record run and the
        release-5.0 run
+
+Faults found in release 5.0
+---------------------------
+
+Release 5.0's column records were read against the reports of a fresh run of
+release 5.0, and these faults were found in them. Release 5.1 mends them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - In the column cluster, tile row 2's ``clk`` pins were clocked 26.6 ps
+       after rows 0 and 1, and its register file held the cluster's latest
+       register at 593.6 ps against the 600 ps insertion limit. The trunk
+       was balanced on the kit's wire values, which put the taps and gates
+       83 to 105 ps later than extraction by amounts 22 ps apart, by each
+       tap's mean register, in steps of a whole delay buffer: row 2 took
+       three where the others took two. The largest clock gates stood up to
+       175 um from their registers, behind trees of up to four levels.
+     - serious
+     - The column variant moves each clock gate with a tree to the middle of
+       its registers, balances on estimates that follow the extraction rules
+       with the trunk's nets counted as clock nets, by each tap's latest
+       register with a tile's counted as flat timing sees it, and gives the
+       four tile rows' taps the same number of delay buffers. Insertion
+       521.6 ps, tile pins within 3.1 ps.
+     - own clock tree check on ``vis_cluster-column`` in the column clock
+       trunk's record and the release-5.1 run; sign-off ``slack`` and
+       ``clocks`` there
+   * - 2
+     - The column derivative's record and the README gave the memory port's
+       input clock gate at the northwest corner as the cause of the
+       insertion margin; the own check's table puts the latest register in
+       tile row 2.
+     - minor
+     - The record of the column clock trunk gives the cause from the own
+       check's table and the tree stage's log. The gate now stands among its
+       registers, holds no late register and needs no slew repair, so the
+       claim is gone from the README.
+     - the column clock trunk's record (tile pin table before and after)
+   * - 3
+     - The README said that sign-off's ``clock_skew_ns`` counts only the
+       top's own registers, which cannot explain a figure wider than the own
+       check's spread over all registers.
+     - minor
+     - The README states what the figure counts, read from the sign-off
+       command's timing logs: the widest spread over modes and corners of
+       the latencies at the top's clock pins, lock-up latches included, each
+       at the edge that the cell acts on and midway between its early and
+       late arrival. A lock-up latch is the latest pin in every run read.
+     - the sign-off run of ``vis_cluster-column`` in the release-5.1 run
+       (``clocks`` check, ``clock_skew_ns``)
+   * - 4
+     - The column product's power summary classified the column cluster's
+       cells by the row variant's regions, so every group read "channel
+       between tiles", and named its south and north units ``west_units``
+       and ``east_units``.
+     - minor
+     - The power summary reads the variant's own settings and regions:
+       south row, spine, north row and channels, with ``south_units`` and
+       ``north_units``. The row product's summaries are unchanged byte for
+       byte.
+     - ``make power-report`` in ``make handoff`` of the release-5.1 run, and
+       ``test-power-report`` (refuses the column groups read from the row
+       settings alone)
+   * - 5
+     - The specification said that a person other than the RTL's author
+       wrote the testbench.
+     - minor
+     - It states the process: the testbench is written from the interface
+       document, without the RTL.
+     - the specification's Verification and sign-off section

@@ -351,6 +351,33 @@ run). The clock
 distribution delivers ``clk`` to the southwest corner, as for the row
 variant, and the insertion delay stays within 600 ps at SS.
 
+Release 5.1 rebalanced the column cluster's clock tree, so its clock
+arrives at every register earlier than in release 5.0, and its Liberty
+views, constraints as timed, netlist, SPEF and GDS changed; the column tile
+and the whole row product did not. The column cluster's clock insertion,
+the earliest and latest clock tree path of its views at a sharp edge on
+``clk``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column cluster
+     - SS
+     - TT
+     - FF
+   * - release 5.0
+     - 449.3 to 558.5
+     - 344.5 to 422.8
+     - 284.1 to 346.8
+   * - release 5.1
+     - 399.6 to 489.9
+     - 307.8 to 374.6
+     - 254.4 to 308.5
+
+The port budgets still count from the mean clock arrival at the cluster's
+registers, so deliver ``clk`` to the pin early by the new latency, and time
+the column cluster again with the release 5.1 views.
+
 The package plan of the second die repeats the slot's own bump pattern in
 every 200 x 320 um slot. Within a slot the bumps stand on a 40 um grid, five
 columns by eight rows, centred in the slot, with VDD where ``i + j`` is even.

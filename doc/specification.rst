@@ -291,10 +291,10 @@ line. The memory port stays 128 bits at every value.
 The requirements accept 1, 2 or 4 lanes a tile once trial synthesis gives the
 area. You synthesize one tile and the top at each candidate value and take the
 value whose tile comes nearest 22,000 cells and whose cluster comes nearest
-190,000. A count by hand gives about 10,500 cells for a 2-lane tile and about
-20,600 for a 4-lane tile, so the rule selects 4, and the RTL, the memory
-interface and the spine are written for 4 from the start. The measured counts
-stand in the trial synthesis run record.
+190,000. An estimate before synthesis gives about 10,500 cells for a 2-lane
+tile and about 20,600 for a 4-lane tile, so the rule selects 4, and the RTL,
+the memory interface and the spine are written for 4 from the start. The
+measured counts stand in the trial synthesis run record.
 
 The peak rate follows ``L``. At 4 lanes a tile the sustained workload runs four
 harts of 8 elements each on the reset base lanes (0, 8, 16 and 24), which gives
@@ -1220,6 +1220,36 @@ a return branch feeds the south row. Each tile's ``scan_en`` pin has a
 buffer of its own beside the pin, because case analysis holds ``scan_en``
 constant in both modes and the repair never sees the slew on its nets.
 
+The column variant balances its taps in its own way, from the settings in
+``flow/vis_cluster/column.tcl``:
+
+* Before the tree is built, each clock gate with a tree of its own (more
+  than eight registers) moves to the middle of its registers. The placer
+  leaves such gates beside the logic of their enables; the store port's
+  input gate stood 97 um and the load port's 175 um, at the northwest
+  corner, from their registers, behind trees of up to four levels.
+* The taps and gates are balanced on placement estimates that follow the
+  kit's extraction rules, with the trunk's own nets counted as clock nets.
+  The kit's wire values put them 83 to 105 ps later than the final
+  extraction, by amounts that differ by 22 ps from one tap to another.
+* Each tap or gate counts by its latest register, and a tile by its latest
+  register as flat timing sees it: the view's clock tree path at the slew
+  that reaches the tile's ``clk`` pin, with the constraints' late derate.
+* The four tile rows' taps take the same number of delay buffers, so their
+  ``clk`` pins keep the few picoseconds of spread that the trunk gives them.
+
+The own clock tree check at SS then reads the tiles' ``clk`` pins within
+3.1 ps of each other, an insertion delay of 521.6 ps and 39.8 ps of skew
+across the cluster. The record of the column clock trunk gives each layout
+that decided this, with the figures before and after.
+
+.. figure:: figures/vis_cluster-column_clock.png
+   :alt: The column cluster's clock trunk from the southwest corner up the
+         spine, its taps and the trees below them
+
+   The column cluster's clock tree after the cts stage, drawn as the row
+   variant's. Drawn by ``make figures`` from the layouts of commit 98f04c8.
+
 Power grid and bumps of the column variant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1240,8 +1270,9 @@ of both columns connect to the same M7 straps through their M6 pins.
 Verification and sign-off
 -------------------------
 
-The self-checking testbench is written from the interface document, by an
-engineer other than the RTL's author. It drives the cluster at its ports and
+The self-checking testbench is written from the interface document, without
+the RTL, so that its checks follow the document and not the design it
+verifies. It drives the cluster at its ports and
 tests the tiles where they stand, so each tile's power comes from the
 cluster's workload. It has twelve runs: ``workload``, ``random`` with two
 seeds, ``lanes``, ``reset``, ``restart``, ``rebase``, ``disable``, ``discard``,
