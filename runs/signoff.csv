@@ -20,19 +20,19 @@ vis_cluster-column,bench_cycles,742
 vis_cluster-column,bench_ops_per_cycle,32
 vis_cluster-column,bench_window_end_ns,529
 vis_cluster-column,bench_window_start_ns,209
-vis_cluster-column,cell_area_um2,5254.69
+vis_cluster-column,cell_area_um2,5248.81
 vis_cluster-column,core_area_um2,57036
 vis_cluster-column,die_area_um2,57036
 vis_cluster-column,excepted_endpoints,6
 vis_cluster-column,exceptions,10
-vis_cluster-column,hold_slack_ns,0.007715
-vis_cluster-column,max_delays_ns,12.0495
+vis_cluster-column,hold_slack_ns,0.007114
+vis_cluster-column,max_delays_ns,11.9584
 vis_cluster-column,period_ns,1
-vis_cluster-column,power_mw,31.9227
-vis_cluster-column,setup_slack_ns,0.008449
+vis_cluster-column,power_mw,31.5265
+vis_cluster-column,setup_slack_ns,0.0289
 vis_cluster-column,synth_cells,21269
-vis_cluster-column,timed_endpoints,36027
-vis_cluster-column,wire_length_um,347811
+vis_cluster-column,timed_endpoints,35635
+vis_cluster-column,wire_length_um,350441
 vis_tile,bench_cycles,742
 vis_tile,bench_ops_per_cycle,32
 vis_tile,bench_window_end_ns,529
