@@ -345,9 +345,9 @@ two products' views never mix.
 Place the cluster with its links facing the cores to the south and its
 memory port facing shared memory to the north, unmirrored. Its Liberty views
 were checked against flat timing of the routed column cluster by ``make
-handoff``: every port's arcs lay within 8.9, 7.1 and 6.1 ps of flat timing
-at SS, TT and FF, on the pessimistic side (the column derivative's record
-run). The clock
+handoff``: every port's arcs lay within 9.8, 8.2 and 6.7 ps of flat timing
+at SS, TT and FF, on the pessimistic side (the release-5.1 run; 8.9, 7.1 and
+6.1 ps in release 5.0). The clock
 distribution delivers ``clk`` to the southwest corner, as for the row
 variant, and the insertion delay stays within 600 ps at SS.
 
@@ -356,7 +356,7 @@ arrives at every register earlier than in release 5.0, and its Liberty
 views, constraints as timed, netlist, SPEF and GDS changed; the column tile
 and the whole row product did not. The column cluster's clock insertion,
 the earliest and latest clock tree path of its views at a sharp edge on
-``clk``, in ps:
+``clk``, in ps, from the hand-offs of the release-5.0 and release-5.1 runs:
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,8 @@ every 200 x 320 um slot. Within a slot the bumps stand on a 40 um grid, five
 columns by eight rows, centred in the slot, with VDD where ``i + j`` is even.
 With the cluster centred in its slot, bump (i, j) stands at
 (9.208 + 40 i, 19.840 + 40 j) um from the cluster's southwest corner, and
-``vis_cluster.bumps`` of the column hand-off gives every position and rail.
+``vis_cluster-column.bumps`` of the column hand-off gives every position and
+rail.
 Because the slot pitch is five bump pitches, an odd number, the pattern is
 not one checkerboard over the band: at each seam between two slots the last
 bump column of one slot and the first of the next carry the same rail, 40 um
@@ -427,13 +428,14 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 5.0 is signed off at 1 GHz in both products: one ``make signoff``
-from a fresh clone of commit 67808b8 gave SIGNOFF PASS on ``vis_tile``,
+Release 5.1 is signed off at 1 GHz in both products: one ``make signoff``
+from a fresh clone of commit 0a4600a gave SIGNOFF PASS on ``vis_tile``,
 ``vis_cluster``, ``vis_tile-column`` and ``vis_cluster-column`` with the
 period, power and outline goals met, as the README states with the run, and
 nothing is open among the sign-off's pending items. The row variant is
 release 4.0's layout bit for bit, with its function at the ports, outlines,
-pins, pin order, bump map and grid. The column variant has the same ports,
-function and port budgets in its own outline, pins, grid and bump map, as
-given above. Release 3.0 (commit aa0674c) stays signed off as the 850 MHz
-grade.
+pins, pin order, bump map and grid, and the column tile is release 5.0's.
+The column cluster has release 5.0's ports, function, port budgets, outline,
+pins, grid and bump map, with the rebuilt clock tree given above and new
+views. Release 5.0 (commit 67808b8) and release 3.0 (commit aa0674c, the
+850 MHz grade) stay signed off.

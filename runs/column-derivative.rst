@@ -256,12 +256,17 @@ the 135 ``mem_ld_`` inputs, the row variant has 228 hold cells there and the
 column variant 176, at most four on one input in both.
 
 The column's insertion delay, 593.6 ps against the limit of 600 ps, leaves
-the least margin of its clock targets. The placer put the memory port's input
-clock gate (``u_load.u_in_gate``) at the northwest corner, about 87 um west
-of the spine, so its clock and test enable nets run far from the spine; the
-layout picture of the clock tree shows the net. Sign-off's skew figure over the top's own registers reads
-100.1 ps; the specification's skew target is judged over every register by
-the own clock tree check, which reads 67.9 ps.
+the least margin of its clock targets. Its latest register is a register file
+entry of tile 2: the own check's table puts tile row 2's ``clk`` pins
+26.6 ps after rows 0 and 1, because its tap took three delay buffers where
+the others took two. An earlier version of this record gave the memory
+port's input clock gate (``u_load.u_in_gate``, at the northwest corner) as
+the cause; its registers stood about 50 ps before the latest. The column
+clock trunk's record gives the cause in full and the fix of release 5.1.
+Sign-off's ``clock_skew_ns`` reads 100.1 ps; it is the spread at the top's
+own clock pins, lock-up latches included, in the shift mode at SS, while the
+specification's skew target is judged over every register by the own clock
+tree check, which reads 67.9 ps.
 
 What was not done
 -----------------

@@ -748,3 +748,81 @@ an upper bound.
      - 0
      - 31,284 (own logic)
      - 5,255 um2 (own logic)
+   * - column-trunk
+     - 2026-12-25
+     - bf2023a and uncommitted settings of layout A
+     - vis_cluster-column
+     - layout A, routed; own clock tree check passed (564.9 ps), flat
+       timing failed hold at SS
+     - +26.3 ps (flat)
+     - 0 ps
+     - -4.8 ps (SS, flat)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - column-trunk
+     - 2026-12-25
+     - bf2023a and uncommitted settings of layout D
+     - vis_cluster-column
+     - layout D, routed; own clock tree check passed (570.0 ps), flat
+       timing failed hold at SS
+     - +47.5 ps (flat)
+     - 0 ps
+     - -1.5 ps (SS, flat)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - column-trunk
+     - 2026-12-25
+     - 98f04c8
+     - vis_cluster-column
+     - layout E, whole sign-off with --record, SIGNOFF PASS, 31.526 mW at
+       1 GHz; every own check passed, insertion 521.6 ps
+     - +28.9 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - 1 track at the end of the first global route
+     - 0
+     - 31,785 (own logic)
+     - 5,249 um2 (own logic)
+   * - release-5.1
+     - 2026-12-25
+     - 0a4600a
+     - vis_tile, vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, layouts equal to release 4.0's
+     - +99.2 ps, +8.9 ps (sign-off)
+     - 0 ps
+     - +9.3 ps, +6.6 ps (FF, sign-off, both modes)
+     - as release 4.0
+     - 0
+     - 13,868; 30,823 (own logic)
+     - 2,934 um2; 5,224 um2 (own logic)
+   * - release-5.1
+     - 2026-12-25
+     - 0a4600a
+     - vis_tile-column
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS,
+       2.664 mW at 1 GHz, layout equal to release 5.0's
+     - +123.3 ps (sign-off)
+     - 0 ps
+     - +9.0 ps (FF, sign-off, both modes)
+     - as the column derivative's record
+     - 0
+     - 13,735
+     - 2,918 um2
+   * - release-5.1
+     - 2026-12-25
+     - 0a4600a
+     - vis_cluster-column
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS in one
+       pass, 31.526 mW at 1 GHz, insertion 521.6 ps
+     - +28.9 ps (sign-off)
+     - 0 ps
+     - +7.1 ps (FF, sign-off, both modes)
+     - as the column clock trunk's record
+     - 0
+     - 31,785 (own logic)
+     - 5,249 um2 (own logic)
