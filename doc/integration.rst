@@ -154,7 +154,8 @@ clock edge at its registers.
    * - ``mem_st_``
      - 128 bits, hart and 16 strobes out, ready in
      - 590 ps
-     - the beats of one store are consecutive
+     - the beats of one store leave back to back, with ``mem_st_valid`` at 1
+       from the first to the last
 
 Every load and store moves ``NB`` beats (2 in the released configuration),
 whatever its vector length and mask. The cluster never sees an address. A core

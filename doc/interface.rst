@@ -83,6 +83,11 @@ A command link accepts one packet a cycle at most. A hart's packets are
 executed, and their responses returned, in the order of their transfer. The
 order of transfers on different links is free.
 
+A hart holds up to six packets that have not issued (the 4-entry queue and two
+skid entries), so a hart that stops issuing takes six packets before its
+``cmdN_ready`` falls. A packet transferred at edge ``t`` onto an empty queue is
+at its head from edge ``t + 1``.
+
 Command packet
 ~~~~~~~~~~~~~~
 
@@ -366,7 +371,8 @@ Stores
 ``vse8`` sends ``NB`` beats on ``mem_st_``, beat 0 first, with
 ``mem_st_hart`` set to the hart. ``mem_st_strb[j]`` is 1 where byte ``j`` holds an
 active element. Bytes whose strobe is 0 are unspecified. The beats of one
-store are consecutive on the port. Stores of one hart leave in order; the
+store leave back to back: ``mem_st_valid`` stays 1 from its first beat to its
+last, and no other beat comes between them. Stores of one hart leave in order; the
 order between harts is free. A store's completion is returned after
 ``mem_st_`` has accepted its last beat.
 
@@ -454,13 +460,15 @@ Weight and enable
 
 A write of ``WEIGHT`` or ``ENABLE`` takes effect in the cycle after the one in
 which it reaches the head of hart 0's queue. Instructions already issued
-complete. Every hart's queue takes the same number of cycles from a transfer
-to its head, so where hart 0's queue and the queue of hart ``h`` are empty, an
+complete and return their responses, also while their hart is disabled. Every
+hart's queue takes the same number of cycles from a transfer to its head (see
+Links), so where hart 0's queue and the queue of hart ``h`` are empty, an
 instruction of hart ``h`` transferred at the same edge as the write is
 arbitrated with the old value, and one transferred an edge later with the new
-value. A disabled hart 1, 2 or 3 issues nothing and answers nothing, so a
-packet that returns ``error`` also waits at the head of its queue; the queue
-fills and its ``cmdN_ready`` falls until the hart is enabled again.
+value. A disabled hart 1, 2 or 3 issues nothing and answers none of the
+packets in its queue, so a packet that returns ``error`` also waits at the head
+of its queue. The queue fills and ``cmdN_ready`` falls, as Links gives, until
+the hart is enabled again.
 
 While hart 0 is disabled, each vector instruction (kind 0 with an operation
 below 28) that reaches the head of its queue is discarded, so that a later
@@ -483,15 +491,19 @@ The weights change rates alone, never a result.
 Base lane
 ~~~~~~~~~
 
-A write of ``BASE[h]``, even of the value that it holds, stops issue for hart ``h`` until every instruction of hart
-``h`` already issued has completed in the lanes. The cluster then applies the new
+A write of ``BASE[h]``, even of the value that it holds, stops issue for hart
+``h`` from the cycle after the one in which it reaches the head of hart 0's
+queue, as a ``WEIGHT`` write takes effect, until every instruction of hart ``h``
+already issued has completed in the lanes. The cluster then applies the new
 base, moves a load vector that is waiting in hart ``h``'s buffer, in whole or in
 part, to the lanes of the new base, and only then resumes issue for hart ``h``
 and returns the write's completion. The whole change takes at most 24 cycles,
-counted from the cycle in which the write reaches the head of hart 0's queue:
-up to 8 for the issued instructions to pass the register file write, and
-the rest for the request to reach the east column, the move and the
-acknowledgement to return. The move shares the load port's rotator, so
+counted from the cycle in which the write reaches the head of hart 0's queue.
+They end with the cycle in which the write's completion is offered on
+``rsp0_``, where no older response of hart 0 waits. Up to 8 are for the issued
+instructions to pass the register file write, and the rest for the request to
+reach the east column, the move, the acknowledgement to return and the
+completion. The move shares the load port's rotator, so
 ``mem_ld_ready`` may be 0 for every hart during at most 4 of these cycles. The other harts go on issuing. A
 load vector that arrives for hart ``h`` after the write uses the new base.
 The contents of hart ``h``'s registers are unspecified after the change, and
@@ -577,8 +589,8 @@ Where requests meet
    * - several harts' loads waiting in memory
      - each hart has its own ready; the order between harts is free
    * - stores of several harts
-     - each store's beats are consecutive; order between harts is free, order
-       within a hart is kept
+     - each store's beats leave back to back; order between harts is free,
+       order within a hart is kept
    * - a response link held not ready
      - only that hart stops issuing, once its response slots are used
    * - a configuration read behind older hart 0 instructions

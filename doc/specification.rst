@@ -29,8 +29,9 @@ Top units
    * - ``hart_queue``
      - 4
      - west column
-     - two-entry skid register behind the link register, 4-entry queue of
-       pre-decoded packets, head lane mask
+     - link register, then six entries of pre-decoded packets (the 4-entry
+       queue and two skid entries) of which the last is the head, head lane
+       mask
    * - ``config_regs``
      - 1
      - west column
