@@ -726,7 +726,8 @@ the uncommon clock branches against it.
 Spine to tile paths share the trunk up to their tap, but the tile's own tree
 (about 250 ps) is uncommon on the capture side, which makes these paths
 hold-critical by up to about 90 ps. Hold buffers go in the spine. The
-specification keeps 5 ps of flat hold at FF in both modes. The tile repairs
+specification keeps 5 ps of flat hold at FF in both modes, and the own flat
+timing check fails below it. The tile repairs
 hold to 10 ps and the top to 8 ps, because flat timing reads hold inside a
 block a few ps worse than the block alone, and sign-off's extraction reads a
 little worse than the layout flow's.

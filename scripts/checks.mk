@@ -18,7 +18,7 @@ KIT_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
 REPEATER_LIBERTY = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_*VT_SS_nldm_2[12]*.lib*))
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-floorplan-final check-scan-shift check-reset-state check-stall
-OWN_TESTS := test-flat-timing test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
+OWN_TESTS := test-flat-timing test-flat-timing-hold test-clock-tree test-vt-share test-check-floorplan-final test-scan-shift test-reset-state \
   test-power-report test-stall test-view-timing test-scan-chains test-check-floorplan-cluster test-check-floorplan-cluster-column test-tile-outline-stop
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_TESTS)
@@ -159,6 +159,20 @@ test-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	$(call expect_failure,test-flat-timing,400 ps of setup uncertainty at SS,\
 	  CHECK_SDC=tests/cases/flat_timing/setup_uncertainty.sdc $(call flat_env,func,SS) REPORT_DIR=$(TEST_DIR)/timing \
 	  $(call flat_run,scripts/flat_timing.tcl),^flat_timing: FAIL func SS: setup WNS -)
+
+# The hold uncertainty is raised by the FF hold slack of the last flat
+# timing run less 2.5 ps, so the bad input meets hold by less than 5 ps.
+FLAT_FF_LOG := $(OWN_DIR)/timing/flat_func-FF.log
+
+test-flat-timing-hold: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_timing/hold_margin.sdc
+	@mkdir -p $(TEST_DIR)
+	@wns=$$(sed -n 's/^flat_timing: [A-Z]* func FF: .* hold WNS \([-0-9.]*\) ps.*/\1/p' $(FLAT_FF_LOG) 2>/dev/null); \
+	if [ -z "$$wns" ]; then echo "test-flat-timing-hold: FAIL, no hold WNS in $(FLAT_FF_LOG): run check-flat-timing first"; exit 1; fi; \
+	awk -v wns=$$wns 'BEGIN { printf "%.2f\n", wns - 2.5 }' > $(TEST_DIR)/hold_raise_ps.txt
+	$(call expect_failure,test-flat-timing-hold,hold met by 2.5 ps at FF,\
+	  HOLD_RAISE_PS=$$(cat $(TEST_DIR)/hold_raise_ps.txt) CHECK_SDC=tests/cases/flat_timing/hold_margin.sdc \
+	  $(call flat_env,func,FF) REPORT_DIR=$(TEST_DIR)/timing \
+	  $(call flat_run,scripts/flat_timing.tcl),^flat_timing: FAIL func FF: .*hold WNS 2\.[4-6] ps)
 
 test-clock-tree: $(FLAT_INPUTS) scripts/clock_tree.tcl
 	@mkdir -p $(TEST_DIR)/clock_tree

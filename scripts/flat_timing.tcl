@@ -22,9 +22,13 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $report_dir/flat_${mode}_${corner}_hold.rpt
 puts "$check_name: worst paths in $report_dir/flat_${mode}_${corner}_setup.rpt and _hold.rpt"
 
-set summary [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-if {$setup_wns < 0 || $hold_wns < 0} {
+# Hold the specification's hold margin
+# Timing budgets keep 5 ps of flat hold at FF in both modes, on top of the
+# hold uncertainty. The other corners need only a met hold.
+set hold_floor [expr {$corner eq "FF" ? 5.0 : 0.0}]
+set summary [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps, at least %.1f ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $hold_floor]
+if {$setup_wns < 0 || $hold_wns < $hold_floor} {
   puts "$check_name: FAIL $summary"
   exit 1
 }
