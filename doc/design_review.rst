@@ -807,3 +807,72 @@ release 5.0, and these faults were found in them. Release 5.1 mends them.
      - It states the process: the testbench is written from the interface
        document, without the RTL.
      - the specification's Verification and sign-off section
+
+Faults found in release 5.1
+---------------------------
+
+Release 5.1's arbiter was driven with every hart contending for the store and
+scalar path, and its flat timing was read against the specification's
+margins. These faults were found. Release 6.0 mends them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A ``vse8`` or ``vmv.x.s`` head could wait for as long as other harts
+       kept using the store and scalar path. With every hart storing and
+       ``mem_st_ready`` at 1 in odd cycles, hart 3 took every store and harts
+       0 to 2 none; with ``vmv.x.s`` on every hart at weights 4, 10, 11 and
+       12, hart 1 took all 300. The one shared grant of a cycle went to the
+       first such hart in the lanes' weighted order, whose first place moved
+       on lane grants alone, so it locked to the period at which the credits
+       came back.
+     - serious
+     - The path has a round robin of its own over harts 0 to 3 that passes
+       the hart that took it, and only the offered head competes for lanes.
+       A head that keeps waiting for the path alone is granted before any
+       other hart takes it twice. ``REV`` reads 2.
+     - bench run ``lanes`` (cases a to c at three ready patterns of the store
+       port, each hart's wait bound and the path's turns as the ports show
+       them); the project's fault ``shared_lane_order`` (the old order) in
+       sign-off ``faults``
+   * - 2
+     - While hart 0 was disabled, its discarded ``vse8`` never got a store
+       credit while other harts stored, so the ``ENABLE`` write behind it was
+       never served and hart 0 could not take back its configuration. A
+       disabled hart 0 was never first in the weighted order.
+     - serious
+     - The path's round robin does not skip a disabled hart 0, whose
+       discarded ``vse8`` has no lanes and is granted as soon as it is
+       offered.
+     - bench run ``discard`` (the ``ENABLE`` write's answer bound, with the
+       store port always ready and ready one cycle in three); the fault
+       ``shared_lane_order``
+   * - 3
+     - The specification keeps 5 ps of flat hold at FF in both modes, but the
+       own flat timing check failed only below 0 ps, and the column cluster
+       read +3.8 ps in the functional mode.
+     - minor
+     - The check holds hold at FF to 5 ps in both modes, for both variants.
+       The new layouts of both clusters meet it with no change to the flow.
+     - own flat timing check in the release-6.0 run, and
+       ``test-flat-timing-hold`` (hold met by 2.5 ps at FF is refused)
+   * - 4
+     - The interface left a reader to guess how many packets a stopped hart
+       takes, whether a store's beats may have idle cycles between them,
+       from which cycle a ``BASE`` write stops its hart, which cycle ends the
+       24 of a base change, and whether a disabled hart returns the
+       responses of instructions already issued.
+     - minor
+     - The interface gives each rule once, read from the RTL: six packets,
+       ``mem_st_valid`` held from the first beat to the last, the cycle after
+       the write reaches the head, the cycle in which the completion is
+       offered, and responses returned.
+     - documents only; the figures match the RTL and the bench's base change
+       timing

@@ -2,8 +2,8 @@ Interface of vis_cluster
 ========================
 
 This document gives what is seen at the ports of ``vis_cluster`` and in its
-configuration registers in release 2.1, fully enough to build a model of the
-cluster or to verify it. Releases 1.1 and 2.0 behave the same but in the two
+configuration registers in release 6.0 (``REV`` 2), fully enough to build a model
+of the cluster or to verify it. Earlier releases behave the same but in the
 points that the section Configuration lists. Sizes are given for the parameter ``LANES_PER_TILE``
 (``LPT``), with the derived values
 
@@ -428,32 +428,44 @@ does not list (0x0A to 0xFF) is not executed: it returns a completion with
 answered whatever hart 0's enable and weight are. Listed addresses are served
 as the table says.
 
-``REV`` counts the revisions of the cluster's function: 1 from release 2.1.
-Each later change of function increments it, whatever layers carry the
-change, so that software can tell the revisions apart. Release 3.0 changes no
-function and reads 1.
+``REV`` counts the revisions of the cluster's function: 1 from release 2.1 and
+2 from release 6.0. Each later change of function increments it, whatever
+layers carry the change, so that software can tell the revisions apart.
+Releases 3.0 to 5.1 change no function and read 1.
 
-Releases before 2.1 differ in these two points, and in no other:
+Earlier releases differ in these points, and in no other:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - release 2.1
+     - release 6.0
+     - releases 2.1 to 5.1
      - releases 1.0 to 2.0
    * - configuration read of an address from 0x0A to 0xFF on hart 0's link
+     - completion with ``error``
      - completion with ``error``
      - data response of 0
    * - configuration write of an address from 0x0A to 0xFF on hart 0's link
      - completion with ``error``; no register changes
+     - completion with ``error``; no register changes
      - completion; no register changes
    * - ``PARAMS`` bits 23:16
+     - ``REV`` = 2
      - ``REV`` = 1
      - 0 (unused)
+   * - order of the store and scalar path
+     - its own round robin (see Weight and enable)
+     - the first hart in the weighted order of the lanes
+     - the first hart in the weighted order of the lanes
 
 A configuration image built with a wrong offset therefore ran, before release
 2.1, on the registers' reset values with no sign of the fault; from release 2.1
-each such packet returns ``error``.
+each such packet returns ``error``. Before release 6.0 the first place of the
+weighted order could return to the same hart whenever a store and scalar credit
+came free, so a ``vse8`` or ``vmv.x.s`` could wait for as long as other harts kept
+using the path, and a disabled hart 0's discarded ``vse8``, with the
+configuration packets behind it, for as long as other harts kept storing.
 
 Weight and enable
 ~~~~~~~~~~~~~~~~~
@@ -482,11 +494,27 @@ reserved kind or operation returns ``error`` whether hart 0 is enabled or not.
 A weight of 0 acts as 1 and reads back as 0. A write of ``PARAMS`` is ignored
 and returns a completion.
 
-The arbiter orders the enabled harts by weighted round robin. The hart first
-in the order keeps that place for up to ``WEIGHT`` consecutive cycles in which
-it issues. After a cycle in which it issues nothing, or after its
-``WEIGHT``-th such cycle, the next enabled hart in turn takes the first place.
-The weights change rates alone, never a result.
+The arbiter orders the enabled harts by weighted round robin for the lanes.
+The hart first in the order keeps that place for up to ``WEIGHT`` consecutive
+cycles in which it issues. After a cycle in which it issues nothing, or after
+its ``WEIGHT``-th such cycle, the next enabled hart in turn takes the first
+place. The weights change rates alone, never a result.
+
+The store and scalar path, which every ``vse8`` and ``vmv.x.s`` takes, issues one
+of them a cycle and has a round robin of its own over harts 0 to 3. Its order
+starts at the hart after the one that took the path last (hart 0 after reset).
+In each cycle the path is offered to the first head in that order that is a
+``vse8`` or ``vmv.x.s`` and that could issue but for its lanes, a free store and
+scalar credit included. The other such heads wait, and the offered head then
+takes its lanes in the weighted order as any other. The path's order moves
+only when the path is taken, so a ``vse8`` or ``vmv.x.s`` that keeps waiting
+for the path alone issues before any other hart takes the path a second time,
+whatever the weights and the ready pattern of ``mem_st_ready``.
+
+A disabled hart 0 keeps its place in the path's order. Its discarded ``vse8``
+is offered the path as any other head and, having no lanes, issues in the
+cycle in which it is offered. A discarded ``vle8`` takes neither lanes nor the
+path, so it waits only for its load vector and a response slot.
 
 Base lane
 ~~~~~~~~~
@@ -585,7 +613,9 @@ Where requests meet
      - the hart earlier in the arbitration order issues, the other waits; results
        do not change
    * - two ``vse8`` or ``vmv.x.s`` in one cycle
-     - one issues a cycle; the store and scalar path is shared
+     - one issues a cycle, the first in the store and scalar path's own round
+       robin that starts after the hart that took the path last (see Weight
+       and enable), a disabled hart 0's discarded ``vse8`` included
    * - several harts' loads waiting in memory
      - each hart has its own ready; the order between harts is free
    * - stores of several harts

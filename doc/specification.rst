@@ -132,8 +132,8 @@ and grants a hart's head where all of these hold:
 * the hart is enabled,
 * no register that the head reads or writes is pending,
 * for ``vle8``, the hart's load vector has arrived,
-* for ``vse8`` and ``vmv.x.s``, a store and scalar credit is free and no other
-  such instruction is granted in the cycle,
+* for ``vse8`` and ``vmv.x.s``, a store and scalar credit is free and the head
+  is the one offered the store and scalar path,
 * a response slot of the hart is free,
 * the head's lane set is disjoint from the lane sets already granted in the
   cycle.
@@ -158,6 +158,21 @@ enabled or not.
 The first place in the round robin order passes to the next enabled hart after
 a cycle in which the first hart is granted nothing, or after its ``WEIGHT``-th
 granted cycle in a row. A hart that is the only enabled one keeps it.
+
+The store and scalar path is offered to one head a cycle. Of the ``vse8`` and
+``vmv.x.s`` heads that meet every condition above but the lane set, it is the
+first in the path's own round robin over harts 0 to 3, which starts at the hart
+after the one granted the path last (hart 0 after reset). A register of the
+west column holds that start, and it moves only with a grant of the path. Only
+the offered head takes part in the greedy grant of lanes, so there the heads
+compete for lanes alone. A head that keeps meeting the conditions is offered the
+path before any other hart is granted it twice, and is then granted once the
+weighted order lets its lanes through. A disabled hart 0 stays in the path's
+order: its discarded ``vse8`` has no lanes and is granted in the cycle in which
+it is offered. Its discarded ``vle8`` is in neither order. The weights act on
+the lanes alone. There are four store and scalar credits, as many as the store
+unit's buffer has entries. A ``vse8`` holds one until its store done notice,
+and a ``vmv.x.s`` until the notice of its scalar result.
 
 The head's lane mask is formed from the hart's base and the head's vector
 length when the entry becomes the head, and formed again when the hart's base

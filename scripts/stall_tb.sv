@@ -11,8 +11,8 @@ module stall_tb;
   localparam int IDLE_CYCLES = 32;
   localparam int MOST_PACKETS = 5;
 
-  // PARAMS: REV 1, LPT 4, L 32
-  localparam logic [32:0] PARAMS_DATA = {1'b1, 8'd0, 8'd1, 8'd4, 8'd32};
+  // PARAMS: REV 2, LPT 4, L 32
+  localparam logic [32:0] PARAMS_DATA = {1'b1, 8'd0, 8'd2, 8'd4, 8'd32};
 
   logic           clk = 1'b0;
   logic           scan_clk = 1'b0;

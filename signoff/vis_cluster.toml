@@ -102,8 +102,12 @@ fails = "bench"
 patch = "tests/faults/params_unlisted.patch"
 fails = "bench"
 
-[[fault]]                          # REV read as 0
-patch = "tests/faults/rev_zero.patch"
+[[fault]]                          # REV read as 1
+patch = "tests/faults/rev_one.patch"
+fails = "bench"
+
+[[fault]]                          # store and scalar path in the lanes' weighted order
+patch = "tests/faults/shared_lane_order.patch"
 fails = "bench"
 
 [[fault]]                          # register file group clock on its neighbour's write

@@ -146,6 +146,7 @@ module vis_tb;
   bit cmd_hold [HARTS];
   int rsp_ready_pct [HARTS];
   int st_ready_pct;
+  int st_ready_every;
   int ld_gap_pct;
   int ld_switch_pct;
   int ld_spacing;
@@ -212,6 +213,7 @@ module vis_tb;
       ld_allow[h] = NO_LIMIT;
     end
     st_ready_pct = 100;
+    st_ready_every = 0;
     ld_gap_pct = 0;
     ld_switch_pct = 100;
     ld_spacing = 0;
@@ -328,8 +330,10 @@ module vis_tb;
                        st_hart_pin !== st_held_hart))
       fail("mem_st: beat withdrawn or changed before its transfer");
     st_pending = 1'b0;
-    if (st_valid_pin !== 1'b1)
+    if (st_valid_pin !== 1'b1) begin
+      board.store_idle_edge = edge_count;
       return;
+    end
     if (st_ready_pin === 1'b1) begin
       board.store_beat(st_hart_pin, st_data_pin, st_strb_pin);
       progress = 1'b1;
@@ -341,8 +345,12 @@ module vis_tb;
     end
   endfunction
 
+  // Ready in one cycle of st_ready_every, counted from edge 0, where it is set
   task automatic drive_stores();
-    st_ready_drive <= traffic.percent(st_ready_pct);
+    if (st_ready_every > 0)
+      st_ready_drive <= (edge_count + 1) % st_ready_every == st_ready_every - 1;
+    else
+      st_ready_drive <= traffic.percent(st_ready_pct);
   endtask
 
   // Load port: one beat presented at a time, each hart's beats in order
@@ -930,6 +938,9 @@ module vis_tb;
     scalar_move_fields();
     register_hazards();
     lane_layouts(1'b0);
+
+    // Turns of the store and scalar path
+    shared_path_turns();
   endtask
 
   // Time a scalar move behind a vadd of v5, with v5 in one of its fields
@@ -1528,6 +1539,473 @@ module vis_tb;
       what = random_layouts ? $sformatf("random layout %0d", layout) : LAYOUT_NAMES[layout];
       lane_sharing(bases, lengths, kinds, weights, random_layouts ? 20 : 24, what);
     end
+  endtask
+
+  // Latencies alone of the store and scalar path's instructions, from a
+  // transfer onto an empty queue: a store's first beat and completion, and
+  // a vmv.x.s result
+  int path_first_beat [HARTS];
+  int path_store_latency [HARTS];
+  int path_move_latency [HARTS];
+
+  // Fill registers 1 to 8 of every hart
+  task automatic path_sources();
+    steady_links();
+    for (int h = 0; h < HARTS; h++) begin
+      for (int r = 1; r <= 8; r++)
+        stim.fill(h, r, 8'(stim.source.word()));
+    end
+    wait_idle(500, "registers 1 to 8 of every hart");
+  endtask
+
+  // Time a vse8 and a vmv.x.s of each hart alone, with the store port ready
+  task automatic path_references();
+    path_sources();
+    for (int h = 0; h < HARTS; h++) begin
+      stim.store(h, 1, LANES, 1'b1);
+      wait_idle(200, $sformatf("vse8 of hart %0d alone", h));
+      path_first_beat[h] = board.store_start_edge[h] - answered_sent_edge(h);
+      path_store_latency[h] = board.last_latency[h];
+      stim.scalar_move(h, 2);
+      wait_idle(200, $sformatf("vmv.x.s of hart %0d alone", h));
+      path_move_latency[h] = board.last_latency[h];
+    end
+    note($sformatf("alone, vse8 of hart 0 sends its first beat %0d edges after its transfer and completes after %0d, %s %0d",
+                   path_first_beat[0], path_store_latency[0], "vmv.x.s answers after", path_move_latency[0]));
+  endtask
+
+  // Longest latency alone of the instructions of a set of streams, a store's
+  // with NB (R - 1) more cycles at a store port ready one cycle in R, since
+  // its first beat may wait R - 1 cycles and each later beat R
+  function automatic int path_latency(int kinds [HARTS], int ready_every);
+    int longest;
+    int extra;
+    longest = 0;
+    extra = (ready_every > 1) ? BEATS * (ready_every - 1) : 0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (kinds[h] == STORE_STREAM && path_store_latency[h] + extra > longest)
+        longest = path_store_latency[h] + extra;
+      if (kinds[h] == MOVE_STREAM && path_move_latency[h] > longest)
+        longest = path_move_latency[h];
+    end
+    return longest;
+  endfunction
+
+  // Return the edge of the first transfer of every stream hart, which must be one
+  task automatic stream_start(logic [HARTS-1:0] harts, output int start_edge);
+    int sent_before [HARTS];
+    for (int h = 0; h < HARTS; h++)
+      sent_before[h] = board.sent_count[h];
+
+    // Wait for the edge that presents the packets and the one that takes them
+    tick(2);
+    start_edge = -1;
+    for (int h = 0; h < HARTS; h++) begin
+      if (!harts[h])
+        continue;
+      if (board.sent_count[h] != sent_before[h] + 1 || (start_edge >= 0 && board.sent_edge[h] != start_edge))
+        fail($sformatf("testbench: the streams of harts %b did not start at one edge", harts));
+      start_edge = board.sent_edge[h];
+    end
+  endtask
+
+  function automatic void start_path_log();
+    start_completion_log();
+    board.path_edges.delete();
+    board.path_harts.delete();
+    board.path_stores.delete();
+    board.path_idle_edges.delete();
+    board.log_path = 1'b1;
+  endfunction
+
+  function automatic void stop_path_log();
+    board.log_completions = 1'b0;
+    board.log_path = 1'b0;
+  endfunction
+
+  // End a window at the last transfer of the first stream hart to run out,
+  // while every queue is still full
+  function automatic int window_end(logic [HARTS-1:0] harts);
+    int last;
+    last = NEVER;
+    for (int h = 0; h < HARTS; h++) begin
+      if (harts[h] && board.sent_edge[h] < last)
+        last = board.sent_edge[h];
+    end
+    return last;
+  endfunction
+
+  // Check that each stream hart's shared instructions complete within its
+  // bound of each other, of the start of the streams and of the window's end
+  function automatic void check_path_waits(int kinds [HARTS], int start_edge, int end_edge, int bounds [HARTS],
+                                           string what);
+    int previous;
+    int longest;
+    int completed;
+    string name;
+    string counts;
+    counts = "";
+    for (int h = 0; h < HARTS; h++) begin
+      if (kinds[h] == NO_STREAM)
+        continue;
+      name = (kinds[h] == STORE_STREAM) ? "vse8" : "vmv.x.s";
+      previous = start_edge;
+      longest = 0;
+      completed = 0;
+      for (int i = 0; i <= board.completion_edges.size(); i++) begin
+        int edge_now;
+        if (i < board.completion_edges.size()) begin
+          if (board.completion_harts[i] != h || board.completion_edges[i] > end_edge)
+            continue;
+          edge_now = board.completion_edges[i];
+        end else begin
+          edge_now = end_edge;
+        end
+        if (edge_now - previous > bounds[h])
+          fail($sformatf("hart %0d waited %0d cycles from edge %0d for its next %s, over the bound of %0d, %s (%s)",
+                         h, edge_now - previous, previous, name, bounds[h],
+                         $sformatf("with %0d completed in the window", completed), what));
+        if (edge_now - previous > longest)
+          longest = edge_now - previous;
+        if (i < board.completion_edges.size())
+          completed++;
+        previous = edge_now;
+      end
+      counts = {counts, $sformatf(" hart %0d completed %0d, at most %0d cycles apart (bound %0d);", h, completed,
+                                  longest, bounds[h])};
+    end
+    note($sformatf("%s, edges %0d to %0d:%s", what, start_edge, end_edge, counts));
+  endfunction
+
+  // Check the path's turns as the ports show them. Each use is placed at the
+  // cycle of its grant, counted as the transfer edge of an instruction that
+  // would be granted then alone. A vmv.x.s result follows its grant by its
+  // latency alone, exactly. A store's first beat follows its grant by its
+  // latency alone or later, where it waits at the port, so the grant lies no
+  // later than that, after the last edge before the beat with mem_st_valid
+  // at 0, and after the grant of the store ahead, because stores leave in
+  // the order of their grants. The port orders stores among themselves, and
+  // a store and a vmv.x.s are ordered only where their places do not
+  // overlap. A hart that keeps sending must then see no other hart take the
+  // path twice from its start to its first use, between two of its uses, or
+  // from its last use to the window's end.
+  function automatic void check_path_turns(int starts [HARTS], bit tails [HARTS], int end_edge, string what);
+    int harts [$];
+    bit stores [$];
+    int order [$];
+    int earliest [$];
+    int latest [$];
+    int taken [HARTS];
+    int stores_seen;
+    int previous;
+    int low;
+    int high;
+    int hart;
+    int last;
+    int judged;
+    bit follows;
+    bit precedes;
+    string pattern;
+
+    // Place each use
+    stores_seen = 0;
+    previous = -NEVER;
+    pattern = "";
+    for (int i = 0; i < board.path_edges.size(); i++) begin
+      if (board.path_edges[i] > end_edge)
+        continue;
+      hart = board.path_harts[i];
+      if (board.path_stores[i]) begin
+        high = board.path_edges[i] - path_first_beat[hart];
+        low = board.path_idle_edges[i] - path_first_beat[hart] + 1;
+        if (low < previous + 1)
+          low = previous + 1;
+        if (low > high)
+          fail($sformatf("mem_st: first beat of a store of hart %0d at edge %0d, earlier than its grant allows (%s)",
+                         hart, board.path_edges[i], what));
+        previous = low;
+        order.push_back(stores_seen);
+        stores_seen++;
+      end else begin
+        high = board.path_edges[i] - path_move_latency[hart];
+        low = high;
+        order.push_back(-1);
+      end
+      harts.push_back(hart);
+      stores.push_back(board.path_stores[i]);
+      earliest.push_back(low);
+      latest.push_back(high);
+      if (harts.size() <= 48)
+        pattern = {pattern, $sformatf("%0d%s", hart, board.path_stores[i] ? "s" : "m")};
+    end
+
+    // Count other harts' uses between the turns of each hart
+    judged = 0;
+    for (int h = 0; h < HARTS; h++) begin
+      if (starts[h] == NEVER)
+        continue;
+      last = -1;
+      for (int i = 0; i <= harts.size(); i++) begin
+        if (i < harts.size() && harts[i] != h)
+          continue;
+        if (i == harts.size() && !tails[h])
+          break;
+        for (int u = 0; u < HARTS; u++)
+          taken[u] = 0;
+        for (int j = 0; j < harts.size(); j++) begin
+          if (harts[j] == h)
+            continue;
+          if (last < 0)
+            follows = earliest[j] > starts[h];
+          else if (stores[j] && stores[last])
+            follows = order[j] > order[last];
+          else
+            follows = earliest[j] > latest[last];
+          if (i == harts.size())
+            precedes = 1'b1;
+          else if (stores[j] && stores[i])
+            precedes = order[j] < order[i];
+          else
+            precedes = latest[j] < earliest[i];
+          if (follows && precedes)
+            taken[harts[j]]++;
+        end
+        for (int u = 0; u < HARTS; u++) begin
+          if (taken[u] > 1)
+            fail($sformatf("hart %0d took the store and scalar path %0d times %s %s, while hart %0d kept sending (%s)",
+                           u, taken[u], (last < 0) ? "from the start" :
+                           $sformatf("after a use of hart %0d placed at edge %0d", h, latest[last]),
+                           (i == harts.size()) ? "to the window's end" :
+                           $sformatf("to its next use, placed at edge %0d", earliest[i]), h, what));
+        end
+        judged++;
+        if (i < harts.size())
+          last = i;
+      end
+    end
+    note($sformatf("%s: %0d path uses, %0d turns judged, first uses as hart and s(tore) or m(ove): %s", what,
+                   harts.size(), judged, pattern));
+  endfunction
+
+  // Run a shared-path stream on every hart with a kind, from reset, with
+  // every queue kept full, and judge each hart's waits and the path's turns.
+  // T is the longest latency alone of the streams' instructions. A grant
+  // needs a free credit, a credit returns with the notice that completes
+  // its instruction, and the oldest instruction in flight has none ahead of
+  // it, so the path grants again within T of its last grant, and the next
+  // store at the port completes within T of the store before it. A hart
+  // that keeps sending is granted within four grants of its last, so its
+  // vmv.x.s results, and its stores where every hart stores, come within
+  // 4 T of each other. Beside a vmv.x.s stream a store may find the path
+  // taken once first, so it completes within 2 T of the store ahead, over
+  // at most three stores of its hart's turn: 6 T.
+  task automatic path_case(int kinds [HARTS], logic [3:0] weights [HARTS], int ready_every, int count,
+                           string what);
+    int start_edge;
+    int end_edge;
+    int latency;
+    int bounds [HARTS];
+    int starts [HARTS];
+    bit tails [HARTS];
+    logic [HARTS-1:0] harts;
+    bit has_move;
+    bit has_store;
+
+    // Reset, then define the sources and set the weights
+    reset_cluster(MIN_RESET_EDGES, 1'b0);
+    path_sources();
+    for (int h = 0; h < HARTS; h++) begin
+      if (weights[h] != 4'd1)
+        stim.config_write(CFG_WEIGHT + h, 32'(weights[h]));
+    end
+    wait_idle(200, $sformatf("weights of %s", what));
+
+    // Set the bounds
+    latency = path_latency(kinds, ready_every);
+    has_move = 1'b0;
+    has_store = 1'b0;
+    harts = '0;
+    for (int h = 0; h < HARTS; h++) begin
+      has_move |= kinds[h] == MOVE_STREAM;
+      has_store |= kinds[h] == STORE_STREAM;
+      harts[h] = kinds[h] != NO_STREAM;
+    end
+    for (int h = 0; h < HARTS; h++) begin
+      bounds[h] = (has_move && has_store && kinds[h] == STORE_STREAM) ? 6 * latency : 4 * latency;
+      starts[h] = harts[h] ? -NEVER : NEVER;
+      tails[h] = harts[h];
+    end
+
+    // Keep every queue full
+    st_ready_every = ready_every;
+    start_path_log();
+    for (int i = 0; i < count; i++) begin
+      for (int h = 0; h < HARTS; h++) begin
+        if (kinds[h] == STORE_STREAM)
+          stim.store(h, 1 + i % 2, LANES, 1'b1);
+        else if (kinds[h] == MOVE_STREAM)
+          stim.scalar_move(h, 1 + i % 8);
+      end
+    end
+    stream_start(harts, start_edge);
+    wait_idle(40 * count * ready_every, what);
+    stop_path_log();
+    st_ready_every = 0;
+
+    // Judge the window in which every hart kept sending
+    end_edge = window_end(harts);
+    check_path_waits(kinds, start_edge, end_edge, bounds, what);
+    check_path_turns(starts, tails, end_edge, what);
+  endtask
+
+  // The store and scalar path's own round robin, from reset on every case
+  task automatic shared_path_turns();
+    int kinds [HARTS];
+    logic [3:0] weights [HARTS];
+    path_references();
+    weights = '{4'd1, 4'd1, 4'd1, 4'd1};
+    kinds = '{STORE_STREAM, STORE_STREAM, STORE_STREAM, STORE_STREAM};
+    path_case(kinds, weights, 2, 40, "vse8 on every hart, store port ready in odd cycles");
+    path_case(kinds, weights, 3, 30, "vse8 on every hart, store port ready one cycle in three");
+    kinds = '{STORE_STREAM, STORE_STREAM, MOVE_STREAM, STORE_STREAM};
+    path_case(kinds, weights, 1, 40, "vse8 on harts 0, 1 and 3, vmv.x.s on hart 2");
+    path_case(kinds, weights, 3, 30, "vse8 on harts 0, 1 and 3, vmv.x.s on hart 2, store port ready one cycle in three");
+    kinds = '{MOVE_STREAM, MOVE_STREAM, MOVE_STREAM, MOVE_STREAM};
+    weights = '{4'd4, 4'd10, 4'd11, 4'd12};
+    path_case(kinds, weights, 1, 40, "vmv.x.s on every hart, weights 4, 10, 11 and 12");
+  endtask
+
+  // Count the shared-path instructions that can hold a store and scalar
+  // credit at once. With mem_st_ready held at 0 no store returns its credit,
+  // so a vmv.x.s of hart 2 behind N granted stores of hart 1 is answered
+  // only while N is below the number of credits.
+  task automatic path_depth(output int depth);
+    int answered_before;
+    steady_links();
+    depth = 0;
+    for (int stores = 1; stores <= 8 && depth == 0; stores++) begin
+      st_ready_pct = 0;
+      for (int i = 0; i < stores; i++)
+        stim.store(1, 1 + i % 2, LANES, 1'b1);
+      tick(40);
+      if (!stim.idle(1))
+        fail($sformatf("testbench: cmd1 did not take %0d stores with the store port held", stores));
+      answered_before = board.responded[2];
+      stim.scalar_move(2, 3);
+      tick(40);
+      if (board.responded[2] == answered_before)
+        depth = stores;
+      st_ready_pct = 100;
+      wait_idle(500, $sformatf("%0d stores held at the store port", stores));
+    end
+    if (depth == 0)
+      fail("testbench: a vmv.x.s was answered behind 8 stores held at the store port");
+    note($sformatf("%0d shared-path instructions hold a credit at once", depth));
+  endtask
+
+  // A disabled hart 0's vse8 takes its turn of the store path among three
+  // harts that keep it busy, and the ENABLE write behind it is answered.
+  // The vse8 is granted within four grants of its transfer, each within T
+  // of the one before, and it then completes within T more behind at most
+  // C - 1 stores that hold a credit, NB R cycles of the port each. The
+  // write is answered within its own latency alone W after that.
+  task automatic discarded_store_turn(int depth, int ready_every, int count, string what);
+    int kinds [HARTS];
+    int bounds [HARTS];
+    int starts [HARTS];
+    bit tails [HARTS];
+    int start_edge;
+    int end_edge;
+    int write_latency;
+    int latency;
+    int limit;
+    int sent_before;
+    int answered_before;
+    int store_sent;
+    int write_sent;
+    int waited;
+
+    // Disable hart 0, timing the write, and time its discarded vse8 alone
+    reset_cluster(MIN_RESET_EDGES, 1'b0);
+    path_sources();
+    stim.config_write(CFG_ENABLE, 32'hE);
+    wait_idle(200, "hart 0 disabled");
+    write_latency = board.last_latency[0];
+    stim.store(0, 1, LANES, 1'b1);
+    wait_idle(200, "discarded vse8 alone");
+    path_first_beat[0] = board.store_start_edge[0] - answered_sent_edge(0);
+    path_store_latency[0] = board.last_latency[0];
+
+    // Set the bounds, with T taken over hart 0's discarded vse8 too
+    kinds = '{STORE_STREAM, STORE_STREAM, STORE_STREAM, STORE_STREAM};
+    latency = path_latency(kinds, ready_every);
+    limit = 5 * latency + (depth - 1) * BEATS * ((ready_every > 1) ? ready_every : 1) + write_latency;
+    kinds[0] = NO_STREAM;
+    for (int h = 0; h < HARTS; h++) begin
+      bounds[h] = 4 * latency;
+      starts[h] = (h == 0) ? NEVER : -NEVER;
+      tails[h] = h != 0;
+    end
+
+    // Keep the queues of harts 1 to 3 full
+    st_ready_every = ready_every;
+    start_path_log();
+    for (int i = 0; i < count; i++) begin
+      for (int h = 1; h < HARTS; h++)
+        stim.store(h, 1 + i % 2, LANES, 1'b1);
+    end
+    stream_start(4'b1110, start_edge);
+
+    // Send the vse8 and the ENABLE write from cycle 50
+    tick(49);
+    sent_before = board.sent_count[0];
+    answered_before = board.responded[0];
+    stim.store(0, 1, LANES, 1'b1);
+    stim.config_write(CFG_ENABLE, 32'hF);
+    store_sent = NEVER;
+    waited = 0;
+    while (board.sent_count[0] < sent_before + 2) begin
+      tick(1);
+      waited++;
+      if (store_sent == NEVER && board.sent_count[0] > sent_before)
+        store_sent = board.outstanding[0][0].edge_sent;
+      if (waited > 20)
+        fail("cmd0 did not take a vse8 and an ENABLE write");
+    end
+    write_sent = board.sent_edge[0];
+    starts[0] = store_sent;
+    while (board.responded[0] < answered_before + 2) begin
+      tick(1);
+      if (edge_count - write_sent > limit + 1)
+        fail($sformatf("rsp0: %0d of a discarded vse8 and an ENABLE write answered %0d cycles after the write's %s %0d (%s)",
+                       board.responded[0] - answered_before, edge_count - write_sent, "transfer, over the bound of",
+                       limit, what));
+    end
+    if (board.offered_edge[0] - write_sent > limit)
+      fail($sformatf("rsp0: ENABLE write behind a discarded vse8 answered %0d cycles after its transfer, %s %0d (%s)",
+                     board.offered_edge[0] - write_sent, "over the bound of", limit, what));
+    note($sformatf("ENABLE write behind a discarded vse8 answered %0d cycles after its transfer (bound %0d, %s)",
+                   board.offered_edge[0] - write_sent, limit, what));
+    wait_idle(40 * count * ready_every, what);
+    stop_path_log();
+    st_ready_every = 0;
+
+    // Judge the window in which harts 1 to 3 kept sending
+    end_edge = window_end(4'b1110);
+    if (store_sent > end_edge)
+      fail($sformatf("testbench: hart 0's vse8 sent at edge %0d, after the window's end at edge %0d", store_sent,
+                     end_edge));
+    check_path_waits(kinds, start_edge, end_edge, bounds, what);
+    check_path_turns(starts, tails, end_edge, what);
+  endtask
+
+  // A disabled hart 0's vse8 beside three harts that keep the path busy
+  task automatic discarded_store_turns();
+    int depth;
+    path_references();
+    path_depth(depth);
+    discarded_store_turn(depth, 1, 40, "discarded vse8 of hart 0 beside vse8 streams of harts 1 to 3");
+    discarded_store_turn(depth, 3, 30, "discarded vse8 of hart 0 beside vse8 streams, store port ready one cycle in three");
   endtask
 
   // Read every listed configuration address, the unlisted ones below 0x10,
@@ -2830,6 +3308,9 @@ module vis_tb;
     for (int h = 0; h < HARTS; h++)
       stim.store_all(h);
     wait_idle(3000, "hart 0 discarding beside traffic");
+
+    // Turn of a discarded vse8 on the store and scalar path
+    discarded_store_turns();
   endtask
 
   // Back-pressure on one result link and on one hart's loads
@@ -3321,6 +3802,7 @@ module vis_tb;
     ld_last_edge = 0;
     ld_replaced = 0;
     ld_watch = '0;
+    st_ready_every = 0;
     for (int h = 0; h < HARTS; h++) begin
       ld_taken[h] = 0;
       first_ready_edge[h] = NEVER;

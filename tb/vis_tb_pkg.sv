@@ -12,6 +12,10 @@ package vis_tb_pkg;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int QUARTER = LANES / 4;
 
+  // Revision that the design reads in PARAMS bits 23:16. The model answers
+  // the revision of release 2.1.
+  localparam logic [7:0] DESIGN_REVISION = 8'd2;
+
   typedef struct {
     packet_t packet;
     int index;
@@ -581,6 +585,16 @@ package vis_tb_pkg;
     int completion_edges [$];
     int completion_harts [$];
 
+    // Uses of the store and scalar path as the ports show them: the first
+    // beat of each store, with the last edge before it at which mem_st_valid
+    // was 0, and the first offer of each vmv.x.s result
+    bit log_path;
+    int path_edges [$];
+    int path_harts [$];
+    bit path_stores [$];
+    int path_idle_edges [$];
+    int store_idle_edge;
+
     // Base change windows. Packets of hart h that were answered after the
     // write was sent, and sent before its completion came back, may have run
     // on either base, so their registers are taken as unspecified. A hart
@@ -638,6 +652,12 @@ package vis_tb_pkg;
       log_completions = 1'b0;
       completion_edges.delete();
       completion_harts.delete();
+      log_path = 1'b0;
+      path_edges.delete();
+      path_harts.delete();
+      path_stores.delete();
+      path_idle_edges.delete();
+      store_idle_edge = 0;
       shadow_enable = '1;
       store_run_beats = 0;
     endfunction
@@ -756,8 +776,15 @@ package vis_tb_pkg;
         fail("mem_st: hart or strobes unknown");
       if (store_run_beats != 0 && int'(hart) != store_run_hart)
         fail($sformatf("mem_st: beat of hart %0d inside a store of hart %0d", hart, store_run_hart));
-      if (store_run_beats == 0)
+      if (store_run_beats == 0) begin
         store_start_edge[hart] = edge_count;
+        if (log_path) begin
+          path_edges.push_back(edge_count);
+          path_harts.push_back(hart);
+          path_stores.push_back(1'b1);
+          path_idle_edges.push_back(store_idle_edge);
+        end
+      end
       store_run_hart = hart;
       store_run_beats = (store_run_beats + 1) % BEATS;
       beat.data = data;
@@ -815,6 +842,10 @@ package vis_tb_pkg;
       outcome = model.execute(hart, entry.packet, uncertain(hart, entry.index));
       expected = outcome.response();
       mask = outcome.response_mask();
+
+      // Expect the design's revision in PARAMS
+      if (outcome.is_data && entry.packet[79:78] == KIND_CFG_READ && entry.packet[47:40] == CFG_PARAMS)
+        expected[23:16] = DESIGN_REVISION;
       if ((data & mask) !== (expected & mask))
         fail($sformatf("rsp%0d: response %09h, expected %09h (mask %09h) for packet %0d: %s", hart, data, expected,
                        mask, entry.index, describe(entry.packet)));
@@ -851,6 +882,12 @@ package vis_tb_pkg;
       if (log_completions && entry.packet[79:78] == KIND_VECTOR) begin
         completion_edges.push_back(first_valid);
         completion_harts.push_back(hart);
+      end
+      if (log_path && is_op(entry.packet, OP_VMV_X_S) && !outcome.discarded) begin
+        path_edges.push_back(first_valid);
+        path_harts.push_back(hart);
+        path_stores.push_back(1'b0);
+        path_idle_edges.push_back(first_valid);
       end
       responded[hart]++;
       judged_responses++;

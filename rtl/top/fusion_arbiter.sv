@@ -40,6 +40,10 @@ module fusion_arbiter
 
   logic [HARTS-1:0]            shared;
   logic [HARTS-1:0]            move;
+  logic [HARTS-1:0]            ready;
+  logic [HARTS-1:0]            shared_ready;
+  logic [HARTS-1:0]            shared_pick;
+  logic [1:0]                  shared_first;
   logic [HARTS-1:0]            want;
   logic [HARTS-1:0]            dropped;
   logic [HARTS-1:0]            lanes_live;
@@ -92,20 +96,40 @@ module fusion_arbiter
     for (int hart = 0; hart < HARTS; hart++) begin
       move[hart] = head[hart].move;
       shared[hart] = head[hart].store || head[hart].move;
-      want[hart] = head_valid[hart] && head[hart].vector && issue_enable[hart] && !block[hart]
-                && registers_clear[hart] && slot_free[hart]
-                && (!head[hart].load || load_arrived[hart])
-                && (!shared[hart] || (credits != '0));
+      ready[hart] = head_valid[hart] && head[hart].vector && issue_enable[hart] && !block[hart]
+                 && registers_clear[hart] && slot_free[hart]
+                 && (!head[hart].load || load_arrived[hart]);
+      shared_ready[hart] = ready[hart] && shared[hart] && (credits != '0);
     end
   end
+
+  // Offer the store and scalar path to one hart
+  // The path has a round robin of its own over all four harts, whose first place passes the
+  // hart that took it, so that a vse8 or vmv.x.s head that stays ready is offered the path
+  // before the path is granted a fourth time, a disabled hart 0's discarded vse8 included.
+  // Only the offered head competes for lanes, in the weighted order below.
+  always_comb begin
+    logic [1:0] hart;
+    logic       found;
+    shared_pick = '0;
+    found = 1'b0;
+    for (int rank = 0; rank < HARTS; rank++) begin
+      hart = 2'(shared_first + rank);
+      if (shared_ready[hart] && !found) begin
+        shared_pick[hart] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign want = ready & (~shared | shared_pick);
 
   // Find overlapping heads
   always_comb begin
     for (int hart = 0; hart < HARTS; hart++) begin
       for (int other = 0; other < HARTS; other++) begin
-        conflict[hart][other] = (hart != other)
-                             && (((|(head_mask[hart] & head_mask[other])) && lanes_live[hart] && lanes_live[other])
-                                 || (shared[hart] && shared[other]));
+        conflict[hart][other] = (hart != other) && (|(head_mask[hart] & head_mask[other]))
+                             && lanes_live[hart] && lanes_live[other];
       end
     end
   end
@@ -179,6 +203,15 @@ module fusion_arbiter
       turns <= '0;
     end else begin
       turns <= turns + 4'd1;
+    end
+  end
+
+  // Pass the store and scalar path's first place
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_first <= '0;
+    end else if (store_grant) begin
+      shared_first <= shared_hart + 2'd1;
     end
   end
 

@@ -28,8 +28,9 @@ module result_unit
 );
 
   // PARAMS bits 23:16: the revision of the function, incremented by each
-  // change of function, whatever layers carry it (1 from release 2.1)
-  localparam int REVISION = 1;
+  // change of function, whatever layers carry it (1 from release 2.1, 2 from
+  // release 6.0)
+  localparam int REVISION = 2;
 
   // An ordinary completion is filled at edge 6, when the lanes write the register file
   localparam int COMPLETION_EDGES = 6;
