@@ -3,36 +3,36 @@ vis_cluster,bench_cycles,742
 vis_cluster,bench_ops_per_cycle,32
 vis_cluster,bench_window_end_ns,529
 vis_cluster,bench_window_start_ns,209
-vis_cluster,cell_area_um2,5223.66
+vis_cluster,cell_area_um2,5203.98
 vis_cluster,core_area_um2,56794.3
 vis_cluster,die_area_um2,56794.3
 vis_cluster,excepted_endpoints,6
 vis_cluster,exceptions,10
-vis_cluster,hold_slack_ns,0.006569
-vis_cluster,max_delays_ns,11.9996
+vis_cluster,hold_slack_ns,0.007418
+vis_cluster,max_delays_ns,12.0034
 vis_cluster,period_ns,1
-vis_cluster,power_mw,31.8892
-vis_cluster,setup_slack_ns,0.008857
-vis_cluster,synth_cells,21269
-vis_cluster,timed_endpoints,35653
-vis_cluster,wire_length_um,352879
+vis_cluster,power_mw,31.6846
+vis_cluster,setup_slack_ns,0.009349
+vis_cluster,synth_cells,21620
+vis_cluster,timed_endpoints,35707
+vis_cluster,wire_length_um,349788
 vis_cluster-column,bench_cycles,742
 vis_cluster-column,bench_ops_per_cycle,32
 vis_cluster-column,bench_window_end_ns,529
 vis_cluster-column,bench_window_start_ns,209
-vis_cluster-column,cell_area_um2,5248.81
+vis_cluster-column,cell_area_um2,5213.52
 vis_cluster-column,core_area_um2,57036
 vis_cluster-column,die_area_um2,57036
 vis_cluster-column,excepted_endpoints,6
 vis_cluster-column,exceptions,10
-vis_cluster-column,hold_slack_ns,0.007114
-vis_cluster-column,max_delays_ns,11.9584
+vis_cluster-column,hold_slack_ns,0.006877
+vis_cluster-column,max_delays_ns,11.9498
 vis_cluster-column,period_ns,1
-vis_cluster-column,power_mw,31.5265
-vis_cluster-column,setup_slack_ns,0.0289
-vis_cluster-column,synth_cells,21269
-vis_cluster-column,timed_endpoints,35635
-vis_cluster-column,wire_length_um,350441
+vis_cluster-column,power_mw,31.3772
+vis_cluster-column,setup_slack_ns,0.014523
+vis_cluster-column,synth_cells,21620
+vis_cluster-column,timed_endpoints,35749
+vis_cluster-column,wire_length_um,348889
 vis_tile,bench_cycles,742
 vis_tile,bench_ops_per_cycle,32
 vis_tile,bench_window_end_ns,529
