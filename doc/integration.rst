@@ -15,11 +15,12 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 4.0, the 1 GHz
-grade of release 3.0, which you can put in release 3.0's place (see Release
-4.0 against release 3.0). Release 3.0 (commit aa0674c) stays the 850 MHz
-grade, a low-power derivative of release 2.1, and release 3.0.1 changed only
-its testbench.
+if any piece is missing. The views are those of release 6.0, which changes
+the order of the store and scalar path and lays both clusters out anew on
+release 5.1's tiles (see Release 6.0 against release 5.1). Release 4.0 was
+the 1 GHz grade of release 3.0 (see Release 4.0 against release 3.0).
+Release 3.0 (commit aa0674c) stays the 850 MHz grade, a low-power derivative
+of release 2.1, and release 3.0.1 changed only its testbench.
 
 Against release 2.1 and 3.0, the outlines, pins, pin order, ports, bump map and power
 grid of both levels are unchanged, so the LEF footprints and the chip's
@@ -184,50 +185,52 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 420.5 to 528.1
-     - 320.6 to 401.5
-     - 264.2 to 331.4
+     - 420.7 to 525.2
+     - 320.6 to 398.6
+     - 264.1 to 328.6
    * - ``cmdN_`` inputs, setup / hold
-     - -139.9 / 398.3
-     - -132.3 / 308.8
-     - -115.2 / 256.8
+     - -129.2 / 392.3
+     - -136.1 / 306.3
+     - -131.7 / 255.6
    * - ``cmdN_ready``, output delay
-     - 576.5 to 750.8
-     - 429.6 to 556.6
-     - 343.6 to 443.4
+     - 571.7 to 741.0
+     - 426.1 to 549.1
+     - 341.5 to 438.9
    * - ``rspN_ready``, setup / hold
-     - -141.1 / 392.1
-     - -133.2 / 306.0
-     - -114.3 / 255.4
+     - -120.9 / 390.9
+     - -110.0 / 305.5
+     - -97.1 / 254.1
    * - ``rspN_`` outputs, output delay
-     - 535.1 to 731.9
-     - 400.9 to 538.2
-     - 323.6 to 427.8
+     - 529.0 to 722.2
+     - 395.7 to 532.9
+     - 318.3 to 423.9
    * - ``mem_ld_`` inputs, setup / hold
-     - -167.9 / 416.5
-     - -143.0 / 319.5
-     - -119.2 / 263.5
+     - -164.1 / 422.2
+     - -144.1 / 323.4
+     - -121.1 / 264.1
    * - ``mem_ld_ready``, output delay
-     - 614.5 to 737.9
-     - 465.7 to 563.1
-     - 380.0 to 461.2
+     - 601.4 to 742.1
+     - 453.6 to 554.9
+     - 366.6 to 448.4
    * - ``mem_st_ready``, setup / hold
-     - -199.9 / 422.8
-     - -158.1 / 321.5
-     - -129.0 / 262.8
+     - -182.3 / 422.8
+     - -153.0 / 321.4
+     - -130.2 / 260.9
    * - ``mem_st_`` outputs, output delay
-     - 557.1 to 751.2
-     - 419.1 to 567.2
-     - 338.8 to 461.6
+     - 537.0 to 757.6
+     - 402.9 to 567.5
+     - 325.7 to 458.7
 
-The figures are release 4.0's and come from the release-4.0 run (``make
-handoff`` in a fresh clone of commit 5c6ca03, on the views that the clone
-built, timed at 1.000 ns). In that run every port arc of the views was within
-8.8 ps of flat timing of the routed cluster at SS, 8.0 ps at TT and 6.5 ps at
-FF, each largest difference on the pessimistic side, and no arc was more than
-the check's 1 ps on the optimistic side. Against release 3.0 the clock
-insertion at SS is 420.5 to 528.1 ps (409.2 to 533.1 before), and every arc
-moves with the new layouts, so time the cluster again with the new views. The
+The figures are the row cluster's of release 6.0 and come from the
+release-6.0 run (``make handoff`` in a fresh clone of commit 3c3e9e4, on the
+views that the clone built, timed at 1.000 ns). In that run every port arc of
+the views was within 14.9 ps of flat timing of the routed cluster at SS,
+10.4 ps at TT and 8.2 ps at FF, each largest difference on the
+pessimistic side (``rsp0_ready`` setup), and no arc was more than the check's
+1 ps on the optimistic side. Against release 5.1 (release 4.0's layout) the
+clock insertion at SS is 420.7 to 525.2 ps (420.5 to 528.1 before), and every
+arc moves with the new layout, so time the cluster again with the new
+views. The
 Liberty views time the functional mode alone, with ``scan_en`` and
 ``test_mode`` at 0. ``rst_n`` and ``scan_clk`` carry only the bounds of the
 functional constraints, and the unread command bits carry no arc.
@@ -344,20 +347,24 @@ two products' views never mix.
        (south for tile rows 0 and 1, north for rows 2 and 3)
 
 Place the cluster with its links facing the cores to the south and its
-memory port facing shared memory to the north, unmirrored. Its Liberty views
-were checked against flat timing of the routed column cluster by ``make
-handoff``: every port's arcs lay within 9.8, 8.2 and 6.7 ps of flat timing
-at SS, TT and FF, on the pessimistic side (the release-5.1 run; 8.9, 7.1 and
-6.1 ps in release 5.0). The clock
+memory port facing shared memory to the north, unmirrored. ``make handoff``
+checks its Liberty views against flat timing of the routed column cluster.
+In the release-6.0 run the check failed at SS: ``rsp0_ready`` setup read
+-104.1 ps in the view and -120.7 ps flat, 16.6 ps pessimistic, and
+``rsp2_ready`` hold 370.0 ps against 354.9 ps, 15.1 ps pessimistic, both
+over the check's 15 ps; no arc was optimistic. The views are therefore not
+collected into ``build/handoff-column``, and this stays open (see Status).
+They stand in ``build/vis_cluster-column`` and demand more of the core's
+result links than the layout does, never less. The clock
 distribution delivers ``clk`` to the southwest corner, as for the row
 variant, and the insertion delay stays within 600 ps at SS.
 
-Release 5.1 rebalanced the column cluster's clock tree, so its clock
-arrives at every register earlier than in release 5.0, and its Liberty
-views, constraints as timed, netlist, SPEF and GDS changed; the column tile
-and the whole row product did not. The column cluster's clock insertion,
-the earliest and latest clock tree path of its views at a sharp edge on
-``clk``, in ps, from the hand-offs of the release-5.0 and release-5.1 runs:
+Release 5.1 rebalanced the column cluster's clock tree, and release 6.0
+laid it out anew. The column cluster's clock insertion, the earliest and
+latest clock tree path of its views at a sharp edge on ``clk``, in ps, from
+the hand-offs of the release-5.0 and release-5.1 runs and from the view
+check of release 6.0's views in the working build, on the layout that the
+release-6.0 run rebuilt bit for bit:
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +381,14 @@ the earliest and latest clock tree path of its views at a sharp edge on
      - 399.6 to 489.9
      - 307.8 to 374.6
      - 254.4 to 308.5
+   * - release 6.0
+     - 399.1 to 485.4
+     - 306.8 to 371.9
+     - 253.6 to 306.5
 
 The port budgets still count from the mean clock arrival at the cluster's
 registers, so deliver ``clk`` to the pin early by the new latency, and time
-the column cluster again with the release 5.1 views.
+the column cluster again with the release 6.0 views.
 
 The package plan of the second die repeats the slot's own bump pattern in
 every 200 x 320 um slot. Within a slot the bumps stand on a 40 um grid, five
@@ -392,6 +403,30 @@ bump column of one slot and the first of the next carry the same rail, 40 um
 apart. One layout then serves every slot. A package plan with a single
 checkerboard over the band would give every second cluster the opposite rail
 at each bump, which no placement of this layout can cure.
+
+Release 6.0 against release 5.1
+-------------------------------
+
+Release 6.0 changes the function of both products in one point: the store and
+scalar path that ``vse8`` and ``vmv.x.s`` share has a round robin of its own
+(interface document, Weight and enable), so no hart waits for it without bound
+and a disabled hart 0's discarded ``vse8`` and the configuration packets
+behind it go through while other harts store. ``PARAMS`` bits 23:16 read
+``REV`` = 2, so software can tell the revisions apart. The ports, outlines,
+pins, pin order, LEF footprints, bump maps, grid and port budgets are
+unchanged, and both tiles are release 5.1's layouts bit for bit. What changes
+for you:
+
+- The cluster of each product is laid out anew, so its Liberty views, port
+  timing, constraints as timed, netlist, SPEF, GDS, scan description, spare
+  list and power and IR reports change. Time each cluster again with the new
+  views.
+- The row cluster's port timing is the table above. Its clock insertion at
+  SS is 420.7 to 525.2 ps, the column cluster's 399.1 to 485.4 ps.
+- The workload power at SS at 1 GHz: the row cluster 31.685 mW (31.889 mW in
+  release 5.1), the column cluster 31.377 mW (31.526 mW).
+- The specification's 5 ps of flat hold at FF is now checked, and both
+  clusters meet it (+8.2 and +5.2 ps in the functional mode).
 
 Release 4.0 against release 3.0
 -------------------------------
@@ -429,14 +464,13 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 5.1 is signed off at 1 GHz in both products: one ``make signoff``
-from a fresh clone of commit 0a4600a gave SIGNOFF PASS on ``vis_tile``,
+Release 6.0 is signed off at 1 GHz in both products: one ``make signoff``
+from a fresh clone of commit 3c3e9e4 gave SIGNOFF PASS on ``vis_tile``,
 ``vis_cluster``, ``vis_tile-column`` and ``vis_cluster-column`` with the
 period, power and outline goals met, as the README states with the run, and
-nothing is open among the sign-off's pending items. The row variant is
-release 4.0's layout bit for bit, with its function at the ports, outlines,
-pins, pin order, bump map and grid, and the column tile is release 5.0's.
-The column cluster has release 5.0's ports, function, port budgets, outline,
-pins, grid and bump map, with the rebuilt clock tree given above and new
-views. Release 5.0 (commit 67808b8) and release 3.0 (commit aa0674c, the
-850 MHz grade) stay signed off.
+nothing is open among the sign-off's pending items. ``make handoff`` collected
+the row product. The column product's view check failed on two arcs that
+are pessimistic by 15.1 and 16.6 ps against the check's 15 ps (see Column
+derivative), so its hand-off is not collected; that item is open. Release
+5.1 (commit 0a4600a), release 5.0 (commit 67808b8) and release 3.0 (commit
+aa0674c, the 850 MHz grade) stay signed off.

@@ -1317,7 +1317,7 @@ not:
      - what it measures
    * - flat timing script
      - setup at SS and hold at SS and FF across both levels, with each tile's
-       own parasitics
+       own parasitics, and at least 5 ps of hold at FF
    * - clock script
      - insertion delay and skew over the whole cluster and within a tile
    * - SLVT share script
@@ -1399,6 +1399,15 @@ product bit for bit, and one ``make signoff`` builds and signs off both
 variants' four layouts. The column variant's sign-off configuration is the
 same file with ``-D suffix=-column``, so the same locked limits bind it, and
 its own outline goal is at most 57,040 um2.
+
+Release 6.0 changes the function of both products: the store and scalar path
+has the round robin of its own that the Grant section gives, and ``PARAMS``
+carries ``REV`` = 2. Both clusters are laid out anew with release 5.1's flow,
+and both tiles keep release 5.1's layouts. The testbench is no longer locked
+and holds each hart's wait for the path in runs ``lanes`` and ``discard``; the
+model stays locked and answers ``REV`` = 1, so the testbench expects the
+design's revision in its place. Release 5.1 rebuilt only the column
+cluster's clock tree (see Column derivative).
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

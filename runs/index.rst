@@ -826,3 +826,44 @@ an upper bound.
      - 0
      - 31,785 (own logic)
      - 5,249 um2 (own logic)
+   * - shared-path
+     - 2026-12-25
+     - e18099d
+     - vis_cluster, vis_cluster-column
+     - both clusters laid out anew on the arbiter with the path's own round
+       robin; whole sign-off with --record, figures recorded after the
+       tiles' own runs; own flat timing with 5 ps of hold at FF met
+     - +9.3 ps, +14.5 ps (sign-off)
+     - 0 ps
+     - +7.4 ps, +6.9 ps (FF, sign-off, both modes)
+     - not recorded
+     - 0
+     - 31,006; 31,637 (own logic)
+     - 5,204 um2; 5,214 um2 (own logic)
+   * - release-6.0
+     - 2026-12-25
+     - 3c3e9e4
+     - vis_tile, vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, tile equal to release 5.1's, 31.685 mW at 1 GHz
+     - +99.2 ps, +9.3 ps (sign-off)
+     - 0 ps
+     - +9.3 ps, +7.4 ps (FF, sign-off, both modes)
+     - as the store and scalar path's record
+     - 0
+     - 13,868; 31,006 (own logic)
+     - 2,934 um2; 5,204 um2 (own logic)
+   * - release-6.0
+     - 2026-12-25
+     - 3c3e9e4
+     - vis_tile-column, vis_cluster-column
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, tile equal to release 5.1's, 31.377 mW at 1 GHz; the column
+       view check failed at SS (16.6 ps pessimistic)
+     - +123.3 ps, +14.5 ps (sign-off)
+     - 0 ps
+     - +9.0 ps, +6.9 ps (FF, sign-off, both modes)
+     - as the store and scalar path's record
+     - 0
+     - 13,735; 31,637 (own logic)
+     - 2,918 um2; 5,214 um2 (own logic)

@@ -214,7 +214,7 @@ test-stall: $(SIM_DIR)/cells.v $(STALL_BENCH) $(FINAL_NETLISTS) $(STALL_CASES)/r
 	@mkdir -p $(TEST_DIR)/stall
 	python3 $(STALL_CASES)/result_bit16_free_clock.py $(FINAL_CLUSTER)/final.v $(TEST_DIR)/stall/final.v
 	$(call expect_failure,test-stall,the response bit 16 registers on free clock leaves,\
-	  $(call stall_sim,$(TEST_DIR)/stall/run,$(FINAL_TILE)/final.v,$(TEST_DIR)/stall/final.v),^stall: hart 0 PARAMS read: rsp0_data changed)
+	  $(call stall_sim,$(TEST_DIR)/stall/run,$(FINAL_TILE)/final.v,$(TEST_DIR)/stall/final.v),^stall: hart 0 .*rsp0_data changed)
 	@for hart in 1 2 3; do \
 	  grep -q "^stall: hart $$hart .*rsp$${hart}_data changed" $(TEST_DIR)/test-stall.log \
 	    || { echo "test-stall: FAIL, hart $$hart's held response did not change"; exit 1; }; \
