@@ -1404,10 +1404,9 @@ Release 6.0 changes the function of both products: the store and scalar path
 has the round robin of its own that the Grant section gives, and ``PARAMS``
 carries ``REV`` = 2. Both clusters are laid out anew with release 5.1's flow,
 and both tiles keep release 5.1's layouts. The testbench is no longer locked
-and holds each hart's wait for the path in runs ``lanes`` and ``discard``; the
-model stays locked and answers ``REV`` = 1, so the testbench expects the
-design's revision in its place. Release 5.1 rebuilt only the column
-cluster's clock tree (see Column derivative).
+and holds each hart's wait for the path in runs ``lanes`` and ``discard``.
+Release 5.1 rebuilt only the column cluster's clock tree (see Column
+derivative).
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

@@ -11,8 +11,8 @@ package vis_model;
   localparam logic [4:0] OP_VSSUBU = 5'd26;
   localparam logic [4:0] OP_VSSUB = 5'd27;
 
-  // Metal revision, read in PARAMS bits 23:16 from release 2.1
-  localparam logic [7:0] REVISION = 8'd1;
+  // Revision of the function, read in PARAMS bits 23:16
+  localparam logic [7:0] REVISION = 8'd2;
 
   typedef logic [VLEN-1:0] vector_t;
   typedef logic [LANES-1:0] element_mask_t;

@@ -2025,7 +2025,7 @@ module vis_tb;
   localparam logic [7:0] UNLISTED_ADDRESSES [EDGE_ADDRESSES] = '{8'h0A, 8'h0B, 8'h0F, 8'h10, 8'h80, 8'hFF};
 
   // Check the model's configuration answers against values written out by
-  // hand: PARAMS carries REV 1, and every unlisted address returns error and
+  // hand: PARAMS carries REV 2, and every unlisted address returns error and
   // changes no register
   function automatic void check_configuration_model();
     vis_cluster_model reference;
@@ -2036,7 +2036,7 @@ module vis_tb;
     reference = new();
     untouched = new();
     outcome = reference.execute(0, config_read_packet(CFG_PARAMS), 1'b0);
-    expected = {1'b1, 8'h00, 8'h01, 8'(LANES_PER_TILE), 8'(LANES)};
+    expected = {1'b1, 8'h00, 8'h02, 8'(LANES_PER_TILE), 8'(LANES)};
     if (outcome.response() !== expected)
       fail($sformatf("model: PARAMS reads %09h, expected %09h", outcome.response(), expected));
     for (int address = CFG_PARAMS + 1; address < 256; address++) begin
@@ -2057,7 +2057,7 @@ module vis_tb;
         fail($sformatf("model: register %02h reads %08h after unlisted writes, %08h before", address,
                        reference.config_read(address), untouched.config_read(address)));
     end
-    note("model answers PARAMS with REV 1 and every unlisted address with error");
+    note("model answers PARAMS with REV 2 and every unlisted address with error");
   endfunction
 
   // Read back every listed register

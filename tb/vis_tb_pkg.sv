@@ -12,10 +12,6 @@ package vis_tb_pkg;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int QUARTER = LANES / 4;
 
-  // Revision that the design reads in PARAMS bits 23:16. The model answers
-  // the revision of release 2.1.
-  localparam logic [7:0] DESIGN_REVISION = 8'd2;
-
   typedef struct {
     packet_t packet;
     int index;
@@ -843,9 +839,6 @@ package vis_tb_pkg;
       expected = outcome.response();
       mask = outcome.response_mask();
 
-      // Expect the design's revision in PARAMS
-      if (outcome.is_data && entry.packet[79:78] == KIND_CFG_READ && entry.packet[47:40] == CFG_PARAMS)
-        expected[23:16] = DESIGN_REVISION;
       if ((data & mask) !== (expected & mask))
         fail($sformatf("rsp%0d: response %09h, expected %09h (mask %09h) for packet %0d: %s", hart, data, expected,
                        mask, entry.index, describe(entry.packet)));
