@@ -18,3 +18,14 @@ proc estimates_from_extraction_rules {rules} {
   set_extraction_rules_file $rules
   puts "hooks: estimates follow the extraction rules of $rules"
 }
+
+# Time the inputs of a gate that carry one net one by one
+# laypnr's timer counts inputs of a gate that share one net as switching
+# together, a few ps on the gate's delay, unless set_joint_inputs is 0. The
+# sign-off timer and the flat timing take each input's table alone, so a
+# timing view written with the default is that much pessimistic against
+# both.
+proc time_inputs_one_by_one {} {
+  set_joint_inputs 0
+  puts "hooks: inputs of a gate that share one net are timed one by one"
+}
