@@ -97,7 +97,7 @@ $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/chains.rpt: $(BUILD)/%/plac
 # The cluster's views are written with the tiles' views of the same corner,
 # and each mode's constraints as timed on the routed layout.
 views_inputs = $(BUILD)/$(1)/final.odb flow/views.tcl $(call variant_settings,$(1)) flow/$(call level_of,$(1))/view_settings.tcl \
-  $(FLOW_COMMON) $(foreach mode,$(MODES),constraints/$(call level_of,$(1)).$(mode).sdc) \
+  $(FLOW_COMMON) $(PNR_HOOKS) $(foreach mode,$(MODES),constraints/$(call level_of,$(1)).$(mode).sdc) \
   $(if $(call is_cluster,$(1)),$(call tile_of,$(1))/vis_tile.lef $(foreach corner,$(VIEW_CORNERS),$(call tile_of,$(1))/vis_tile_$(corner).lib))
 
 define view_rules
