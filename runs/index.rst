@@ -867,3 +867,18 @@ an upper bound.
      - 0
      - 13,735; 31,637 (own logic)
      - 2,918 um2; 5,214 um2 (own logic)
+   * - view-accuracy
+     - 2026-12-25
+     - 1b4eaf2
+     - vis_cluster, vis_cluster-column
+     - views written with the inputs of a gate on one net timed one by one
+       and 3 ps on the cluster's setup and hold arcs; view check on release
+       6.0's layouts passed in both variants at SS, TT and FF (3.2 ps
+       pessimistic at most); layouts rebuilt byte for byte
+     - as release 6.0
+     - as release 6.0
+     - as release 6.0
+     - as release 6.0
+     - as release 6.0
+     - as release 6.0
+     - as release 6.0
