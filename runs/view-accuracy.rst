@@ -34,30 +34,26 @@ arrives at 286.2 ps; the flat timing's worst arrives at 274.7 ps. On the
 capture clock the test clock mux ``_21897_`` (OA222x2, ``clk`` on B2 and C2,
 ``scan_clk`` on A2 and C1) took 21.6 ps in the router and 26.5 ps flat. The
 Liberty tables of every arc were the same in both (``report_dcalc``); the
-router adds a term of its own at each gate whose inputs carry one net:
-
-.. code-block:: text
-
-   A1 v -> Y v
-   Table value = 50.97
-   Inputs that switch together: delay 4.34, slew 0.83
-
-The router's ``set_joint_inputs 0`` removes it. On a lone OA331x1 with one
-net on A1 and B1, OpenROAD (the sign-off command's timer) and the router with
-that setting gave the same delays, and the router by default 3.09 ps more on
-the rising arc and 4.31 ps on the falling one. Synthesis leaves such gates
+router adds a term of its own at each gate whose inputs carry one net, for
+inputs that switch together: 4.34 ps on the falling arc from A1 of
+``_34851_``, on a table value of 50.97 ps. The router hook
+``time_inputs_one_by_one`` turns that term off (its command and the router's
+message are in the tools' README, Router hooks). On a lone OA331x1 with one
+net on A1 and B1, OpenROAD (the sign-off command's timer) and the router
+with the hook gave the same delays, and the router without it 3.09 ps more
+on the rising arc and 4.31 ps on the falling one. Synthesis leaves such gates
 everywhere: 4,585 in the row cluster's netlist, 4,618 in the column's and
 2,501 in the tile's, mostly AO32x1, OA332x1 and OA331x1 with one net on two
 or three inputs.
 
 Against the flat timing at SS, the row cluster's release-6.0 views read
 every setup arc 0.0 to 14.9 ps pessimistic (median 5.1 ps) and every hold
-arc 0.0 to 9.4 ps (median 3.4 ps), most of it from the clock mux, which is
-on every arc. Views written in the same sessions with ``set_joint_inputs 0``
-read setup -2.3 to 0.0 ps (median -0.1 ps) and hold -0.2 to +0.1 ps.
+arc 0.0 to 9.4 ps (median 3.4 ps); the clock mux lies on every arc's clock.
+Views of the same layout written with the hook read setup -2.3 to 0.0 ps
+(median -0.1 ps) and hold -0.2 to +0.1 ps.
 
-Tile views written with ``set_joint_inputs 0`` have the same port arcs as
-before; only the tile's minimum period falls, from 910.99 to 907.54 ps in
+Tile views written with the hook have the same port arcs as before; only
+the tile's minimum period falls, from 910.99 to 907.54 ps in
 the row tile and from 887.31 to 886.85 ps in the column tile. Both clusters
 laid out again with ``make finish LEVEL=vis_cluster`` on those tile views,
 at eight threads, gave the same DEF, netlist, parasitics and GDS as
@@ -108,8 +104,8 @@ pursued.
 Change
 ------
 
-``flow/views.tcl`` calls the router hook ``time_inputs_one_by_one``
-(``set_joint_inputs 0``) before every timing view of both levels, so that
+``flow/views.tcl`` calls the router hook ``time_inputs_one_by_one`` before
+every timing view of both levels, so that
 the views are timed as the sign-off command and the flat timing time the
 layout. The cluster's view settings add 3 ps to every value of its views'
 setup, hold, recovery and removal arcs (``view_arc_margin``), which covers
