@@ -15,9 +15,11 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout and collects
 them into ``build/handoff/vis_tile`` and ``build/handoff/vis_cluster``, each
 file under its level's name, with a ``SHA256SUMS`` file over both. It stops
-if any piece is missing. The views are those of release 6.0, which changes
-the order of the store and scalar path and lays both clusters out anew on
-release 5.1's tiles (see Release 6.0 against release 5.1). Release 4.0 was
+if any piece is missing. The views are those of release 6.1, which keeps
+release 6.0's layouts and writes the timing views anew (see Release 6.1
+against release 6.0). Release 6.0 changed the order of the store and scalar
+path and laid both clusters out anew on release 5.1's tiles (see Release 6.0
+against release 5.1). Release 4.0 was
 the 1 GHz grade of release 3.0 (see Release 4.0 against release 3.0).
 Release 3.0 (commit aa0674c) stays the 850 MHz grade, a low-power derivative
 of release 2.1, and release 3.0.1 changed only its testbench.
@@ -78,7 +80,13 @@ The Liberty views are written one corner at a time, so that the fast view
 keeps its own clock-to-output delays, and from constraints without a driving
 cell, so that no arc carries the delay of an assumed clock driver. The
 cluster's views are written with the tiles' views of the same corner and the
-cluster's routed parasitics.
+cluster's routed parasitics. They time the inputs of a gate that carry one
+net one by one, as the sign-off and the flat timing do. The cluster's views
+add 3 ps to every setup, hold, recovery and removal arc, a margin for the
+paths on which a view reads a pin's slew from the port's own edges where
+graph-based timing takes the slowest edge into the pin (up to 2.3 ps on
+release 6.0's layouts); its clock-to-output arcs carry no margin. The tile's
+views carry none.
 
 The setup and hold arcs of a Liberty view include the 5% early and late
 derates of the sign-off, and its clock-to-output arcs do not. You must derate
@@ -185,52 +193,51 @@ in ps.
      - TT
      - FF
    * - clock insertion
-     - 420.7 to 525.2
-     - 320.6 to 398.6
-     - 264.1 to 328.6
+     - 426.1 to 521.9
+     - 324.8 to 396.4
+     - 267.4 to 326.9
    * - ``cmdN_`` inputs, setup / hold
-     - -129.2 / 392.3
-     - -136.1 / 306.3
-     - -131.7 / 255.6
+     - -131.3 / 391.4
+     - -137.1 / 306.7
+     - -131.8 / 256.7
    * - ``cmdN_ready``, output delay
-     - 571.7 to 741.0
-     - 426.1 to 549.1
-     - 341.5 to 438.9
+     - 576.8 to 737.5
+     - 430.1 to 546.8
+     - 344.6 to 437.0
    * - ``rspN_ready``, setup / hold
-     - -120.9 / 390.9
-     - -110.0 / 305.5
-     - -97.1 / 254.1
+     - -123.6 / 390.4
+     - -112.9 / 306.2
+     - -101.1 / 255.3
    * - ``rspN_`` outputs, output delay
-     - 529.0 to 722.2
-     - 395.7 to 532.9
-     - 318.3 to 423.9
+     - 534.2 to 718.7
+     - 399.6 to 530.6
+     - 321.5 to 422.1
    * - ``mem_ld_`` inputs, setup / hold
-     - -164.1 / 422.2
-     - -144.1 / 323.4
-     - -121.1 / 264.1
+     - -166.3 / 416.5
+     - -145.0 / 320.7
+     - -121.2 / 262.5
    * - ``mem_ld_ready``, output delay
-     - 601.4 to 742.1
-     - 453.6 to 554.9
-     - 366.6 to 448.4
+     - 606.8 to 738.6
+     - 457.5 to 552.6
+     - 369.8 to 446.6
    * - ``mem_st_ready``, setup / hold
-     - -182.3 / 422.8
-     - -153.0 / 321.4
-     - -130.2 / 260.9
+     - -184.4 / 416.9
+     - -154.0 / 318.8
+     - -130.3 / 261.6
    * - ``mem_st_`` outputs, output delay
-     - 537.0 to 757.6
-     - 402.9 to 567.5
-     - 325.7 to 458.7
+     - 542.1 to 754.1
+     - 406.9 to 565.2
+     - 328.8 to 456.9
 
-The figures are the row cluster's of release 6.0 and come from the
-release-6.0 run (``make handoff`` in a fresh clone of commit 3c3e9e4, on the
+The figures are the row cluster's of release 6.1 and come from the
+release-6.1 run (``make handoff`` in a fresh clone of commit 85aa12f, on the
 views that the clone built, timed at 1.000 ns). In that run every port arc of
-the views was within 14.9 ps of flat timing of the routed cluster at SS,
-10.4 ps at TT and 8.2 ps at FF, each largest difference on the
-pessimistic side (``rsp0_ready`` setup), and no arc was more than the check's
-1 ps on the optimistic side. Against release 5.1 (release 4.0's layout) the
-clock insertion at SS is 420.7 to 525.2 ps (420.5 to 528.1 before), and every
-arc moves with the new layout, so time the cluster again with the new
-views. The
+the views was within 3.1 ps of flat timing of the routed cluster at SS and
+3.2 ps at TT and FF on the pessimistic side (the 3 ps margin on the setup
+and hold arcs), and within 0.3 ps on the optimistic side (clock-to-output
+arcs). Against release 6.0's views of the same layout the clock insertion at
+SS is 426.1 to 521.9 ps (420.7 to 525.2 before), and every arc moves by a
+few ps, so time the cluster again with the new views. The
 Liberty views time the functional mode alone, with ``scan_en`` and
 ``test_mode`` at 0. ``rst_n`` and ``scan_clk`` carry only the bounds of the
 functional constraints, and the unread command bits carry no arc.
@@ -349,22 +356,19 @@ two products' views never mix.
 Place the cluster with its links facing the cores to the south and its
 memory port facing shared memory to the north, unmirrored. ``make handoff``
 checks its Liberty views against flat timing of the routed column cluster.
-In the release-6.0 run the check failed at SS: ``rsp0_ready`` setup read
--104.1 ps in the view and -120.7 ps flat, 16.6 ps pessimistic, and
-``rsp2_ready`` hold 370.0 ps against 354.9 ps, 15.1 ps pessimistic, both
-over the check's 15 ps; no arc was optimistic. The views are therefore not
-collected into ``build/handoff-column``, and this stays open (see Status).
-They stand in ``build/vis_cluster-column`` and demand more of the core's
-result links than the layout does, never less. The clock
+In the release-6.1 run every port arc was within 3.1 ps at SS and TT and
+3.2 ps at FF on the pessimistic side and 0.4 ps on the optimistic side, and
+the views were collected into ``build/handoff-column``. The clock
 distribution delivers ``clk`` to the southwest corner, as for the row
 variant, and the insertion delay stays within 600 ps at SS.
 
-Release 5.1 rebalanced the column cluster's clock tree, and release 6.0
-laid it out anew. The column cluster's clock insertion, the earliest and
-latest clock tree path of its views at a sharp edge on ``clk``, in ps, from
-the hand-offs of the release-5.0 and release-5.1 runs and from the view
-check of release 6.0's views in the working build, on the layout that the
-release-6.0 run rebuilt bit for bit:
+Release 5.1 rebalanced the column cluster's clock tree, release 6.0 laid
+it out anew, and release 6.1 writes its views anew on the same layout. The
+column cluster's clock insertion, the earliest and latest clock tree path of
+its views at a sharp edge on ``clk``, in ps, from the hand-offs of the
+release-5.0, release-5.1 and release-6.1 runs and from the view check of
+release 6.0's views in the working build, on the layout that the release-6.0
+run rebuilt bit for bit:
 
 .. list-table::
    :header-rows: 1
@@ -385,10 +389,14 @@ release-6.0 run rebuilt bit for bit:
      - 399.1 to 485.4
      - 306.8 to 371.9
      - 253.6 to 306.5
+   * - release 6.1
+     - 404.5 to 482.0
+     - 311.0 to 369.6
+     - 256.9 to 304.8
 
 The port budgets still count from the mean clock arrival at the cluster's
 registers, so deliver ``clk`` to the pin early by the new latency, and time
-the column cluster again with the release 6.0 views.
+the column cluster again with the release 6.1 views.
 
 The package plan of the second die repeats the slot's own bump pattern in
 every 200 x 320 um slot. Within a slot the bumps stand on a 40 um grid, five
@@ -403,6 +411,26 @@ bump column of one slot and the first of the next carry the same rail, 40 um
 apart. One layout then serves every slot. A package plan with a single
 checkerboard over the band would give every second cluster the opposite rail
 at each bump, which no placement of this layout can cure.
+
+Release 6.1 against release 6.0
+-------------------------------
+
+Release 6.1 keeps release 6.0's layouts of all four levels bit for bit, so
+the GDS, LEF, netlists, SPEF, constraints as timed, scan descriptions, spare
+lists and the power and IR reports are unchanged. Only the Liberty views are
+written anew. What changes for you:
+
+- Every view times the inputs of a gate that carry one net one by one, as
+  the sign-off and the flat timing do, where release 6.0's views counted
+  such inputs as switching together, up to 16.6 ps more on a port's arc.
+- The cluster's setup, hold, recovery and removal arcs carry 3 ps of
+  margin.
+- The row cluster's clock insertion at SS is 426.1 to 521.9 ps, the column
+  cluster's 404.5 to 482.0 ps; the row cluster's port timing is the table
+  above. Time each cluster again with the new views.
+- The tile's views have the same port arcs; its minimum period at SS is
+  907.5 ps (911.0 ps before) in the row product and 886.8 ps (887.3 ps) in
+  the column product.
 
 Release 6.0 against release 5.1
 -------------------------------
@@ -464,13 +492,12 @@ layers alone on release 2.0's cluster; release 3.0 carries it in its RTL.
 Status
 ------
 
-Release 6.0 is signed off at 1 GHz in both products: one ``make signoff``
-from a fresh clone of commit 3c3e9e4 gave SIGNOFF PASS on ``vis_tile``,
+Release 6.1 is signed off at 1 GHz in both products: one ``make signoff``
+from a fresh clone of commit 85aa12f gave SIGNOFF PASS on ``vis_tile``,
 ``vis_cluster``, ``vis_tile-column`` and ``vis_cluster-column`` with the
 period, power and outline goals met, as the README states with the run, and
-nothing is open among the sign-off's pending items. ``make handoff`` collected
-the row product. The column product's view check failed on two arcs that
-are pessimistic by 15.1 and 16.6 ps against the check's 15 ps (see Column
-derivative), so its hand-off is not collected; that item is open. Release
-5.1 (commit 0a4600a), release 5.0 (commit 67808b8) and release 3.0 (commit
-aa0674c, the 850 MHz grade) stay signed off.
+nothing is open among the sign-off's pending items. ``make handoff``
+collected both products, with every port arc of both clusters' views within
+the view check's limits at SS, TT and FF. Release 6.0 (commit 3c3e9e4),
+release 5.1 (commit 0a4600a), release 5.0 (commit 67808b8) and release 3.0
+(commit aa0674c, the 850 MHz grade) stay signed off.

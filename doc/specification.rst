@@ -1405,8 +1405,14 @@ has the round robin of its own that the Grant section gives, and ``PARAMS``
 carries ``REV`` = 2. Both clusters are laid out anew with release 5.1's flow,
 and both tiles keep release 5.1's layouts. The testbench is no longer locked
 and holds each hart's wait for the path in runs ``lanes`` and ``discard``.
-Release 5.1 rebuilt only the column cluster's clock tree (see Column
-derivative).
+Release 6.1 keeps release 6.0's layouts of all four levels, and the model
+answers ``REV`` = 2. It changes how the timing views are written: every
+view times the inputs of a gate that carry one net one by one, as the
+sign-off and the flat timing time them, and the cluster's views add 3 ps to
+each setup, hold, recovery and removal arc, for paths on which a view reads
+less than graph-based timing (the view accuracy record in ``runs/`` gives
+both causes). Release 5.1 rebuilt only the column cluster's clock tree (see
+Column derivative).
 
 The numbers in this document are derived from the requirements and the plan's
 estimates. None of them was measured, and the measured figures are in the run

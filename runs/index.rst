@@ -882,3 +882,31 @@ an upper bound.
      - as release 6.0
      - as release 6.0
      - as release 6.0
+   * - release-6.1
+     - 2026-12-25
+     - 85aa12f
+     - vis_tile, vis_cluster
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, layouts equal to release 6.0's; hand-off views within 3.1 to
+       3.2 ps pessimistic and 0.3 ps optimistic of flat timing
+     - +99.2 ps, +9.3 ps (sign-off)
+     - 0 ps
+     - +9.3 ps, +7.4 ps (FF, sign-off, both modes)
+     - as release 6.0
+     - 0
+     - 13,868; 31,006 (own logic)
+     - 2,934 um2; 5,204 um2 (own logic)
+   * - release-6.1
+     - 2026-12-25
+     - 85aa12f
+     - vis_tile-column, vis_cluster-column
+     - release sign-off from a fresh clone with faults, SIGNOFF PASS on
+       both, layouts equal to release 6.0's; hand-off views within 3.1 to
+       3.2 ps pessimistic and 0.4 ps optimistic of flat timing
+     - +123.3 ps, +14.5 ps (sign-off)
+     - 0 ps
+     - +9.0 ps, +6.9 ps (FF, sign-off, both modes)
+     - as release 6.0
+     - 0
+     - 13,735; 31,637 (own logic)
+     - 2,918 um2; 5,214 um2 (own logic)

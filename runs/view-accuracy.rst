@@ -22,8 +22,8 @@ timing of ``scripts/flat_session.tcl`` in OpenSTA's ``sta`` (both netlists,
 each tile with its own parasitics). They were scratch sessions in scripts
 outside the repository; none of them is a check of the project.
 
-Cause: inputs that switch together
-----------------------------------
+Cause: inputs on one net switching at once
+-------------------------------------------
 
 On the column cluster the router's own timer gave ``rsp0_ready`` setup
 -104.1 ps, the view's figure, and the flat timing -120.7 ps. The two worst
@@ -35,7 +35,7 @@ capture clock the test clock mux ``_21897_`` (OA222x2, ``clk`` on B2 and C2,
 ``scan_clk`` on A2 and C1) took 21.6 ps in the router and 26.5 ps flat. The
 Liberty tables of every arc were the same in both (``report_dcalc``); the
 router adds a term of its own at each gate whose inputs carry one net, for
-inputs that switch together: 4.34 ps on the falling arc from A1 of
+inputs switching at once: 4.34 ps on the falling arc from A1 of
 ``_34851_``, on a table value of 50.97 ps. The router hook
 ``time_inputs_one_by_one`` turns that term off (its command and the router's
 message are in the tools' README, Router hooks). On a lone OA331x1 with one
@@ -113,6 +113,12 @@ the 2.3 ps of the slews; its clock-to-output arcs are written as timed. The
 tile's views carry no margin: the cluster's layout and sign-off read them,
 and their port arcs did not move. The layout stages keep the router's
 default, so the layouts are repaired against the slower reading.
+
+The margin step stops the view on any table value that it cannot read. It
+was seen to do so once, by hand, on a copy of the row cluster's SS view with
+one setup value changed to ``x-202.67``, and it added 3 ps to each of the
+122,240 values of the view's 955 setup, hold, recovery and removal arcs of
+the unchanged copy and to nothing else.
 
 Checks on release 6.0's layouts
 -------------------------------
